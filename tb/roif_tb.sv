@@ -1,0 +1,1856 @@
+// Self-checking testbench of roif_top
+`timescale 1ns / 1ps
+
+module roif_tb;
+  import roif_tb_pkg::*;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        ring_clk;
+  logic        ring_rst_n;
+  logic        roi_in_valid;
+  logic        roi_in_ready;
+  logic [47:0] roi_in_data;
+  logic        hit_a_valid;
+  logic        hit_a_ready;
+  logic [31:0] hit_a_data;
+  logic        hit_b_valid;
+  logic        hit_b_ready;
+  logic [31:0] hit_b_data;
+  logic        rec_out_valid;
+  logic        rec_out_ready;
+  logic [63:0] rec_out_data;
+  logic        ring_in_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_out_valid;
+  logic [7:0]  ring_out_data;
+  logic        scan_en;
+  logic        test_mode;
+  logic [20:0] scan_in;
+  logic [20:0] scan_out;
+
+  roif_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .roi_in_valid   (roi_in_valid),
+    .roi_in_ready   (roi_in_ready),
+    .roi_in_data    (roi_in_data),
+    .hit_a_valid    (hit_a_valid),
+    .hit_a_ready    (hit_a_ready),
+    .hit_a_data     (hit_a_data),
+    .hit_b_valid    (hit_b_valid),
+    .hit_b_ready    (hit_b_ready),
+    .hit_b_data     (hit_b_data),
+    .rec_out_valid  (rec_out_valid),
+    .rec_out_ready  (rec_out_ready),
+    .rec_out_data   (rec_out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // Run settings
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  longint      watchdog_cycles;
+
+  // Traffic, its model and the handshake timing
+  roif_traffic  traffic;
+  random_stream timing;
+  logic [127:0] expected [$];
+  logic [127:0] received [$];
+
+  // Core ports
+  int          record_ready_percent;
+  bit          record_stall;
+  bit          core_reset_window;
+  longint      core_release_cycle;
+  bit          first_transfer_watch;
+  longint      first_roi_cycle;
+  longint      first_a_cycle;
+  longint      first_b_cycle;
+  bit          taken_roi;
+  bit          taken_a;
+  bit          taken_b;
+  bit          beat_phase;
+  logic [63:0] first_beat;
+  bit          record_held;
+  logic [63:0] record_held_data;
+  int          records_since_reset;
+  int          records_total;
+  longint      first_record_cycle;
+  longint      last_record_cycle;
+  longint      last_roi_accept_cycle;
+  longint      roi_blocked_samples;
+  int          roi_accepted_base;
+
+  // Ring ports
+  bit          trace_ring;
+  bit          ring_reset_window;
+  longint      ring_release_cycle;
+  bit          response_expected;
+  bit          response_done;
+  int          response_length;
+  logic [7:0]  response_bytes [5];
+  longint      frame_last_cycle;
+  int          frame_length;
+  int          ring_commands;
+  logic [31:0] control_written;
+  logic [31:0] data_low_written;
+  logic [31:0] data_high_written;
+
+  // Clocks
+  // Inputs change 1 ns after an edge and outputs are sampled 0.2 ns before
+  // the next one, so neither side races the design's flip-flops.
+  localparam real RING_PERIOD_NS = 40.0;
+  localparam real RING_START_NS  = 13.1;
+
+  event   core_sample;
+  event   ring_sample;
+  longint core_cycle;
+  longint ring_cycle;
+
+  initial begin
+    string text;
+    period_ns = 7.30;
+    if ($value$plusargs("period_ns=%s", text)) begin
+      period_ns = text.atoreal();
+    end
+    clk = 1'b0;
+    core_cycle = 0;
+    #(period_ns / 2.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0 - 0.2);
+      core_cycle++;
+      bench_log::cycle = core_cycle;
+      ->core_sample;
+      #0.2;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    ring_cycle = 0;
+    #(RING_START_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = 1'b0;
+      #(RING_PERIOD_NS / 2.0 - 0.5);
+      ring_cycle++;
+      ->ring_sample;
+      #0.5;
+    end
+  end
+
+  // Failures
+  function automatic void fail(string text);
+    bench_log::fail(text);
+  endfunction
+
+  // Traffic contents
+  function automatic int random_below(int n);
+    return traffic.random.below(n);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return traffic.random.range(low, high);
+  endfunction
+
+  function automatic bit random_chance(int percent);
+    return traffic.random.chance(percent);
+  endfunction
+
+  function automatic int random_offset();
+    return traffic.random_offset();
+  endfunction
+
+  task automatic finish_run();
+    $display("[%0t] %s: %0d records checked, %0d ring commands, %0d core cycles, %0d errors",
+             $time, test_name, records_total, ring_commands, core_cycle, bench_log::errors);
+    if (bench_log::errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    watchdog_cycles = 400000;
+    forever begin
+      @(core_sample);
+      if (core_cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: %s still running after %0d cycles", test_name, core_cycle));
+        finish_run();
+      end
+      if (bench_log::errors > 40) begin
+        $display("too many errors, stopping");
+        finish_run();
+      end
+    end
+  end
+
+  function automatic void model_update();
+    traffic.model.process();
+    while (traffic.model.expected.size() > 0) begin
+      expected.push_back(traffic.model.expected.pop_front());
+    end
+    if (traffic.model.error_text != "") begin
+      fail({"bench setup: ", traffic.model.error_text});
+      traffic.model.error_text = "";
+    end
+  endfunction
+
+  function automatic void check_record(logic [127:0] record);
+    logic [127:0] wanted;
+    records_since_reset++;
+    records_total++;
+    if (records_since_reset == 1) begin
+      first_record_cycle = core_cycle;
+    end
+    last_record_cycle = core_cycle;
+    received.push_back(record);
+    if (expected.size() == 0) begin
+      fail({"record that no descriptor asked for: ", describe_record(record)});
+      return;
+    end
+    wanted = expected.pop_front();
+    if (record !== wanted) begin
+      fail($sformatf("record %0d differs\n    got    %032h  %s\n    wanted %032h  %s",
+                     records_since_reset, record, describe_record(record), wanted,
+                     describe_record(wanted)));
+    end
+  endfunction
+
+  always @(core_sample) begin
+    taken_roi = roi_in_valid && roi_in_ready === 1'b1;
+    taken_a = hit_a_valid && hit_a_ready === 1'b1;
+    taken_b = hit_b_valid && hit_b_ready === 1'b1;
+
+    // Nothing moves while the core is in reset
+    if (core_reset_window) begin
+      if (roi_in_ready !== 1'b0 || hit_a_ready !== 1'b0 || hit_b_ready !== 1'b0 ||
+          rec_out_valid !== 1'b0) begin
+        fail($sformatf("core in reset: ready %b %b %b and rec_out_valid %b, all must be 0",
+                       roi_in_ready, hit_a_ready, hit_b_ready, rec_out_valid));
+      end
+      if (rst_n && core_cycle >= core_release_cycle + 3) begin
+        core_reset_window = 0;
+      end
+    end else if (rst_n) begin
+      if ($isunknown({roi_in_ready, hit_a_ready, hit_b_ready, rec_out_valid})) begin
+        fail("unknown value on a ready or valid output");
+      end
+    end
+
+    // First transfers after a core reset
+    if (first_transfer_watch) begin
+      if (taken_roi && first_roi_cycle < 0) begin
+        first_roi_cycle = core_cycle;
+      end
+      if (taken_a && first_a_cycle < 0) begin
+        first_a_cycle = core_cycle;
+      end
+      if (taken_b && first_b_cycle < 0) begin
+        first_b_cycle = core_cycle;
+      end
+    end
+
+    if (taken_roi) begin
+      last_roi_accept_cycle = core_cycle;
+    end
+    if (roi_in_valid && roi_in_ready === 1'b0 && rst_n) begin
+      roi_blocked_samples++;
+    end
+
+    // Records: valid waits for ready with its data held
+    if (record_held && !core_reset_window) begin
+      if (rec_out_valid !== 1'b1) begin
+        fail("rec_out_valid fell before its beat was taken");
+      end else if (rec_out_data !== record_held_data) begin
+        fail($sformatf("rec_out_data changed from %h to %h before the beat was taken",
+                       record_held_data, rec_out_data));
+      end
+    end
+    record_held = rec_out_valid === 1'b1 && !rec_out_ready;
+    record_held_data = rec_out_data;
+    if (rec_out_valid === 1'b1 && rec_out_ready) begin
+      if (!beat_phase) begin
+        first_beat = rec_out_data;
+        beat_phase = 1;
+      end else begin
+        beat_phase = 0;
+        check_record({first_beat, rec_out_data});
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    #1;
+    traffic.source_roi.advance(taken_roi);
+    traffic.source_a.advance(taken_a);
+    traffic.source_b.advance(taken_b);
+    taken_roi = 0;
+    taken_a = 0;
+    taken_b = 0;
+    roi_in_valid = traffic.source_roi.valid;
+    roi_in_data = traffic.source_roi.valid ? traffic.source_roi.data[47:0]
+                                           : {timing.next(), timing.next()};
+    hit_a_valid = traffic.source_a.valid;
+    hit_a_data = traffic.source_a.valid ? traffic.source_a.data[31:0] : timing.next();
+    hit_b_valid = traffic.source_b.valid;
+    hit_b_data = traffic.source_b.valid ? traffic.source_b.data[31:0] : timing.next();
+    rec_out_ready = !record_stall && timing.chance(record_ready_percent);
+  end
+
+  task automatic core_wait(int cycles);
+    repeat (cycles) begin
+      @(posedge clk);
+    end
+    #2;
+  endtask
+
+  always @(ring_sample) begin
+    if (trace_ring && (ring_in_valid || ring_out_valid)) begin
+      $display("ring cycle %0d: in %b %02h out %b %02h", ring_cycle, ring_in_valid, ring_in_data,
+               ring_out_valid, ring_out_data);
+    end
+    if (ring_in_valid) begin
+      frame_length++;
+    end else if (frame_length > 0) begin
+      frame_last_cycle = ring_cycle - 1;
+      frame_length = 0;
+    end
+
+    if (ring_reset_window) begin
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid high while the ring is in reset");
+      end
+      response_length = 0;
+      if (ring_rst_n && ring_cycle >= ring_release_cycle + 3) begin
+        ring_reset_window = 0;
+      end
+    end else if (ring_out_valid === 1'b1) begin
+      if (response_length == 0) begin
+        if (!response_expected) begin
+          fail($sformatf("ring response byte %02h with no command waiting", ring_out_data));
+        end else if (ring_cycle - frame_last_cycle > 32) begin
+          fail($sformatf("ring response started %0d ring cycles after the command, limit 32",
+                         ring_cycle - frame_last_cycle));
+        end
+      end
+      if (response_length < 5) begin
+        response_bytes[response_length] = ring_out_data;
+      end
+      response_length++;
+      if (response_length == 5) begin
+        response_length = 0;
+        response_expected = 0;
+        response_done = 1;
+      end
+    end else begin
+      if (ring_out_valid !== 1'b0) begin
+        fail("ring_out_valid unknown");
+      end
+      if (ring_out_data !== 8'h00) begin
+        fail($sformatf("ring_out_data %02h while ring_out_valid is low", ring_out_data));
+      end
+      if (response_length != 0) begin
+        fail($sformatf("ring response ended after %0d bytes, wanted 5", response_length));
+        response_length = 0;
+      end
+    end
+  end
+
+  function automatic logic [31:0] response_word();
+    return {response_bytes[1], response_bytes[2], response_bytes[3], response_bytes[4]};
+  endfunction
+
+  task automatic ring_send(logic [7:0] frame [$]);
+    foreach (frame[i]) begin
+      @(posedge ring_clk);
+      #1;
+      ring_in_valid = 1'b1;
+      ring_in_data = frame[i];
+    end
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'(ring_cycle * 37 + 11);
+  endtask
+
+  // Commands are carried out one at a time by their own process. The runs
+  // only hand over a frame and wait, which keeps the compiled bench small.
+  logic [7:0]  request_frame [$];
+  bit          request_waiting;
+  logic [7:0]  request_status;
+  logic [31:0] request_data;
+
+  initial begin
+    request_waiting = 0;
+    forever begin
+      wait (request_waiting);
+      ring_commands++;
+      response_done = 0;
+      response_expected = 1;
+      ring_send(request_frame);
+      for (int i = 0; i < 40 && !response_done; i++) begin
+        @(ring_sample);
+        #0.1;
+      end
+      if (!response_done) begin
+        fail($sformatf("no ring response to frame %p", request_frame));
+        response_expected = 0;
+        request_status = 8'hFF;
+        request_data = '0;
+      end else begin
+        request_status = response_bytes[0];
+        request_data = response_word();
+      end
+      request_waiting = 0;
+    end
+  end
+
+  task automatic ring_transaction(logic [7:0] frame [$], output logic [7:0] status,
+                                  output logic [31:0] data);
+    request_frame = frame;
+    request_waiting = 1;
+    wait (!request_waiting);
+    status = request_status;
+    data = request_data;
+  endtask
+
+  task automatic ring_read(logic [7:0] address, output logic [7:0] status,
+                           output logic [31:0] data);
+    ring_transaction('{COMMAND_READ, address}, status, data);
+  endtask
+
+  task automatic ring_write(logic [7:0] address, logic [31:0] value, output logic [7:0] status,
+                            output logic [31:0] data);
+    ring_transaction('{COMMAND_WRITE, address, value[31:24], value[23:16], value[15:8],
+                       value[7:0]}, status, data);
+    if (address == REG_CONTROL && status == RESPONSE_DONE) begin
+      control_written = value & 32'hF;
+    end
+  endtask
+
+  task automatic expect_read(logic [7:0] address, logic [7:0] want_status,
+                             logic [31:0] want_data, string what);
+    logic [7:0] status;
+    logic [31:0] data;
+    ring_read(address, status, data);
+    bench_log::check_response(what, status, data, want_status, want_data);
+  endtask
+
+  task automatic expect_write(logic [7:0] address, logic [31:0] value, logic [7:0] want_status,
+                              logic [31:0] want_data, string what);
+    logic [7:0] status;
+    logic [31:0] data;
+    ring_write(address, value, status, data);
+    bench_log::check_response(what, status, data, want_status, want_data);
+  endtask
+
+  task automatic expect_frame(logic [7:0] frame [$], logic [7:0] want_status,
+                              logic [31:0] want_data, string what);
+    logic [7:0] status;
+    logic [31:0] data;
+    ring_transaction(frame, status, data);
+    bench_log::check_response(what, status, data, want_status, want_data);
+  endtask
+
+  // STATUS fields that hold in every state
+  task automatic read_status(output logic [31:0] value);
+    logic [7:0] status;
+    ring_read(REG_STATUS, status, value);
+    if (status !== RESPONSE_DONE) begin
+      fail($sformatf("STATUS read answered %02h", status));
+    end
+    if (value[31:16] !== '0 || value[7:6] !== '0) begin
+      fail($sformatf("STATUS %08h has unused bits set", value));
+    end
+    if (!value[4] && value[15:8] !== '0) begin
+      fail($sformatf("STATUS %08h gives an event number with no event sealed", value));
+    end
+    if ((value[3:0] & ~control_written[3:0]) !== '0) begin
+      fail($sformatf("STATUS %08h shows an engine drained that is not held (CONTROL %h)",
+                     value, control_written[3:0]));
+    end
+  endtask
+
+  task automatic wait_drained(logic [3:0] engines);
+    logic [31:0] value;
+    for (int i = 0; i < 60; i++) begin
+      read_status(value);
+      if ((value[3:0] & engines) == engines) begin
+        return;
+      end
+    end
+    fail($sformatf("engines %04b never drained (STATUS %08h)", engines, value));
+  endtask
+
+  task automatic wait_sealed(logic [7:0] event_number);
+    logic [31:0] value;
+    for (int i = 0; i < 60; i++) begin
+      read_status(value);
+      if (value[4] && value[15:8] == event_number) begin
+        if (!value[5]) begin
+          fail($sformatf("STATUS %08h: an event is sealed but the writer is not aligned", value));
+        end
+        return;
+      end
+    end
+    fail($sformatf("event %02h never sealed (STATUS %08h)", event_number, value));
+  endtask
+
+  // Pattern tables
+  // Writes one entry into every engine, the data registers only when they change
+  task automatic table_write_all(logic [7:0] address, logic [63:0] entry);
+    if (entry[38] && entry[37:31] <= entry[30:24] && entry[30:24] >= ROADS_SAFE) begin
+      fail($sformatf("table entry %02h reaches road %0d, so the result depends on ROADS",
+                     address, entry[30:24]));
+    end
+    if (entry[31:0] !== data_low_written) begin
+      expect_write(REG_TABLE_DATA_LOW, entry[31:0], RESPONSE_DONE, entry[31:0],
+                   "TABLE_DATA_LOW write");
+      data_low_written = entry[31:0];
+    end
+    if (entry[63:32] !== data_high_written) begin
+      expect_write(REG_TABLE_DATA_HIGH, entry[63:32], RESPONSE_DONE, entry[63:32],
+                   "TABLE_DATA_HIGH write");
+      data_high_written = entry[63:32];
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      expect_write(REG_TABLE_ADDRESS, {22'd0, 2'(engine), address}, RESPONSE_DONE,
+                   {22'd0, 2'(engine), address}, "TABLE_ADDRESS write");
+      expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_DONE, 32'd0,
+                   $sformatf("table write of entry %02h in engine %0d", address, engine));
+    end
+    traffic.model.set_table(address, entry);
+  endtask
+
+  task automatic table_read_back(int engine, logic [7:0] address, logic [63:0] entry);
+    logic [7:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    expect_write(REG_TABLE_ADDRESS, {22'd0, 2'(engine), address}, RESPONSE_DONE,
+                 {22'd0, 2'(engine), address}, "TABLE_ADDRESS write");
+    expect_write(REG_TABLE_COMMAND, 32'd2, RESPONSE_DONE, 32'd0,
+                 $sformatf("table read of entry %02h in engine %0d", address, engine));
+    ring_read(REG_TABLE_DATA_LOW, status, low);
+    ring_read(REG_TABLE_DATA_HIGH, status, high);
+    data_low_written = low;
+    data_high_written = high;
+    if ({high, low} !== entry) begin
+      fail($sformatf("engine %0d table entry %02h reads back %016h, wanted %016h", engine,
+                     address, {high, low}, entry));
+    end
+  endtask
+
+  // Hold every engine, write the entries, release
+  task automatic load_table(logic [63:0] entries [256], bit used [256], bit release_hold = 1);
+    expect_write(REG_CONTROL, 32'hF, RESPONSE_DONE, 32'hF, "CONTROL hold all");
+    wait_drained(4'hF);
+    for (int address = 0; address < 256; address++) begin
+      if (used[address]) begin
+        table_write_all(8'(address), entries[address]);
+      end
+    end
+    if (release_hold) begin
+      expect_write(REG_CONTROL, 32'h0, RESPONSE_DONE, 32'h0, "CONTROL release");
+    end
+  endtask
+
+  task automatic load_standard_table(bit release_hold = 1);
+    logic [63:0] entries [256];
+    bit used [256];
+    for (int address = 0; address < 256; address++) begin
+      used[address] = 0;
+      entries[address] = '0;
+    end
+    for (int layer = 0; layer < 8; layer++) begin
+      for (int coarse = 0; coarse < 2; coarse++) begin
+        if (roif_traffic::standard_used(layer, coarse)) begin
+          entries[{3'(layer), 5'(coarse)}] = roif_traffic::standard_entry(layer, coarse);
+          used[{3'(layer), 5'(coarse)}] = 1;
+        end
+      end
+    end
+    load_table(entries, used, release_hold);
+  endtask
+
+  // Waiting for the traffic to finish
+  task automatic wait_records(int timeout_cycles);
+    int waited;
+    waited = 0;
+    while ((expected.size() > 0 || beat_phase) && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (expected.size() > 0) begin
+      fail($sformatf("%0d records missing after %0d cycles, next wanted %s", expected.size(),
+                     timeout_cycles, describe_record(expected[0])));
+      expected.delete();
+    end
+  endtask
+
+  // No record may follow the last expected one
+  task automatic expect_quiet(int cycles);
+    int seen;
+    seen = records_total;
+    core_wait(cycles);
+    if (records_total != seen) begin
+      fail($sformatf("%0d records arrived that no descriptor asked for", records_total - seen));
+    end
+    if (!traffic.source_a.idle() || !traffic.source_b.idle() || !traffic.source_roi.idle()) begin
+      fail($sformatf("inputs not taken: %0d words on A, %0d on B, %0d descriptors",
+                     traffic.source_a.waiting(), traffic.source_b.waiting(),
+                     traffic.source_roi.waiting()));
+    end
+  endtask
+
+  // Counters against the model and the port counts since the last core reset
+  task automatic check_counters();
+    logic [31:0] want [8];
+    string names [8];
+    want[0] = traffic.model.events;
+    want[1] = traffic.source_roi.accepted - roi_accepted_base;
+    want[2] = records_since_reset;
+    want[3] = traffic.model.dropped_hits;
+    want[4] = traffic.model.protocol_errors;
+    want[5] = traffic.model.marker_mismatches;
+    want[6] = traffic.model.stale_descriptors;
+    want[7] = traffic.model.discarded_words;
+    names = '{"EVENTS", "DESCRIPTORS", "RECORDS", "DROPPED_HITS", "PROTOCOL_ERRORS",
+              "MARKER_MISMATCHES", "STALE_DESCRIPTORS", "DISCARDED_WORDS"};
+    for (int i = 0; i < 8; i++) begin
+      expect_read(8'(REG_EVENTS + i), RESPONSE_DONE, want[i] & 32'hFFFF, names[i]);
+    end
+  endtask
+
+  // Resets
+  task automatic start_core_reset();
+    @(posedge clk);
+    #3;
+    rst_n = 1'b0;
+    core_reset_window = 1;
+    first_transfer_watch = 0;
+    expected.delete();
+    beat_phase = 0;
+    record_held = 0;
+    records_since_reset = 0;
+    roi_accepted_base = traffic.source_roi.accepted;
+
+    traffic.restart_model();
+    control_written = '0;
+    data_low_written = '0;
+    data_high_written = '0;
+  endtask
+
+  task automatic end_core_reset();
+    @(posedge clk);
+    #1;
+    rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    first_roi_cycle = -1;
+    first_a_cycle = -1;
+    first_b_cycle = -1;
+    first_transfer_watch = 1;
+  endtask
+
+  // Each port waiting with valid high must transfer on the first edge that the
+  // reset allows: released on the third edge, ready at the fourth.
+  function automatic void check_first(string port, longint taken);
+    longint edges;
+    edges = taken - core_release_cycle;
+    if (taken < 0 || edges < 4 || edges > 5) begin
+      fail($sformatf("first transfer on %s after reset %0d edges after rst_n rose, wanted 4 or 5",
+                     port, (taken < 0) ? -1 : edges));
+    end
+  endfunction
+
+  task automatic check_first_transfers(bit roi, bit stream_a, bit stream_b);
+    core_wait(8);
+    first_transfer_watch = 0;
+    $display("first transfers, edges after rst_n rose: roi_in %0d, hit_a %0d, hit_b %0d",
+             first_roi_cycle - core_release_cycle, first_a_cycle - core_release_cycle,
+             first_b_cycle - core_release_cycle);
+    if (roi) begin
+      check_first("roi_in", first_roi_cycle);
+    end
+    if (stream_a) begin
+      check_first("hit_a", first_a_cycle);
+    end
+    if (stream_b) begin
+      check_first("hit_b", first_b_cycle);
+    end
+  endtask
+
+  task automatic start_ring_reset();
+    ring_rst_n = 1'b0;
+    ring_reset_window = 1;
+    response_expected = 0;
+  endtask
+
+  task automatic end_ring_reset();
+    @(posedge ring_clk);
+    #1;
+    ring_rst_n = 1'b1;
+    ring_release_cycle = ring_cycle;
+  endtask
+
+  // Both resets for six ring cycles
+  task automatic bring_up();
+    start_core_reset();
+    start_ring_reset();
+    repeat (6) begin
+      @(posedge ring_clk);
+    end
+    end_ring_reset();
+    end_core_reset();
+    first_transfer_watch = 0;
+    core_wait(6);
+
+    // The ring side learns of the core's release through a synchronizer, so
+    // the first command waits a few ring cycles
+    while (ring_cycle < ring_release_cycle + 10) begin
+      @(posedge ring_clk);
+    end
+  endtask
+
+  function automatic void expect_model(string what, int got, int want);
+    if (got != want) begin
+      fail($sformatf("bench model: %s is %0d, the scenario gives %0d", what, got, want));
+    end
+  endfunction
+
+  // Run workload
+  task automatic run_workload();
+    localparam int ROIS = 128;
+    bring_up();
+    load_standard_table();
+    traffic.push_alignment(8'h1F, 0, 0);
+    traffic.push_full_event(8'h20, 64, 0);
+    model_update();
+    wait_sealed(8'h20);
+
+    // Descriptor i reads bank i mod 8, so the RoIs in flight never share a bank
+    for (int i = 0; i < ROIS; i++) begin
+      traffic.push_descriptor(traffic.random_roi(8'h20, i, i == ROIS - 1, i % 8, 0, 64), 0);
+    end
+    model_update();
+    wait_records(20000);
+    if (records_since_reset == ROIS) begin
+      $display("FIGURE roi_interval_cycles %0.2f",
+               real'(last_record_cycle - first_record_cycle) / real'(ROIS - 1));
+    end else begin
+      fail($sformatf("workload gave %0d records of %0d, no figure", records_since_reset, ROIS));
+    end
+    expect_quiet(200);
+    check_counters();
+  endtask
+
+  // Run fresh
+  task automatic run_fresh();
+    localparam int EVENTS = 10;
+    int first_event;
+    int roi_base;
+    int junk_a;
+    int junk_b;
+    bring_up();
+    load_standard_table();
+    record_ready_percent = 70;
+
+    // Event numbers wrap past 255
+    first_event = 8'hFA;
+    junk_a = random_below(4);
+    junk_b = random_below(4);
+    traffic.push_alignment(first_event - 1, junk_a, junk_b);
+    roi_base = 0;
+    for (int e = 0; e < EVENTS; e++) begin
+      traffic.push_random_event(8'(first_event + e), 200, 12, e == 4, 25, 35, 30, roi_base);
+      roi_base += 16;
+    end
+    model_update();
+    wait_records(60000);
+    if (records_since_reset > 1) begin
+      $display("FIGURE fresh_interval_cycles %0.2f",
+               real'(last_record_cycle - first_record_cycle) / real'(records_since_reset - 1));
+    end
+    expect_quiet(200);
+    check_counters();
+    expect_model("PROTOCOL_ERRORS", traffic.model.protocol_errors, 1);
+  endtask
+
+  // Run events
+
+  task automatic run_events();
+    int discarded_a46;
+    int discarded_b49;
+    bring_up();
+    load_standard_table();
+    record_ready_percent = 80;
+    traffic.push_alignment(8'h3F, 3, 1);
+
+    // 40: an event with no RoI here gets one empty descriptor
+    traffic.push_some_hits(0, 4);
+    traffic.push_some_hits(1, 3);
+    traffic.push_marker(0, 8'h40, 0);
+    traffic.push_marker(1, 8'h40, 2);
+    traffic.push_descriptor(descriptor(8'h40, 1, 1, 0, 0, 0, 0, 0), 0);
+
+    // 41: no hits at all
+    traffic.push_marker(0, 8'h41, 0);
+    traffic.push_marker(1, 8'h41, 0);
+    traffic.push_descriptor(descriptor(8'h41, 2, 0, 0, 0, 5, 3, 1), 0);
+    traffic.push_descriptor(descriptor(8'h41, 3, 1, 3, 0, 0, -3, 2), 0);
+
+    // 42: the last flag never comes
+    traffic.push_bank_hits(0, 1, 6, 0);
+    traffic.push_bank_hits(1, 1, 6, 0);
+    traffic.push_some_hits(0, 5);
+    traffic.push_marker(0, 8'h42, 0);
+    traffic.push_marker(1, 8'h42, 0);
+    traffic.push_descriptor(descriptor(8'h42, 4, 0, 1, 0, 12, 7, 0), 0);
+    traffic.push_descriptor(descriptor(8'h42, 5, 0, 1, 4, 4, -40, 0), 0);
+    traffic.push_descriptor(descriptor(8'h42, 6, 0, 1, 6, 6, 0, 3), 0);
+
+    // 43 ends 42. Ranges past the committed hits and past 255, written
+    // slowly while its descriptors already wait at the head.
+    traffic.push_bank_hits(0, 2, 5, 60);
+    traffic.push_bank_hits(1, 2, 5, 60);
+    traffic.push_bank_hits(0, 6, 128, 10);
+    traffic.push_bank_hits(1, 6, 128, 10);
+    traffic.push_marker(0, 8'h43, 4);
+    traffic.push_marker(1, 8'h43, 9);
+    traffic.push_descriptor(descriptor(8'h43, 7, 0, 2, 5, 10, 1, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 8, 0, 2, 12, 3, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 9, 0, 2, 10, 0, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 10, 0, 6, 250, 10, -7, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 11, 0, 6, 200, 100, 11, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 12, 0, 6, 0, 255, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 13, 0, 6, 255, 1, 0, 1), 0);
+    traffic.push_descriptor(descriptor(8'h43, 14, 0, 3, 0, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h43, 15, 1, 2, 0, 10, -2, 0), 0);
+
+    // 44: 260 hits for bank 5, so the last two of each stream are dropped,
+    // and two stale descriptors among its own
+    traffic.push_bank_hits(0, 5, 130, 0);
+    traffic.push_bank_hits(1, 5, 130, 0);
+    traffic.push_bank_hits(0, 1, 3, 0);
+    traffic.push_bank_hits(1, 1, 2, 0);
+    traffic.push_marker(0, 8'h44, 0);
+    traffic.push_marker(1, 8'h44, 0);
+    traffic.push_descriptor(descriptor(8'h44, 16, 0, 5, 250, 6, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h44, 17, 0, 5, 255, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h44, 18, 0, 5, 254, 5, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h44, 19, 0, 1, 0, 5, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h42, 20, 0, 1, 0, 3, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h40, 21, 1, 0, 0, 3, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h44, 22, 1, 5, 0, 64, 5, 0), 0);
+
+    // 45 to 47: B loses marker 45, so 45 is dropped, A discards its hits of
+    // 46, and 47 is the next stored event
+    discarded_a46 = 4;
+    traffic.push_some_hits(0, 5);
+    traffic.push_some_hits(1, 3);
+    traffic.push_marker(0, 8'h45, 0);
+    traffic.push_some_hits(0, discarded_a46);
+    traffic.push_some_hits(1, 4);
+    traffic.push_marker(0, 8'h46, 0);
+    traffic.push_marker(1, 8'h46, 0);
+    traffic.push_bank_hits(0, 4, 6, 0);
+    traffic.push_bank_hits(1, 4, 5, 0);
+    traffic.push_marker(0, 8'h47, 0);
+    traffic.push_marker(1, 8'h47, 0);
+    traffic.push_descriptor(descriptor(8'h45, 23, 1, 0, 0, 2, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h46, 24, 1, 0, 0, 2, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h47, 25, 0, 4, 0, 11, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h47, 26, 1, 4, 3, 4, 9, 0), 0);
+
+    // 48 to 50: A loses marker 48, B discards its hits of 49. The dropped
+    // event still drops four hits of a full bank 0.
+    discarded_b49 = 3;
+    traffic.push_bank_hits(0, 1, 4, 0);
+    traffic.push_bank_hits(0, 0, 130, 0);
+    traffic.push_bank_hits(1, 2, 4, 0);
+    traffic.push_bank_hits(1, 0, 130, 0);
+    traffic.push_marker(1, 8'h48, 0);
+    traffic.push_bank_hits(0, 3, 2, 0);
+    traffic.push_some_hits(1, discarded_b49);
+    traffic.push_marker(0, 8'h49, 0);
+    traffic.push_marker(1, 8'h49, 0);
+    traffic.push_bank_hits(0, 7, 4, 0);
+    traffic.push_bank_hits(1, 7, 4, 0);
+    traffic.push_marker(0, 8'h50, 0);
+    traffic.push_marker(1, 8'h50, 0);
+    traffic.push_descriptor(descriptor(8'h48, 27, 1, 0, 0, 2, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h50, 28, 1, 7, 0, 8, 0, 0), 0);
+
+    // 51: B gives D2, 129 ahead of 51, so B is the older and realigns on 51;
+    // 52 is stored
+    traffic.push_some_hits(0, 3);
+    traffic.push_some_hits(1, 3);
+    traffic.push_marker(0, 8'h51, 0);
+    traffic.push_marker(1, 8'hD2, 0);
+    traffic.push_marker(1, 8'h51, 0);
+    traffic.push_bank_hits(0, 3, 5, 0);
+    traffic.push_bank_hits(1, 3, 5, 0);
+    traffic.push_marker(0, 8'h52, 0);
+    traffic.push_marker(1, 8'h52, 0);
+    traffic.push_descriptor(descriptor(8'h52, 29, 1, 3, 0, 10, 0, 0), 0);
+
+    // 53: B gives D3, 128 ahead of 53, so A is the older and realigns on D3;
+    // D4 is stored
+    traffic.push_some_hits(0, 2);
+    traffic.push_some_hits(1, 2);
+    traffic.push_marker(0, 8'h53, 0);
+    traffic.push_marker(1, 8'hD3, 0);
+    traffic.push_marker(0, 8'hD3, 0);
+    traffic.push_bank_hits(0, 6, 3, 0);
+    traffic.push_bank_hits(1, 6, 4, 0);
+    traffic.push_marker(0, 8'hD4, 0);
+    traffic.push_marker(1, 8'hD4, 0);
+    model_update();
+
+    // D4 counts as older than 52, so its descriptors may only reach the head
+    // once 52 has been released, or they would be stale
+    expect_model("records before D4", expected.size(), 29);
+    wait_records(40000);
+    traffic.push_descriptor(descriptor(8'hD4, 30, 0, 6, 0, 7, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'hD4, 31, 1, 6, 2, 3, 0, 0), 0);
+    model_update();
+
+    // The scenario as worked out by hand
+    expect_model("records", expected.size(), 2);
+    expect_model("EVENTS", traffic.model.events, 9);
+    expect_model("PROTOCOL_ERRORS", traffic.model.protocol_errors, 1);
+    expect_model("MARKER_MISMATCHES", traffic.model.marker_mismatches, 4);
+    expect_model("STALE_DESCRIPTORS", traffic.model.stale_descriptors, 5);
+    expect_model("DROPPED_HITS", traffic.model.dropped_hits, 8);
+    expect_model("DISCARDED_WORDS", traffic.model.discarded_words,
+                 4 + discarded_a46 + discarded_b49);
+
+    wait_records(40000);
+    expect_quiet(300);
+    check_counters();
+  endtask
+
+  // Run numbering
+  task automatic run_numbering();
+    logic [31:0] hits_a [$];
+    logic [31:0] hits_b [$];
+    logic [31:0] template_a [$];
+    logic [31:0] template_b [$];
+    logic [47:0] template_rois [$];
+    stored_event stored;
+    int variants;
+    int per_variant;
+    int base;
+    bring_up();
+    load_standard_table();
+    record_ready_percent = 90;
+    traffic.push_alignment(8'h7F, 2, 0);
+
+    // The example of the interface: a2 at bank 3 address 0, b2 at address 1,
+    // with B well ahead of A
+    hits_a = '{hit_word(1, 0, 1, 2000, 1), hit_word(3, 2, 0, 1500, 2)};
+    hits_b = '{hit_word(5, 6, 0, 1800, 3), hit_word(3, 1, 1, 2500, 4)};
+    stored = number_hits(hits_a, hits_b);
+    if (stored.words[3][0] !== hits_a[1] || stored.words[3][1] !== hits_b[1]) begin
+      fail("bench model numbers the example of the interface wrongly");
+    end
+    traffic.push_word(0, hits_a[0], 12);
+    traffic.push_word(0, hits_a[1], 3);
+    traffic.push_word(1, hits_b[0], 0);
+    traffic.push_word(1, hits_b[1], 0);
+    traffic.push_marker(0, 8'h80, 0);
+    traffic.push_marker(1, 8'h80, 0);
+    traffic.push_descriptor(descriptor(8'h80, 0, 0, 3, 0, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h80, 1, 0, 3, 1, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h80, 2, 0, 1, 0, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h80, 3, 0, 5, 0, 1, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h80, 4, 1, 3, 0, 2, 0, 0), 0);
+
+    // One set of stream contents, A shorter than B, both writing banks 2 and
+    // 4. The z values sit near the window ends.
+    for (int i = 0; i < 36; i++) begin
+      int bank;
+      int layer;
+      int coarse;
+      int z;
+      logic [63:0] entry;
+      if (i < 14) begin
+        bank = (i % 5 == 4) ? 7 : ((i % 2) ? 2 : 4);
+      end else begin
+        bank = (i % 3) ? 2 : 4;
+      end
+      layer = random_below(8);
+      coarse = traffic.random_coarse(layer);
+      entry = roif_traffic::standard_entry(layer, coarse);
+      z = random_chance(50) ? int'(entry[23:12]) : int'(entry[11:0]);
+      z = z + random_range(-200, 200);
+      z = (z < 0) ? 0 : ((z > 4095) ? 4095 : z);
+      if (i < 14) begin
+        template_a.push_back(hit_word(bank, layer, coarse, z, random_below(256)));
+      end else begin
+        template_b.push_back(hit_word(bank, layer, coarse, z, random_below(256)));
+      end
+    end
+    stored = number_hits(template_a, template_b);
+
+    // One descriptor per hit of banks 2 and 4, its offset putting the hit
+    // just inside or just outside the nearer window end
+    for (int bank = 2; bank <= 4; bank += 2) begin
+      for (int address = 0; address < stored.count[bank]; address++) begin
+        logic [31:0] hit;
+        logic [63:0] entry;
+        int z;
+        int z_low;
+        int z_high;
+        int target;
+        int offset;
+        hit = stored.words[bank][address];
+        entry = roif_traffic::standard_entry(hit[27:25], hit[20]);
+        z = int'(hit[19:8]);
+        z_low = int'(entry[23:12]);
+        z_high = int'(entry[11:0]);
+        if (z - z_low < z_high - z) begin
+          target = (address % 2) ? z_low - 1 : z_low;
+        end else begin
+          target = (address % 2) ? z_high + 1 : z_high;
+        end
+        offset = target - z;
+        if (offset < -512 || offset > 511) begin
+          offset = random_range(-20, 20);
+        end
+        template_rois.push_back(descriptor(0, template_rois.size(), 0, bank, address, 1,
+                                           offset, address % 4));
+      end
+    end
+    template_rois.push_back(descriptor(0, template_rois.size(), 0, 2, 0, stored.count[2], 13, 0));
+    template_rois.push_back(descriptor(0, template_rois.size(), 0, 4, 3, 10, -13, 0));
+    template_rois.push_back(descriptor(0, template_rois.size(), 1, 7, 0, stored.count[7], 0, 0));
+    per_variant = template_rois.size();
+
+    // The same contents with no gaps, gaps on A, gaps on B, gaps on both
+    variants = 4;
+    for (int v = 0; v < variants; v++) begin
+      int gap_a;
+      int gap_b;
+      gap_a = (v == 1 || v == 3) ? 60 : 0;
+      gap_b = (v == 2 || v == 3) ? 60 : 0;
+      traffic.push_hits(0, template_a, gap_a, 9);
+      traffic.push_hits(1, template_b, gap_b, 9);
+      traffic.push_marker(0, 8'h81 + v, gap_a / 10);
+      traffic.push_marker(1, 8'h81 + v, gap_b / 10);
+      foreach (template_rois[i]) begin
+        logic [47:0] roi;
+        roi = template_rois[i];
+        roi[47:40] = 8'h81 + v;
+        traffic.push_descriptor(roi, 0);
+      end
+    end
+    model_update();
+    wait_records(40000);
+    expect_quiet(200);
+
+    // Records of the four timings must agree in everything but the event number
+    base = received.size() - variants * per_variant;
+    if (base < 0) begin
+      fail("numbering: too few records to compare the timings");
+    end else begin
+      for (int v = 1; v < variants; v++) begin
+        for (int i = 0; i < per_variant; i++) begin
+          logic [127:0] first;
+          logic [127:0] other;
+          first = received[base + i];
+          other = received[base + v * per_variant + i];
+          if (first[119:0] !== other[119:0]) begin
+            fail($sformatf("numbering: record %0d of timing %0d differs from timing 0\n  %s\n  %s",
+                           i, v, describe_record(other), describe_record(first)));
+          end
+        end
+      end
+    end
+    check_counters();
+  endtask
+
+  // Run stall
+  task automatic run_stall();
+    localparam int ROIS = 300;
+    localparam int STALL = 3000;
+    longint stall_end;
+    int accepted;
+    bring_up();
+    load_standard_table();
+    traffic.push_alignment(8'h0F, 0, 0);
+    traffic.push_full_event(8'h10, 64, 0);
+    model_update();
+    wait_sealed(8'h10);
+
+    record_stall = 1;
+    for (int i = 0; i < ROIS; i++) begin
+      int bank;
+      int start;
+      bank = random_below(8);
+      start = random_below(62);
+      traffic.push_descriptor(traffic.random_roi(8'h10, i, i == ROIS - 1, bank, start,
+                                                 random_range(1, 4)), 0);
+    end
+    model_update();
+    core_wait(STALL);
+    stall_end = core_cycle;
+
+    // 128 records in the merge buffer and 68 descriptors waiting in the queue
+    // and its registers, with one more record at most in the output stage
+    accepted = traffic.source_roi.accepted - roi_accepted_base;
+    if (accepted < 196 || accepted > 197) begin
+      fail($sformatf("stall: %0d descriptors taken during the stall, wanted 196 or 197",
+                     accepted));
+    end
+    if (last_roi_accept_cycle > stall_end - 1000) begin
+      fail($sformatf("stall: a descriptor was taken %0d cycles before the stall ended",
+                     stall_end - last_roi_accept_cycle));
+    end
+    if (roi_blocked_samples == 0) begin
+      fail("stall: roi_in_ready never fell");
+    end
+    if (rec_out_valid !== 1'b1) begin
+      fail("stall: no record waiting on rec_out at the end of the stall");
+    end
+    if (records_since_reset != 0) begin
+      fail("stall: records went out while rec_out_ready was low");
+    end
+    $display("stall: %0d descriptors taken, roi_in_ready low for %0d cycles", accepted,
+             roi_blocked_samples);
+
+    record_stall = 0;
+    record_ready_percent = 50;
+    wait_records(20000);
+    expect_quiet(200);
+    check_counters();
+  endtask
+
+  // Run ring
+  task automatic check_register_defaults(string when);
+    expect_read(REG_ID, RESPONSE_DONE, ID_VALUE, {"ID ", when});
+    expect_read(REG_CONTROL, RESPONSE_DONE, 32'h0, {"CONTROL ", when});
+    expect_read(REG_STATUS, RESPONSE_DONE, 32'h0, {"STATUS ", when});
+    expect_read(REG_TABLE_ADDRESS, RESPONSE_DONE, 32'h0, {"TABLE_ADDRESS ", when});
+    expect_read(REG_TABLE_DATA_LOW, RESPONSE_DONE, 32'h0, {"TABLE_DATA_LOW ", when});
+    expect_read(REG_TABLE_DATA_HIGH, RESPONSE_DONE, 32'h0, {"TABLE_DATA_HIGH ", when});
+    expect_read(REG_TABLE_COMMAND, RESPONSE_DONE, 32'h0, {"TABLE_COMMAND ", when});
+    for (int i = 0; i < 8; i++) begin
+      expect_read(8'(REG_EVENTS + i), RESPONSE_DONE, 32'h0,
+                  $sformatf("counter %02h %s", REG_EVENTS + i, when));
+    end
+    data_low_written = '0;
+    data_high_written = '0;
+  endtask
+
+  task automatic run_ring();
+    longint release_ring_cycle;
+    logic [31:0] value;
+    logic [63:0] spare_entry;
+    logic [63:0] bogus;
+    logic [63:0] changed;
+    logic [7:0] busy_address;
+    int seen;
+    bring_up();
+
+    // Every register after reset
+    check_register_defaults("after reset");
+
+    // Writes answer with the value after the write, unused bits read 0
+    expect_write(REG_CONTROL, 32'hFFFF_FFF5, RESPONSE_DONE, 32'h5, "CONTROL write");
+    expect_read(REG_CONTROL, RESPONSE_DONE, 32'h5, "CONTROL read back");
+    expect_write(REG_TABLE_ADDRESS, 32'hFFFF_FD5A, RESPONSE_DONE, 32'h15A, "TABLE_ADDRESS write");
+    expect_read(REG_TABLE_ADDRESS, RESPONSE_DONE, 32'h15A, "TABLE_ADDRESS read back");
+    expect_write(REG_TABLE_DATA_LOW, 32'h1234_5678, RESPONSE_DONE, 32'h1234_5678,
+                 "TABLE_DATA_LOW write");
+    expect_read(REG_TABLE_DATA_LOW, RESPONSE_DONE, 32'h1234_5678, "TABLE_DATA_LOW read back");
+    expect_write(REG_TABLE_DATA_HIGH, 32'h9ABC_DEF0, RESPONSE_DONE, 32'h9ABC_DEF0,
+                 "TABLE_DATA_HIGH write");
+    expect_read(REG_TABLE_DATA_HIGH, RESPONSE_DONE, 32'h9ABC_DEF0, "TABLE_DATA_HIGH read back");
+
+    // Bad commands, addresses and lengths change nothing
+    expect_frame('{8'h30, 8'h00}, RESPONSE_BAD, 0, "unknown command 30");
+    expect_frame('{8'h00, 8'h01}, RESPONSE_BAD, 0, "unknown command 00");
+    expect_frame('{8'h11, 8'h00}, RESPONSE_BAD, 0, "unknown command 11");
+    expect_frame('{COMMAND_READ, 8'h07}, RESPONSE_BAD, 0, "read of address 07");
+    expect_frame('{COMMAND_READ, 8'h0F}, RESPONSE_BAD, 0, "read of address 0F");
+    expect_frame('{COMMAND_READ, 8'h18}, RESPONSE_BAD, 0, "read of address 18");
+    expect_frame('{COMMAND_READ, 8'hFF}, RESPONSE_BAD, 0, "read of address FF");
+    expect_frame('{COMMAND_WRITE, REG_ID, 8'h00, 8'h00, 8'h00, 8'h01}, RESPONSE_BAD, 0,
+                 "write to ID");
+    expect_frame('{COMMAND_WRITE, REG_STATUS, 8'h00, 8'h00, 8'h00, 8'h3F}, RESPONSE_BAD, 0,
+                 "write to STATUS");
+    expect_frame('{COMMAND_WRITE, REG_EVENTS, 8'h00, 8'h00, 8'h00, 8'h07}, RESPONSE_BAD, 0,
+                 "write to EVENTS");
+    expect_frame('{COMMAND_WRITE, REG_DISCARDED_WORDS, 8'h00, 8'h00, 8'h10, 8'h00},
+                 RESPONSE_BAD, 0, "write to DISCARDED_WORDS");
+    expect_frame('{COMMAND_WRITE, 8'h08, 8'h00, 8'h00, 8'h00, 8'h01}, RESPONSE_BAD, 0,
+                 "write to address 08");
+    expect_frame('{COMMAND_READ}, RESPONSE_BAD, 0, "read frame of one byte");
+    expect_frame('{COMMAND_READ, REG_CONTROL, 8'h00}, RESPONSE_BAD, 0,
+                 "read frame of three bytes");
+    expect_frame('{COMMAND_WRITE}, RESPONSE_BAD, 0, "write frame of one byte");
+    expect_frame('{COMMAND_WRITE, REG_CONTROL, 8'h00, 8'h00, 8'h0A}, RESPONSE_BAD, 0,
+                 "write frame of five bytes");
+    expect_frame('{COMMAND_WRITE, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h0A, 8'h00}, RESPONSE_BAD,
+                 0, "write frame of seven bytes");
+    expect_read(REG_CONTROL, RESPONSE_DONE, 32'h5, "CONTROL after bad frames");
+    expect_read(REG_ID, RESPONSE_DONE, ID_VALUE, "ID after bad frames");
+    expect_read(REG_STATUS, RESPONSE_DONE, 32'h5, "STATUS with engines 0 and 2 held");
+    expect_read(REG_EVENTS, RESPONSE_DONE, 32'h0, "EVENTS after bad frames");
+    expect_read(REG_DISCARDED_WORDS, RESPONSE_DONE, 32'h0, "DISCARDED_WORDS after bad frames");
+
+    // A frame that starts while a response is pending is ignored
+    ring_commands++;
+    response_done = 0;
+    response_expected = 1;
+    ring_send('{COMMAND_READ, REG_ID});
+    ring_send('{COMMAND_WRITE, REG_CONTROL, 8'h00, 8'h00, 8'h00, 8'h0A});
+    for (int i = 0; i < 40 && !response_done; i++) begin
+      @(ring_sample);
+      #0.1;
+    end
+    bench_log::check_response("read of ID with a second frame behind it", response_bytes[0],
+                              response_word(), RESPONSE_DONE, ID_VALUE);
+    repeat (40) begin
+      @(posedge ring_clk);
+    end
+    expect_read(REG_CONTROL, RESPONSE_DONE, 32'h5, "CONTROL after a frame sent during a response");
+
+    // Engine 1 is not held, so its table is refused and the data registers stay
+    expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_NOT_READY, 0, "table write, engine not held");
+    expect_write(REG_TABLE_COMMAND, 32'd2, RESPONSE_NOT_READY, 0, "table read, engine not held");
+    expect_read(REG_TABLE_DATA_LOW, RESPONSE_DONE, 32'h1234_5678, "TABLE_DATA_LOW after refusal");
+    expect_read(REG_TABLE_DATA_HIGH, RESPONSE_DONE, 32'h9ABC_DEF0,
+                "TABLE_DATA_HIGH after refusal");
+
+    // Engines 0 and 2 are held: a write and read back through engine 0
+    wait_drained(4'h5);
+    expect_write(REG_TABLE_ADDRESS, 32'h05A, RESPONSE_DONE, 32'h05A, "TABLE_ADDRESS engine 0");
+    expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_DONE, 0, "table write, engine 0 drained");
+    expect_write(REG_TABLE_DATA_LOW, 32'h0, RESPONSE_DONE, 32'h0, "TABLE_DATA_LOW clear");
+    expect_write(REG_TABLE_DATA_HIGH, 32'h0, RESPONSE_DONE, 32'h0, "TABLE_DATA_HIGH clear");
+
+    // Other command values are refused and neither read nor write the entry
+    expect_write(REG_TABLE_COMMAND, 32'd0, RESPONSE_NOT_READY, 0, "table command 0");
+    expect_write(REG_TABLE_COMMAND, 32'd3, RESPONSE_NOT_READY, 0, "table command 3");
+    expect_write(REG_TABLE_COMMAND, 32'h101, RESPONSE_NOT_READY, 0, "table command 101");
+    expect_read(REG_TABLE_DATA_LOW, RESPONSE_DONE, 32'h0, "TABLE_DATA_LOW after command 3");
+    expect_write(REG_TABLE_COMMAND, 32'd2, RESPONSE_DONE, 0, "table read, engine 0 drained");
+    expect_read(REG_TABLE_DATA_LOW, RESPONSE_DONE, 32'h1234_5678, "TABLE_DATA_LOW read back");
+    expect_read(REG_TABLE_DATA_HIGH, RESPONSE_DONE, 32'h9ABC_DEF0, "TABLE_DATA_HIGH read back");
+    data_low_written = 32'h1234_5678;
+    data_high_written = 32'h9ABC_DEF0;
+
+    // The standard table, read back from every engine in turn
+    load_standard_table(0);
+    for (int index = 0; index < 16; index++) begin
+      if (roif_traffic::standard_used(index / 2, index % 2)) begin
+        table_read_back(index % 4, {3'(index / 2), 5'(index % 2)},
+                        roif_traffic::standard_entry(index / 2, index % 2));
+      end
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      table_read_back(engine, 8'h21, roif_traffic::standard_entry(1, 1));
+    end
+    expect_write(REG_CONTROL, 32'h0, RESPONSE_DONE, 32'h0, "CONTROL release");
+
+    // Long RoIs keep the engines busy while the ring works. The last
+    // descriptor is held back so that the event stays sealed.
+    record_ready_percent = 80;
+    traffic.push_alignment(8'h2F, 0, 0);
+    traffic.push_full_event(8'h30, 128, 0);
+    for (int i = 0; i < 39; i++) begin
+      int start;
+      start = random_below(8);
+      traffic.push_descriptor(traffic.random_roi(8'h30, i, 0, i % 8, start, 120), 0);
+    end
+    model_update();
+    wait_sealed(8'h30);
+
+    // A busy engine refuses table access and its table stays as it was
+    busy_address = {3'd2, 5'd0};
+    bogus = table_entry(1, 40, 47, 0, 4095, '1);
+    expect_write(REG_TABLE_ADDRESS, {22'd0, 2'd2, busy_address}, RESPONSE_DONE,
+                 {22'd0, 2'd2, busy_address}, "TABLE_ADDRESS engine 2");
+    expect_write(REG_TABLE_DATA_LOW, bogus[31:0], RESPONSE_DONE, bogus[31:0], "TABLE_DATA_LOW");
+    expect_write(REG_TABLE_DATA_HIGH, bogus[63:32], RESPONSE_DONE, bogus[63:32],
+                 "TABLE_DATA_HIGH");
+    data_low_written = bogus[31:0];
+    data_high_written = bogus[63:32];
+    expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_NOT_READY, 0, "table write, engine 2 busy");
+    expect_write(REG_TABLE_COMMAND, 32'd2, RESPONSE_NOT_READY, 0, "table read, engine 2 busy");
+
+    // Hold engines 0 and 1 mid-traffic, wait for them to drain, then change
+    // and restore an entry of engine 0 while engines 2 and 3 go on
+    expect_write(REG_CONTROL, 32'h3, RESPONSE_DONE, 32'h3, "CONTROL hold 0 and 1");
+    wait_drained(4'h3);
+    read_status(value);
+    if (value[4] !== 1'b1 || value[15:8] !== 8'h30 || value[5] !== 1'b1) begin
+      fail($sformatf("STATUS %08h while event 30 is sealed, wanted sealed, aligned, event 30",
+                     value));
+    end
+    spare_entry = roif_traffic::standard_entry(2, 0);
+    expect_write(REG_TABLE_ADDRESS, {22'd0, 2'd0, busy_address}, RESPONSE_DONE,
+                 {22'd0, 2'd0, busy_address}, "TABLE_ADDRESS engine 0");
+    expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_DONE, 0, "table write, engine 0 drained");
+    table_read_back(0, busy_address, bogus);
+    expect_write(REG_TABLE_ADDRESS, {22'd0, 2'd0, busy_address}, RESPONSE_DONE,
+                 {22'd0, 2'd0, busy_address}, "TABLE_ADDRESS engine 0");
+    expect_write(REG_TABLE_DATA_LOW, spare_entry[31:0], RESPONSE_DONE, spare_entry[31:0],
+                 "TABLE_DATA_LOW");
+    expect_write(REG_TABLE_DATA_HIGH, spare_entry[63:32], RESPONSE_DONE, spare_entry[63:32],
+                 "TABLE_DATA_HIGH");
+    expect_write(REG_TABLE_COMMAND, 32'd1, RESPONSE_DONE, 0, "table restore, engine 0");
+    table_read_back(0, busy_address, spare_entry);
+    expect_write(REG_CONTROL, 32'h0, RESPONSE_DONE, 32'h0, "CONTROL release");
+    traffic.push_descriptor(descriptor(8'h30, 39, 1, 7, 0, 64, 0, 0), 0);
+    model_update();
+    wait_records(40000);
+    expect_quiet(100);
+    check_counters();
+
+    // With every engine held the head waits. A table change made then is
+    // seen by every RoI dispatched afterwards.
+    expect_write(REG_CONTROL, 32'hF, RESPONSE_DONE, 32'hF, "CONTROL hold all");
+    wait_drained(4'hF);
+    table_read_back(2, busy_address, spare_entry);
+    changed = table_entry(1, 10, 14, 500, 3500, 25'h155_5555);
+    table_write_all({3'd4, 5'd0}, changed);
+    // A stale descriptor and one with nothing to read need no engine, so
+    // their records go out while every engine is held
+    traffic.push_full_event(8'h31, 8, 0);
+    traffic.push_descriptor(descriptor(8'h30, 62, 0, 1, 0, 8, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h31, 63, 0, 2, 0, 0, 0, 0), 0);
+    for (int i = 0; i < 12; i++) begin
+      traffic.push_descriptor(descriptor(8'h31, 64 + i, i == 11, i % 8, 0, 8, random_offset(),
+                                         0), 0);
+    end
+    model_update();
+    seen = records_total;
+    wait_sealed(8'h31);
+    core_wait(300);
+    if (records_total != seen + 2 || rec_out_valid !== 1'b0) begin
+      fail($sformatf("%0d records went out while every engine was held, wanted 2",
+                     records_total - seen));
+    end
+    read_status(value);
+    if (value[3:0] !== 4'hF) begin
+      fail($sformatf("STATUS %08h with every engine held and idle", value));
+    end
+    expect_write(REG_CONTROL, 32'h0, RESPONSE_DONE, 32'h0, "CONTROL release");
+    wait_records(20000);
+    expect_quiet(100);
+    check_counters();
+
+    // A core reset clears the registers and keeps the tables. The ring may
+    // answer not ready for eight ring cycles after the release.
+    start_core_reset();
+    core_wait(10);
+    end_core_reset();
+    release_ring_cycle = ring_cycle;
+    while (ring_cycle < release_ring_cycle + 8) begin
+      @(posedge ring_clk);
+    end
+    first_transfer_watch = 0;
+    check_register_defaults("after core reset");
+    traffic.push_alignment(8'h3F, 1, 1);
+    traffic.push_full_event(8'h40, 4, 20);
+    for (int i = 0; i < 8; i++) begin
+      traffic.push_descriptor(descriptor(8'h40, i, i == 7, i, 0, 4, random_offset(), 0), 0);
+    end
+    model_update();
+    wait_records(20000);
+    expect_quiet(100);
+    check_counters();
+  endtask
+
+  // Run core_reset
+
+  // A descriptor waits on roi_in through the reset, so that the first cycle
+  // after it can be checked
+  task automatic core_reset_with_ring_checks(logic [47:0] waiting_roi);
+    start_core_reset();
+    if (traffic.source_roi.waiting() == 0) begin
+      traffic.push_descriptor(waiting_roi, 0);
+    end
+    core_wait(2);
+    expect_read(REG_ID, RESPONSE_NOT_READY, 0, "ID read during core reset");
+    expect_write(REG_CONTROL, 32'hF, RESPONSE_NOT_READY, 0, "CONTROL write during core reset");
+    end_core_reset();
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] hits_a [$];
+    logic [31:0] hits_b [$];
+    logic [31:0] saved_a [$];
+    logic [31:0] saved_b [$];
+    stored_event stored;
+    int base_a;
+    int base_b;
+    int waited;
+    bit ahead;
+    bring_up();
+    load_standard_table();
+    traffic.push_alignment(8'h5F, 0, 0);
+
+    // Reset 1 while the engines bin long RoIs and records trickle out
+    record_ready_percent = 30;
+    traffic.push_full_event(8'h60, 64, 0);
+    for (int i = 0; i < 24; i++) begin
+      traffic.push_descriptor(descriptor(8'h60, i, i == 23, i % 8, 0, 64, random_offset(), 0), 0);
+    end
+    traffic.push_full_event(8'h61, 16, 0);
+    for (int i = 0; i < 6; i++) begin
+      traffic.push_descriptor(descriptor(8'h61, 24 + i, i == 5, i, 0, 16, 0, 0), 0);
+    end
+    model_update();
+    waited = 0;
+    while (records_since_reset < 3 && waited < 20000) begin
+      core_wait(1);
+      waited++;
+    end
+    if (records_since_reset < 3) begin
+      fail("core_reset: no records before the first reset");
+    end
+    core_wait(20);
+    core_reset_with_ring_checks(descriptor(8'h60, 200, 0, 0, 0, 5, 0, 0));
+
+    // The streams still hold event 61, which the writer discards while it
+    // aligns on marker 61, so 62 is the first event stored. Small RoIs right
+    // after the reset show any histogram bit left over.
+    for (int i = 0; i < 8; i++) begin
+      hits_a.push_back(traffic.random_hit(i));
+      hits_b.push_back(traffic.random_hit(i));
+    end
+    repeat (24) begin
+      hits_a.push_back(traffic.random_hit(random_below(8)));
+      hits_b.push_back(traffic.random_hit(random_below(8)));
+    end
+    stored = number_hits(hits_a, hits_b);
+    traffic.push_hits(0, hits_a, 0, 1);
+    traffic.push_hits(1, hits_b, 0, 1);
+    traffic.push_marker(0, 8'h62, 0);
+    traffic.push_marker(1, 8'h62, 0);
+    traffic.push_descriptor(descriptor(8'h61, 201, 1, 1, 0, 4, 0, 0), 0);
+    traffic.push_small_rois(8'h62, 8, 202, stored);
+    for (int i = 0; i < 16; i++) begin
+      traffic.push_descriptor(descriptor(8'h62, 210 + i, i == 15, i % 8, 0, stored.count[i % 8],
+                                         random_offset(), 0), 0);
+    end
+
+    // Event 63 has 5 hits on A and 60 on B, so A gives its marker early and
+    // waits one event ahead while B is still sending
+    base_a = traffic.source_a.history.size();
+    base_b = traffic.source_b.history.size();
+    for (int e = 8'h63; e <= 8'h66; e++) begin
+      hits_a.delete();
+      hits_b.delete();
+      repeat ((e == 8'h63) ? 5 : 40) begin
+        hits_a.push_back(traffic.random_hit(random_below(8)));
+      end
+      repeat ((e == 8'h63) ? 60 : 40) begin
+        hits_b.push_back(traffic.random_hit(random_below(8)));
+      end
+      if (e == 8'h65) begin
+        saved_a = hits_a;
+        saved_b = hits_b;
+      end
+      traffic.push_hits(0, hits_a, 0, 1);
+      traffic.push_hits(1, hits_b, (e == 8'h63) ? 70 : 0, 8);
+      traffic.push_marker(0, e, 0);
+      traffic.push_marker(1, e, 0);
+    end
+    for (int i = 0; i < 6; i++) begin
+      traffic.push_descriptor(descriptor(8'h63, 300 + i, i == 5, i, 0, 6, 0, 0), 0);
+    end
+    model_update();
+    check_first_transfers(1, 1, 1);
+
+    // Reset 2 once A has given marker 63 and B is in the middle of its hits
+    record_ready_percent = 15;
+    waited = 0;
+    ahead = 0;
+    while (!ahead && waited < 20000) begin
+      core_wait(1);
+      waited++;
+      ahead = traffic.source_a.accepted > base_a + 5 && traffic.source_b.accepted > base_b + 10 &&
+              traffic.source_b.accepted < base_b + 50;
+    end
+    if (!ahead) begin
+      fail($sformatf("core_reset: stream A never got one event ahead (A %0d, B %0d words of 63)",
+                     traffic.source_a.accepted - base_a, traffic.source_b.accepted - base_b));
+    end
+    if (expected.size() == 0) begin
+      fail("core_reset: no record was on its way at the second reset");
+    end
+    core_reset_with_ring_checks(descriptor(8'h63, 400, 0, 2, 0, 5, 0, 0));
+
+    // A discards its hits of 64 and B the rest of 63 and all of 64, so both
+    // align on marker 64 and 65 is the first event stored
+    stored = number_hits(saved_a, saved_b);
+    traffic.push_descriptor(descriptor(8'h64, 401, 1, 3, 0, 5, 0, 0), 0);
+    traffic.push_small_rois(8'h65, 8, 402, stored);
+    traffic.push_descriptor(descriptor(8'h65, 410, 1, 5, 0, stored.count[5], 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h66, 411, 0, 6, 0, 30, 0, 0), 0);
+    traffic.push_descriptor(descriptor(8'h66, 412, 1, 0, 2, 9, 0, 0), 0);
+    model_update();
+    check_first_transfers(1, 1, 1);
+    record_ready_percent = 70;
+    wait_records(30000);
+    expect_quiet(100);
+    check_counters();
+  endtask
+
+  // Run ring_reset
+  task automatic ring_command_after_reset(string what);
+    // The first byte is sampled on the first ring edge after the release
+    while (ring_cycle < ring_release_cycle + 2) begin
+      @(posedge ring_clk);
+    end
+    ring_commands++;
+    response_done = 0;
+    response_expected = 1;
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b1;
+    ring_in_data = COMMAND_READ;
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = REG_ID;
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    for (int i = 0; i < 40 && !response_done; i++) begin
+      @(ring_sample);
+      #0.1;
+    end
+    if (!response_done) begin
+      fail({what, ": no response to a command in the first ring cycle after the reset"});
+      response_expected = 0;
+    end else begin
+      bench_log::check_response(what, response_bytes[0], response_word(), RESPONSE_DONE,
+                                ID_VALUE);
+    end
+  endtask
+
+  task automatic run_ring_reset();
+    int first_byte_cycle;
+    bring_up();
+    load_standard_table();
+    record_ready_percent = 60;
+    traffic.push_alignment(8'h0F, 0, 0);
+    for (int e = 0; e < 8; e++) begin
+      traffic.push_random_event(8'h10 + e, 160, 10, 0, 20, 20, 10, 16 * e);
+    end
+    model_update();
+    core_wait(400);
+
+    // Reset 1 cuts off a response after two bytes
+    ring_commands++;
+    response_done = 0;
+    response_expected = 1;
+    ring_send('{COMMAND_READ, REG_ID});
+    for (int i = 0; i < 40 && response_length < 2; i++) begin
+      @(ring_sample);
+      #0.1;
+    end
+    if (response_length < 2) begin
+      fail("ring_reset: the response to be cut off never started");
+    end
+    #13;
+    start_ring_reset();
+    // A frame sent during the reset is ignored
+    ring_send('{COMMAND_READ, REG_CONTROL});
+    repeat (3) begin
+      @(posedge ring_clk);
+    end
+    end_ring_reset();
+    ring_command_after_reset("ring reset during a response");
+    repeat (45) begin
+      @(posedge ring_clk);
+    end
+
+    // Reset 2 cuts a write frame after its third byte
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b1;
+    ring_in_data = COMMAND_WRITE;
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = REG_CONTROL;
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'h00;
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'h00;
+    #4;
+    start_ring_reset();
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'h00;
+    @(posedge ring_clk);
+    #1;
+    ring_in_data = 8'h0F;
+    @(posedge ring_clk);
+    #1;
+    ring_in_valid = 1'b0;
+    repeat (4) begin
+      @(posedge ring_clk);
+    end
+    end_ring_reset();
+    ring_command_after_reset("ring reset during a frame");
+    expect_read(REG_CONTROL, RESPONSE_DONE, 32'h0, "CONTROL after a write frame cut by reset");
+
+    wait_records(60000);
+    expect_quiet(100);
+    check_counters();
+  endtask
+
+  // Run vectors
+  function automatic bit read_hex_lines(string path, ref string lines [$]);
+    int handle;
+    string line;
+    lines.delete();
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      fail({"cannot open ", path});
+      return 0;
+    end
+    while ($fgets(line, handle) > 0) begin
+      int last;
+      last = line.len() - 1;
+      while (last >= 0 && (line[last] == 8'h0A || line[last] == 8'h0D || line[last] == 8'h20)) begin
+        last--;
+      end
+      if (last < 0 || line[0] == 8'h23) begin
+        continue;
+      end
+      lines.push_back(line.substr(0, last));
+    end
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic run_case(string name);
+    string lines [$];
+    string folder;
+    logic [63:0] entries [256];
+    bit used [256];
+    logic [127:0] file_records [$];
+    logic [63:0] value;
+    logic [63:0] other;
+    int count;
+    folder = {"tests/cases/", name, "/"};
+    $display("case %s", name);
+    watchdog_cycles = core_cycle + 400000;
+    for (int address = 0; address < 256; address++) begin
+      used[address] = 0;
+      entries[address] = '0;
+    end
+
+    // Table, streams, descriptors and records
+    if (!read_hex_lines({folder, "table.hex"}, lines)) begin
+      return;
+    end
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h %h", value, other) != 2 || value > 255) begin
+        fail($sformatf("%stable.hex: cannot read line '%s'", folder, lines[i]));
+      end else begin
+        entries[value[7:0]] = other;
+        used[value[7:0]] = 1;
+      end
+    end
+    bring_up();
+    traffic.model = new();
+    load_table(entries, used);
+    record_ready_percent = 70;
+
+    if (!read_hex_lines({folder, "stream_a.hex"}, lines)) begin
+      return;
+    end
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h", value) != 1) begin
+        fail($sformatf("%sstream_a.hex: cannot read line '%s'", folder, lines[i]));
+      end
+      traffic.push_word(0, value[31:0], random_chance(20) ? random_range(1, 4) : 0);
+    end
+    if (!read_hex_lines({folder, "stream_b.hex"}, lines)) begin
+      return;
+    end
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h", value) != 1) begin
+        fail($sformatf("%sstream_b.hex: cannot read line '%s'", folder, lines[i]));
+      end
+      traffic.push_word(1, value[31:0], random_chance(20) ? random_range(1, 4) : 0);
+    end
+    if (!read_hex_lines({folder, "descriptors.hex"}, lines)) begin
+      return;
+    end
+    foreach (lines[i]) begin
+      if ($sscanf(lines[i], "%h", value) != 1) begin
+        fail($sformatf("%sdescriptors.hex: cannot read line '%s'", folder, lines[i]));
+      end
+      traffic.push_descriptor(value[47:0], random_chance(20) ? random_range(1, 4) : 0);
+    end
+    if (!read_hex_lines({folder, "records.hex"}, lines)) begin
+      return;
+    end
+    if (lines.size() % 2 != 0) begin
+      fail($sformatf("%srecords.hex has an odd number of beats", folder));
+    end
+    for (int i = 0; i + 1 < lines.size(); i += 2) begin
+      if ($sscanf(lines[i], "%h", value) != 1 || $sscanf(lines[i + 1], "%h", other) != 1) begin
+        fail($sformatf("%srecords.hex: cannot read beats '%s' '%s'", folder, lines[i],
+                       lines[i + 1]));
+      end
+      file_records.push_back({value, other});
+    end
+
+    // The bench's own model must agree with the case
+    traffic.model.process();
+    if (traffic.model.error_text != "") begin
+      fail({"case ", name, ": ", traffic.model.error_text});
+    end
+    if (traffic.model.expected.size() != file_records.size()) begin
+      fail($sformatf("case %s: bench model gives %0d records, records.hex %0d", name,
+                     traffic.model.expected.size(), file_records.size()));
+    end
+    count = 0;
+    foreach (file_records[i]) begin
+      if (i < traffic.model.expected.size() && traffic.model.expected[i] !== file_records[i] &&
+          count < 3) begin
+        count++;
+        fail($sformatf("case %s: bench model and records.hex differ at %0d\n  model %s\n  case  %s",
+                       name, i, describe_record(traffic.model.expected[i]),
+                       describe_record(file_records[i])));
+      end
+    end
+    traffic.model.expected.delete();
+    foreach (file_records[i]) begin
+      expected.push_back(file_records[i]);
+    end
+    wait_records(20000 + 40 * file_records.size() +
+                 2 * (traffic.source_a.waiting() + traffic.source_b.waiting()));
+    expect_quiet(200);
+    check_counters();
+  endtask
+
+  task automatic run_vectors();
+    string list;
+    int start;
+    if (!$value$plusargs("cases=%s", list) || list.len() == 0) begin
+      fail("vectors: no +cases=NAME[,NAME] given");
+      return;
+    end
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == 8'h2C) begin
+        if (i > start) begin
+          run_case(list.substr(start, i - 1));
+        end
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // Run selection
+  initial begin
+    ring_commands = 0;
+    records_total = 0;
+    records_since_reset = 0;
+    roi_accepted_base = 0;
+    record_ready_percent = 100;
+    record_stall = 0;
+    core_reset_window = 1;
+    ring_reset_window = 1;
+    first_transfer_watch = 0;
+    beat_phase = 0;
+    record_held = 0;
+    response_expected = 0;
+    response_done = 0;
+    response_length = 0;
+    frame_length = 0;
+    frame_last_cycle = 0;
+    control_written = '0;
+    data_low_written = '0;
+    data_high_written = '0;
+    last_roi_accept_cycle = 0;
+    roi_blocked_samples = 0;
+    first_record_cycle = 0;
+    last_record_cycle = 0;
+    taken_roi = 0;
+    taken_a = 0;
+    taken_b = 0;
+
+    // Both resets start high and fall at 1 ns, so that flip-flops with an
+    // asynchronous reset see an edge whatever state they start in
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    roi_in_valid = 1'b0;
+    roi_in_data = '0;
+    hit_a_valid = 1'b0;
+    hit_a_data = '0;
+    hit_b_valid = 1'b0;
+    hit_b_data = '0;
+    rec_out_ready = 1'b0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    trace_ring = $test$plusargs("trace_ring");
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    traffic = new(seed);
+    timing = new(seed ^ 32'h3C3C_A5A5);
+    #1;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    $display("roif_tb: test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    // A reset synchronizer that starts low gives no falling edge to the
+    // flip-flops behind it, which then keep their start values in simulation.
+    // A second reset after the first has been released reaches all of them.
+    bring_up();
+
+    case (test_name)
+      "workload": run_workload();
+      "fresh": run_fresh();
+      "events": run_events();
+      "numbering": run_numbering();
+      "stall": run_stall();
+      "ring": run_ring();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "vectors": run_vectors();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+endmodule
