@@ -370,8 +370,15 @@ When both markers of an event have been accepted:
   written into its bank. The sealed event's number is the markers' number, and
   each bank's committed count is the number of hits it holds (0 to 256).
 * With different numbers, the event is dropped and ``MARKER_MISMATCHES``
-  counts it. None of its hits is ever read. The writer then realigns the
-  streams as after a reset (below), with both markers already taken.
+  counts it. None of its hits is ever read. The writer waits until every hit
+  already accepted has been written, restarts the bank pointers, and then
+  realigns the streams as after a reset (below), with both markers already
+  taken. ``DROPPED_HITS`` still counts hits dropped for a full bank in a
+  dropped event.
+
+A marker lost on one stream is caught by the unequal numbers. The same marker
+lost on both streams is not: the two events then read as one, and the filler
+cannot tell. The source must never lose a marker on both streams.
 
 Alignment
 ~~~~~~~~~
@@ -389,6 +396,8 @@ is held. When both are held:
 
 Marker numbers are compared modulo 256: number ``m`` is older than ``n`` when
 ``(n - m) mod 256`` lies from 1 to 128, and newer when it lies from 129 to 255.
+When the two streams' markers lie exactly 128 apart, stream A's counts as the
+older one.
 
 A source therefore starts after a core reset by sending one marker on each
 stream, with the number of the event before its first one. Those markers
@@ -398,7 +407,9 @@ RoI descriptors and the dispatcher
 ----------------------------------
 
 Descriptors are taken strictly in arrival order. The descriptor queue holds 64
-of them, and ``roi_in_ready`` falls when it is full. Only the descriptor at
+of them, and four more wait in registers at its input and head, so 68
+descriptors can wait for a sequence number. ``roi_in_ready`` falls only when
+all 68 places are full. Only the descriptor at
 the head of the queue is judged, against the sealed event:
 
 .. list-table::
@@ -424,6 +435,11 @@ and a negative value counts as 0. Its status is clipped when ``n < count``,
 empty when ``n = 0``, and overflow when its bank dropped hits in the event. A
 descriptor with ``n = 0`` needs no engine, and its record is made at once.
 
+Once the sealed event's last-flagged descriptor has been dispatched, the head
+is not judged until the event is released. It is then judged against the next
+sealed event. A later descriptor of the same event therefore gets a stale
+record, and so does an older one, whatever the timing of the reads.
+
 The sealed event is released when all three hold:
 
 * either the descriptor with the last flag has been dispatched, or a newer
@@ -436,7 +452,10 @@ On release the bank pointers restart at 0, the seal is cleared, both streams
 are released, ``EVENTS`` counts one, and the next event can be written. Only
 one event is stored at a time, so a descriptor never reads hits of an event
 that is still being written or of an event that has been dropped. The RoI
-builder sends at least one descriptor per event. An event with no RoI in this
+builder sends at least one descriptor per event. Descriptors lost in a core
+reset are not replaced: an event whose descriptors were all lost stays sealed
+until the next newer descriptor reaches the head, which releases it and counts
+a protocol error. An event with no RoI in this
 detector half gets one descriptor with count 0 and the last flag, and its
 record has the empty status.
 
@@ -603,6 +622,8 @@ registers are in the core domain and are cleared by the core reset.
      - Hit words discarded while aligning
 
 Counters are 16 bits wide, wrap at 65,535 and read in bits 15:0.
+``DISCARDED_WORDS`` counts hit words only. Markers passed over while aligning
+are not counted.
 
 Pattern table access
 ~~~~~~~~~~~~~~~~~~~~
@@ -610,7 +631,9 @@ Pattern table access
 A write of 1 or 2 to ``TABLE_COMMAND`` is carried out only when the engine in
 ``TABLE_ADDRESS`` is drained, that is, its hold bit is set, the dispatcher has
 no RoI on its way to it, and it has finished every RoI it was given. Any other
-table command is answered with status not ready and changes nothing. A held
+table command is answered with status not ready and changes nothing. A
+write of any value other than 1 or 2 to ``TABLE_COMMAND`` is also answered
+not ready and changes nothing. A held
 engine gets no new RoI. While every engine is held, the head descriptor waits.
 The table contents are kept through both resets. A table write is seen by
 every RoI dispatched after the response.
@@ -634,19 +657,25 @@ clock after the pin rises.
        the merge buffer's bookkeeping, the sequence numbers, the register file
        and its counters. Descriptors, hits and records in flight are lost.
        While the core is in reset, ``roi_in_ready``, ``hit_a_ready``,
-       ``hit_b_ready`` and ``rec_out_valid`` are low, and ring commands are
-       answered with status not ready.
+       ``hit_b_ready`` and ``rec_out_valid`` are low. Ring commands are
+       answered with status not ready while the core is in reset and for up
+       to eight ``ring_clk`` cycles after its reset is released, while the
+       crossing reopens.
    * - ``ring_rst_n``
      - Clears the ring byte path and both sides of the ring crossing FIFOs.
        A frame being received is lost and a response being sent is cut off.
-       A register command in the core is finished but its response is
-       dropped. While the ring is in reset, ``ring_out_valid`` is low and
+       A register command that the core has already taken is finished but its
+       response is dropped. One still waiting in the crossing is dropped. While the ring is in reset, ``ring_out_valid`` is low and
        ``ring_in`` is ignored. The core's traffic is not disturbed.
 
-The ports of a domain may transfer from the first edge after the domain's
-reset is released: ``roi_in_ready`` and the hit streams' ready rise then,
-and the ring takes a command that starts on that edge. The bench sends a
-transfer in the first cycle that each ready allows after each reset.
+A domain's internal reset is released on the third edge of its clock after
+the pin rises. Each ready is driven from a register, so ``roi_in_ready`` and
+the hit streams' ready rise on the next edge, and the first transfer can take
+place on the edge after that: four or five ``clk`` edges after ``rst_n``
+rises, depending on where the pin's rise falls in the cycle. The ring takes a
+command whose first byte is sampled on the first ``ring_clk`` edge after
+``ring_rst_n`` is released. The testbench sends a transfer in the first cycle
+that each ready allows after each reset.
 
 A reset of one domain reaches the other side of each crossing FIFO through a
 synchronizer, on assertion as well as release, and clears that side
@@ -864,15 +893,20 @@ dispatcher sends ``roi_valid`` only against a credit. An engine starts with
 eight request credits, one for each entry of its request queue in the spine,
 and gets one back by ``req_credit`` whenever the queue passes a request to a
 bank. The engine accepts every hit returned, one per cycle at most, in request
-order. The merger holds one record for each engine. An engine starts with one
-record credit and gets it back by ``res_credit`` when the merger has stored the
-record.
+order. An engine starts with one record credit and gets it back by
+``res_credit`` when the merger has stored the record. ``res_seq`` and
+``res_record`` hold their values from the ``res_valid`` pulse until the
+``res_credit`` that answers it, and the merger writes both beats into its
+buffer straight from the port.
 
 ``roi_idle`` is high when the engine holds no RoI in its slot, fetch, binning
 or scoring, and no finished record waits for a credit. The register file takes
 an engine as drained when its hold bit is set, the dispatcher's RoI credit for
-it is present and ``roi_idle`` is high, all sampled on one edge. A
+it is present and ``roi_idle`` is high, all sampled on one edge. An
+engine lowers ``roi_idle`` no later than the ``roi_credit`` pulse that frees
+its slot, so that this test can never pass while an RoI is on its way. A
 ``cfg_valid`` that meets a busy engine is answered with ``cfg_refused``.
+``cfg_rdata`` is 0 with the answer to a write or a refused access.
 
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
