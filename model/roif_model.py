@@ -25,11 +25,6 @@ COUNTER_NAMES = (
 )
 
 
-class TimingDependent(Exception):
-    """The outcome of a descriptor depends on timing, so no record can be
-    expected from the stream contents alone."""
-
-
 # Formats
 
 def is_marker(word):
@@ -286,7 +281,6 @@ def run(stream_a, stream_b, descriptors, table, roads=ROADS_DEFAULT):
     counters["DESCRIPTORS"] = len(descriptors)
 
     sealed = writer.next_sealed()
-    following = None
     last_done = False
 
     def answer(descriptor, kind, status, slots):
@@ -294,10 +288,9 @@ def run(stream_a, stream_b, descriptors, table, roads=ROADS_DEFAULT):
         result.outcomes.append(kind)
 
     def release():
-        nonlocal sealed, following, last_done
+        nonlocal sealed, last_done
         counters["EVENTS"] += 1
-        sealed = following if following is not None else writer.next_sealed()
-        following = None
+        sealed = writer.next_sealed()
         last_done = False
 
     for index, descriptor in enumerate(descriptors):
@@ -308,22 +301,8 @@ def run(stream_a, stream_b, descriptors, table, roads=ROADS_DEFAULT):
             same = descriptor.event == sealed.number
             is_older = older(descriptor.event, sealed.number)
             if last_done:
-                # The event is released once its reads return, whether this
-                # descriptor has reached the head by then or not.
-                if following is None:
-                    following = writer.next_sealed()
-                if same:
-                    # It waits for the release and is judged again then.
-                    release()
-                    continue
-                if is_older:
-                    if following is None or not older(descriptor.event,
-                                                      following.number):
-                        raise TimingDependent(
-                            "%r is stale only until its event is released" % descriptor)
-                    counters["STALE_DESCRIPTORS"] += 1
-                    answer(descriptor, "stale", STATUS_STALE, [(0, 0, 0)] * 4)
-                    break
+                # Once the last descriptor is out, the head waits for the
+                # release and is judged against the next sealed event.
                 release()
                 continue
             if same:
