@@ -16,6 +16,9 @@ PNR := $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
 SIM_TOOL := poppy
 SIM := $(SIM_TOOL) sim
 
+# Four-state run of a file list, as $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIM) -f $(1) --top $(2) --seed $(3)
+
 # Equivalence, with its settings in the environment (see the script)
 EQUIV_TOOL := eqcheck
 EQUIV := tools/eqcheck/run.sh
