@@ -328,8 +328,8 @@ The result depends only on the set of hits, the offset and the table, never on
 the order of the hits or on timing.
 
 ``ROADS`` is the number of roads per engine, a parameter of ``road_engine``
-with a value from 48 to 96. Its value is given in the specification. All four
-engines are equal.
+with a value from 48 to 96. It is set to 96, the accepted value that brings
+the engine nearest its planned size. All four engines are equal.
 
 Hit streams and the hit writer
 ------------------------------
@@ -672,9 +672,11 @@ A domain's internal reset is released on the third edge of its clock after
 the pin rises. Each ready is driven from a register, so ``roi_in_ready`` and
 the hit streams' ready rise on the next edge, and the first transfer can take
 place on the edge after that: four or five ``clk`` edges after ``rst_n``
-rises, depending on where the pin's rise falls in the cycle. The ring takes a
-command whose first byte is sampled on the first ``ring_clk`` edge after
-``ring_rst_n`` is released. The testbench sends a transfer in the first cycle
+rises, depending on where the pin's rise falls in the cycle. In the same way,
+ring bytes sampled on the first three ``ring_clk`` edges after ``ring_rst_n``
+rises are ignored, and a command whose first byte is sampled on the fourth
+edge or later is taken. A frame that starts within those three edges and ends
+after them is not allowed. The testbench sends a transfer in the first cycle
 that each ready allows after each reset.
 
 A reset of one domain reaches the other side of each crossing FIFO through a

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who saw only the
+requirements and the plan, and who worked concrete cases through it. A second
+review of the plan, by reading alone, added the cases S1 to S5. Each row gives
+the failing case, its severity, the fix or the reason for none, and the test
+or run that covers it. Bench runs are named by their plusargs
+(Leafhopper-ROIF testbench).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Events were paired by counting last flags against marker pairs. An
+       event with no RoI in this half never released, and a lost flag or a
+       core reset shifted every later descriptor onto the previous event.
+     - serious
+     - Markers and descriptors carry an 8-bit event number. A newer
+       descriptor at the head ends the event (a protocol error without a last
+       flag). An event with no RoI gets one descriptor with count 0 and the
+       last flag, and an empty record.
+     - Bench runs ``test=events`` and ``test=core_reset``; Murphi model
+   * - R2
+     - The event was released once the last fetches returned, while writes
+       could still be queued, so old writes landed in the next event. Clipping
+       at the seal let an engine read ahead of the writer.
+     - serious
+     - Sealed only when both markers are in and every committed pointer
+       equals its write pointer. Dispatch only from a sealed event (S2), so
+       clipping always uses final counts. Release needs the seal, the last
+       descriptor dispatched or a newer one at the head, and every dispatched
+       hit returned.
+     - Bench run ``test=events``; Murphi model
+   * - R3
+     - A core reset cleared the core side of a ring FIFO at once while the
+       ring side learnt of it cycles later, so stale bytes left on the ring and
+       stale commands reached the register file.
+     - serious
+     - Each FIFO side is reset by either domain's reset, released by a
+       synchronizer on its own clock, with the acknowledge of S4.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``; the ring node's unit test; crossing check in sign-off
+   * - R4
+     - A ring write to a pattern table could land mid-RoI (a record from two
+       tables) or wait without bound behind busy engines.
+     - serious
+     - A hold bit per engine. A held engine gets no new RoI, and table access
+       is allowed only on a held, drained engine. Any other access is answered
+       not ready.
+     - Bench run ``test=ring``
+   * - R5
+     - Histogram buffers were cleared only after scoring, with gates shut in
+       reset, so the first RoI after reset or scan was binned over stale bits.
+     - serious
+     - The core reset clears both buffers, and the engine gives its first RoI
+       credit only when they are clear.
+     - Bench run ``test=core_reset`` (RoIs right after each reset)
+   * - R6
+     - An engine that took a new RoI only after closing the last one repeated
+       every 92 cycles, one RoI every 23 cycles over four engines.
+     - serious
+     - The engine takes its next RoI once the last request of the current
+       one is issued, with up to three RoIs in flight and each hit tagged with
+       its buffer.
+     - Bench run ``test=workload`` (``roi_interval_cycles``); engine unit test (occupancy)
+   * - R7
+     - One 64-hit RoI every 20 cycles reads 3.2 hits per cycle, more than the
+       two streams bring, and every event boundary drains the filler.
+     - serious
+     - The figure is defined for committed hits, no writes and RoIs in flight
+       on distinct banks. The specification states the input limit and the
+       per-event drain.
+     - Bench runs ``test=workload`` and ``test=fresh``
+   * - R8
+     - A 200 um vertical arm with only the RoI registers was a plain channel
+       five times the 40 um limit.
+     - serious
+     - The vertical arm's width follows the logic it holds (RoI input,
+       dispatcher and event control north; ring node, register file, resets
+       and test control south).
+     - Floorplan check in CI; layout picture
+   * - S1
+     - Addresses followed the cycle in which hits were accepted. A gap on
+       stream A, or a full write queue, swapped the addresses of two hits for
+       one bank, and a descriptor computed by the RoI builder, which cannot
+       see the west handshakes, read the wrong hit with a good status.
+     - serious
+     - Hits are numbered by position (A1, B1, A2, B2 and so on). The writer
+       holds the stream that is ahead until the other's word or marker
+       arrives.
+     - Bench run ``test=numbering``; vector case ``numbering_position``
+   * - S2
+     - Hits carry no event number, so before the markers arrive the
+       dispatcher cannot tell which event the banks hold. After a core reset a
+       sealed event's descriptor read the next event's hits, or released it
+       unread, and later events stayed misaligned.
+     - serious
+     - Dispatch only from a sealed event whose marker number equals the
+       descriptor's. An older descriptor gets a stale record at once, and
+       only a newer one ends the event.
+     - Bench runs ``test=events`` and ``test=core_reset``; Murphi model
+   * - S3
+     - After a core reset the two streams could stay one event apart for
+       ever, every later event mixing hits of two events, with only a flag
+       raised.
+     - serious
+     - After a core reset, and after unequal markers, the writer stores
+       nothing until both streams have passed markers with equal numbers,
+       discarding the older stream's words.
+     - Bench runs ``test=core_reset`` and ``test=events``; vector case ``marker_mismatch``
+   * - S4
+     - One domain's reset cleared FIFO flip-flops asynchronously in the
+       middle of the other domain's cycle, while that domain's logic sampled
+       them.
+     - serious
+     - The other domain's reset reaches each live side through a
+       synchronizer on assertion too and clears it synchronously. The reset
+       side stays closed until that clear is acknowledged.
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``; the ring node's unit test with late-capture synchronizers
+   * - S5
+     - Port budgets named no clock reference. Counted from the clock pin, an
+       insertion delay of several nanoseconds leaves no time for
+       ``roi_in_ready`` and the records, and inputs need nanoseconds of hold
+       padding.
+     - serious
+     - Budgets count from the mean clock arrival at the port registers. That
+       arrival is the latency that integration must give the neighbouring
+       logic, stated per corner in the hand-off constraints.
+     - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (not written yet)
+   * - M1
+     - Found by the Murphi model. When unequal markers drop an event while
+       writes are still queued, restarting the pointers at once counts a
+       late write into the next event, which then seals early and an engine
+       reads a dropped hit.
+     - serious
+     - The writer restarts the pointers only once every accepted hit has been
+       written.
+     - Murphi model (with the wait removed it fails); hit writer unit test
+       (marker mismatches with realignment)
+   * - M2
+     - Found by the Murphi model. Descriptors queued before a core reset are
+       lost, so an event stored after the reset whose descriptors were all
+       lost stays sealed, and both streams stay held, until a newer
+       descriptor arrives.
+     - minor
+     - None in the design. The interface states it: the next newer
+       descriptor releases the event and counts a protocol error.
+     - Murphi model (accepted state)
+   * - M3
+     - Found by the Murphi model. The same marker lost on both streams
+       merges two events under equal numbers, and the RoIs read the earlier
+       event's hits with a good status.
+     - minor
+     - None possible in the filler. The interface states that a source must
+       never lose a marker on both streams.
+     - Murphi model (restricted to one lost marker)
+   * - D1
+     - Found while building the dispatcher. A descriptor of the sealed event
+       that follows the event's last one was dispatched or answered stale
+       depending on how fast the event's hits came back.
+     - minor
+     - Once the last descriptor is out, the head waits for the release and
+       is judged against the next sealed event.
+     - Reference model self-test. No bench run forces the race yet.
+   * - D2
+     - Found at the first placement. The top's core domain held 4,916
+       flip-flops, more than its four scan chains of 1,000.
+     - serious
+     - Two-entry write queues, no record copies in the merger (the engine
+       holds its record until its credit returns) and one shared set of
+       assignment registers: 3,637 flip-flops.
+     - Floorplan check in CI (chain lengths)

@@ -1,0 +1,330 @@
+Leafhopper-ROIF specification
+=============================
+
+Leafhopper-ROIF is the region-of-interest road filler of the Level-2 trigger
+preprocessor, built in IHP SG13G2 at 137 MHz. For every Level-1 region of
+interest (RoI) it reads the RoI's tracker hits out of banked hit buffers, bins
+each hit into a road histogram (one bit per road and detector layer), and
+appends the four best roads, with their layer masks and scores, to the RoI
+record. The preprocessor die carries two fillers, one per detector half, and
+this design is one of them.
+
+The design has one top level, ``roif_top``, with four copies of one hardened
+partition, ``road_engine``. It holds 14 SRAM macros and was planned at about
+78,000 placed cells, 16,000 in each engine and 14,000 in the top. What is seen
+at the ports and registers, and every rule that decides an output, is given in
+the interface document (Leafhopper-ROIF interface). This document gives the
+structure, the clocking, the floorplan and the budgets.
+
+Data flow
+---------
+
+Hits arrive on two 32-bit streams at the west edge. The hit writer numbers
+them by stream position and sorts them by their bank field into eight
+single-port hit banks of 256 x 32, one event at a time. RoI descriptors arrive
+at the north edge and wait in the descriptor queue (64 x 64) until the
+dispatcher hands them to an idle engine. An engine fetches its RoI's hits
+through the 8-to-4 read crossbar, one hit per cycle, looks each hit up in its
+own pattern table (256 x 64), sets the matching bits of its histogram, and at
+the end of the RoI selects the four best roads. The record merger puts the
+finished records back into arrival order through its 256 x 64 buffer and sends
+them out of the east edge. A register ring on its own 25 MHz clock (south
+edge) loads the pattern tables and reads status and counters.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Unit
+     - Contents
+   * - ``roif_top``
+     - hit writer
+     - Input registers at the west edge, position numbering and stream
+       alignment, bank sort, eight write queues, write and committed pointers,
+       event sealing
+   * - ``roif_top``
+     - bank fabric
+     - Eight round-robin arbiters, one in-order request queue per engine, the
+       8-to-4 read crossbar, eight bank SRAMs (256 x 32)
+   * - ``roif_top``
+     - dispatcher
+     - RoI input registers at the north edge, descriptor queue (64 x 64),
+       head judging and clipping, engine assignment, event release
+   * - ``roif_top``
+     - record merger
+     - Sequence-ordered buffer (256 x 64, 128 records), output at the east
+       edge
+   * - ``roif_top``
+     - ring node
+     - Ring-clock byte path, two mixed-clock FIFOs, register file (control,
+       status, counters, pattern table access)
+   * - ``roif_top``
+     - reset control
+     - One reset synchronizer per clock domain, the engines' registered reset,
+       test-mode bypass
+   * - ``road_engine``
+     - fetch unit
+     - RoI input slot, read requests against credits, buffer tags
+   * - ``road_engine``
+     - hit unpacker
+     - Field extraction and z offset
+   * - ``road_engine``
+     - road lookup
+     - Pattern table (256 x 64), window test, road mask
+   * - ``road_engine``
+     - histogram
+     - Two buffers of ``ROADS`` x 8 bits, binning and clearing
+   * - ``road_engine``
+     - road scorer
+     - Per-road layer counts and best-four selection, four roads per cycle
+
+``ROADS`` is 96. At the first synthesis an engine came to 6,629 cells at 48
+roads, 7,811 at 64 and 10,251 at 96 (First synthesis of both levels, in the
+run records), so 96 is the accepted value nearest the planned 16,000. The
+engines' operation and cycle table are described in Road engine. The
+spine's units are described in Hit writer and bank fabric, Dispatcher and
+record merger, and Ring node.
+
+Events and ordering
+-------------------
+
+Only one event is held in the banks at a time. The writer fills the banks
+until both streams have given their end-of-event markers, the event is sealed
+once every write has reached its bank, and only then are its RoIs read. The
+next event's hits wait until the last RoI of the event has read its hits.
+This costs throughput on fresh traffic (see Throughput), and it buys three
+properties that the plan's overlapping scheme lacked:
+
+* a descriptor can only meet the event whose marker number equals its own,
+  so a reset, a lost last flag or a lost marker can never send a descriptor
+  to another event's hits with a good status;
+* reads and writes never meet on a bank, so no read can see an entry that is
+  still being written;
+* hit addresses follow from the stream contents alone, because hits are
+  numbered by position (A1, B1, A2, B2 and so on) rather than by the cycle in
+  which they arrive.
+
+After a core reset the writer stores nothing until both streams have passed
+markers with equal numbers. A source starts by sending one such marker on each
+stream. Markers with unequal numbers later on drop the event and realign the
+streams the same way.
+
+These rules were checked in a Murphi model of the messages before the spine
+RTL was written. The model, what it checks and what it leaves out are
+described in the model's own README.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 7.30 ns (func), 40 ns (shift)
+     - Everything but the ring byte path
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 40 ns
+     - Ring byte path and the ring side of its FIFOs
+
+The two clocks are asynchronous. The ring crossing uses two mixed-clock FIFOs
+of the token-ring form of Chelcea and Nowick ("Mixed-Clock FIFO", in
+Bridging the Gap between Asynchronous Design and Designers, the part on
+mixed-clock FIFOs), with the cell state held in flip-flops. Every synchronizer
+has three stages: the same document's table of mean time between failures
+(the part on metastability) gives days for two flip-flops and years for three.
+
+Setup uncertainty is 220 ps and hold uncertainty 50 ps in every mode. Setup is
+signed off at the slow corner (1.08 V, 125 C) and hold at the fast corner as
+well, with 5% on-chip variation.
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
+asserted asynchronously and released through a three-stage synchronizer. The
+engines get a registered copy of the core reset, released one edge later.
+Each side of a crossing FIFO is cleared by its own domain's reset, and by the
+other domain's reset through a synchronizer as a synchronous clear. The side
+that was reset stays closed until the other side has finished its clear. The
+effect of each reset on the ports is given in the interface document
+(Leafhopper-ROIF interface, Clocks and resets).
+
+There are two modes, ``func`` and ``shift``. The design has full scan, with
+``scan_en`` selecting shift and ``test_mode`` opening every clock gate and
+making the reset synchronizers transparent. Chains never mix clocks. There are
+21 chains of at most 1,000 flip-flops: four in each engine, four in the top's
+core domain and one in the ring domain.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 14 14 30
+
+   * - Group
+     - Edge
+     - Input
+     - Output
+     - Inside the block
+   * - RoI descriptors
+     - north
+     - 4.75 ns
+     - 4.75 ns
+     - 2.55 ns less the uncertainty
+   * - Hit streams A and B
+     - west
+     - 2.9 ns
+     - 2.9 ns
+     - 4.4 ns less the uncertainty
+   * - RoI records
+     - east
+     - 3.3 ns
+     - 3.3 ns
+     - 4.0 ns less the uncertainty
+   * - Register ring
+     - south
+     - 20 ns
+     - 20 ns
+     - 20 ns of the 40 ns ring period
+
+The RoI port is driven and sampled unregistered across the die, so its inputs
+and ``roi_in_ready`` are registered right at the north edge. Every port budget
+counts from the mean arrival of its clock at the port registers. That arrival
+is the clock latency that chip integration must give the neighbouring logic,
+at each corner, and the hand-off constraints state it.
+
+Road engine budgets
+~~~~~~~~~~~~~~~~~~~
+
+Every engine port is registered inside the engine, and every spine signal to
+or from an engine starts or ends in a spine register. One budget set serves
+all four placements. It is derived from the farthest placement, where a spine
+register at the crossing drives an engine port corner about 150 um away, with
+the engines' clock taps matched to 150 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Part of a spine-to-engine path at slow
+     - Estimate
+     - Budget
+   * - Spine register clock-to-output
+     - 0.5 ns
+     -
+   * - Wire and repeaters to the engine pin
+     - 0.8 ns
+     -
+   * - Tap mismatch between engine and spine
+     - 0.15 ns
+     -
+   * - Margin
+     - 1.55 ns
+     -
+   * - Engine input delay
+     -
+     - 3.0 ns
+
+The engine output budget is the same 3.0 ns, which leaves the spine 4.08 ns
+from the engine pin to its register after the 220 ps uncertainty. The minimum
+input delay of 0.2 ns covers the fastest spine register with the tap
+mismatch at the fast corner.
+
+Fetch latency
+~~~~~~~~~~~~~
+
+A hit reaches its engine six cycles after the request without contention,
+against the limit of seven. The interface document gives the pipeline edge by
+edge (Leafhopper-ROIF interface, Fetch latency). The spare cycle is kept for a
+repeater stage if placement needs one, and then it is added to every bank
+alike.
+
+Throughput
+----------
+
+An engine reads one hit per cycle and takes its next RoI as soon as the last
+request of the current one is issued, so up to three RoIs are in flight in one
+engine (one being fetched, one being binned, one being scored). It holds an
+RoI for at most its hit count plus ``ROADS/4`` cycles. With four engines and
+no bank conflicts (the hits committed, no writes during the measurement, and
+the RoIs being read at the same time on different banks) the filler sustains
+one 64-hit RoI every 20 cycles. The workload run of the testbench measures it
+as ``roi_interval_cycles``.
+
+Fresh traffic is limited by two things. The two streams bring at most two hits
+per cycle, so an event of ``H`` hits takes at least ``H/2`` cycles to write.
+Because the banks hold one event at a time, each event also costs a drain:
+the last RoI's reads, the release, and the seal of the next event (the last
+hits' way through the write queues). With 16 RoIs of 64 hits over 8 banks and
+1,024 hits in the event, the write alone takes 512 cycles and the reads of 16
+RoIs about 256, so fresh traffic runs at roughly 50 cycles per RoI. The
+testbench's contention run reports the measured rate as
+``fresh_interval_cycles``, without a goal.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.3:1, fixed at RTL freeze from 52%
+engine utilization (standard-cell and macro area over the engine's core
+area). The engines sit at the four corners as one macro in four orientations
+(R0 at the north-west, MY at the north-east, MX at the south-west, R180 at
+the south-east), so that their ports and clock pin face the centre. A
+cross-shaped spine separates them, and no plain channel between blocks is
+wider than 40 um.
+
+The horizontal arm holds three macro rows. The upper two rows hold the eight
+hit banks, four each side of the centre, with their pins facing a logic
+channel between the rows. The third row holds the descriptor queue west of the
+centre and the merge buffer east of it, with pins facing a second channel. The
+hit input registers sit at the west end of the arm and the record output at
+the east end. The crossing holds the arbiters, request queues and crossbar.
+The vertical arm's width follows the logic it holds: the RoI input registers,
+dispatcher and event control in its north half, and the ring node, register
+file, reset synchronizers and test control in its south half.
+
+Inside an engine the pattern table lies along the edge that faces the
+horizontal arm, with its pins toward the engine's core, and the ports fill the
+inner corner next to it. Engines route signals on Metal1 to Metal5 and use
+TopMetal1 for their grid, with Metal5 straps across the pattern table's
+Metal4 supply pins. The top also routes signals on TopMetal1 and carries power
+on TopMetal2, which joins the engines' TopMetal1 pins through a macro grid.
+
+The outline figures of the current layout are given in the README with the
+run that made them.
+
+Clock tree
+----------
+
+A scripted H-tree on Metal5 and TopMetal1 takes ``clk`` from its south-edge
+pin up the vertical arm to the die centre, then along the horizontal arm to
+one tap per engine and to taps for the spine. The four engine taps are mirror
+images, so their wires match, and they must arrive within 150 ps of each other
+at slow. Below each spine tap the tree builder makes a local tree, and the
+spine taps are balanced against the engines' internal insertion delay, which
+their timing views give. Insertion delay to any flip-flop or SRAM is at most
+5.1 ns and skew at most 0.7 ns, measured flat. Hold buffers stay under 10% of
+cell area. Hold on engine-to-spine paths rests on this tap matching, with SRAM
+clock pins and flip-flops at different depths below the taps.
+
+Power
+-----
+
+Static IR drop is shared between the levels: 1.5% inside an engine and 1.5%
+in the top, so that the two add to no more than 3% per rail. DC
+electromigration is held to the technology LEF's current limits.
+
+Sign-off
+--------
+
+Both levels are signed off by the sign-off command with the specification's
+limits, in both modes, at slow and fast with extracted parasitics and 5%
+on-chip variation. Flat timing of the assembled design across both levels,
+tap spread, insertion delay, skew, hold-buffer share, utilization,
+electromigration, fetch latency and scan shift are measured by the project's
+own scripts.
