@@ -22,3 +22,6 @@ simulate = $(SIM) -f $(1) --top $(2) --seed $(3)
 # Equivalence, with its settings in the environment (see the script)
 EQUIV_TOOL := eqcheck
 EQUIV := tools/eqcheck/run.sh
+
+# Hooks of the layout stages for options that only the team's router takes
+export CLOCK_TREE_HOOK := $(CURDIR)/tools/hooks/clock_tree.tcl
