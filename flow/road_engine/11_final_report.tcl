@@ -1,0 +1,64 @@
+# Engine final reports on extracted wires
+# The functional constraints are read as sign-off reads them, with the test ports held at 0.
+source flow/common/setup.tcl
+source flow/road_engine/settings.tcl
+
+read_db $layout_dir/10_fill.odb
+read_corner_views $repair_corners
+set ::clock_tree_built 1
+read_constraints $::env(CONSTRAINTS) func
+read_mode_constraints shift $::env(SHIFT_CONSTRAINTS) $repair_corners func
+set scenes [concat $repair_corners [lmap corner $repair_corners { string cat shift_ $corner }]]
+set reports $layout_dir/reports
+
+# Rules on the final wires, fill included
+utl::teeStringBegin
+drt::check_drc -output_file $reports/final_drc.rpt
+set drc_text [utl::teeStringEnd]
+if {![regexp {check_drc: (\d+) violations} $drc_text -> drc_markers]} {
+  utl::error FLW 70 "no count of violations from check_drc"
+}
+set antenna_nets [check_antennas -report_file $reports/final_antennas.rpt]
+
+# Timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/10_fill.spef
+read_spef $layout_dir/10_fill.spef
+report_corner_slack $reports/final_slack.rpt $scenes
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $reports/final_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $reports/final_hold_paths.rpt
+report_unit_slack $reports/final_units.rpt 500
+report_clock_skew > $reports/final_skew.rpt
+report_clock_skew -hold >> $reports/final_skew.rpt
+report_clock_latency >> $reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+# Area and wires
+report_design_area > $reports/final_area.rpt
+report_cell_usage > $reports/final_cells.rpt
+report_wire_length -summary > $reports/final_wire_length.rpt
+
+# Summary
+set cells 0
+set cell_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+  incr cells
+  set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+lassign [cell_and_macro_area] all_area macro_area
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set out [open $layout_dir/11_final_report.rpt w]
+puts $out "placed_cells $cells"
+puts $out "cell_area_um2 [format %.0f $cell_area]"
+puts $out "utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]"
+puts $out "drc_markers $drc_markers"
+puts $out "antenna_nets $antenna_nets"
+set slack [open $reports/final_slack.rpt]
+puts -nonewline $out [read $slack]
+close $slack
+close $out

@@ -1,0 +1,22 @@
+# Top global placement, timing driven
+source flow/common/setup.tcl
+source flow/roif_top/settings.tcl
+
+read_db $layout_dir/3_power.odb
+read_views slow [list $::env(ENGINE_ABSTRACT)/road_engine_slow.lib]
+source flow/common/dont_use.tcl
+set ::scan_ports_free 1
+read_constraints $::env(CONSTRAINTS)
+source flow/roif_top/test_ports.tcl
+check_macros
+check_supplies
+source flow/common/rc.tcl
+set_routing_layers -signal $signal_layers
+
+global_placement -timing_driven -density $place_density
+
+estimate_parasitics -placement
+report_worst_slack -max > $layout_dir/reports/global_place_slack.rpt
+report_tns >> $layout_dir/reports/global_place_slack.rpt
+
+save_stage 4_global_place

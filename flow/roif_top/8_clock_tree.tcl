@@ -1,0 +1,200 @@
+# Top clock trees below the spine's taps and for the ring clock, and the balance of the taps
+source flow/common/setup.tcl
+source flow/roif_top/settings.tcl
+source flow/roif_top/clock_taps.tcl
+
+read_db $layout_dir/7_clock_trunk.odb
+set engine_dir $::env(ENGINE_ABSTRACT)
+set engine_views [dict create slow $engine_dir/road_engine_slow.lib fast $engine_dir/road_engine_fast.lib]
+read_corner_views $repair_corners [dict map {corner view} $engine_views { list $view }]
+source flow/common/dont_use.tcl
+set ::scan_ports_free 1
+read_constraints $::env(CONSTRAINTS) func
+source flow/roif_top/test_ports.tcl
+source flow/common/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set reports $layout_dir/reports
+
+# Nets that get a tree
+# The register and gate feeds below each spine tap, every clock gate's output and the ring
+# clock. The trunk above the taps, the engines' and the SRAMs' taps are left as they are.
+set feeds [lmap inst [$block getInsts] {
+  if {![regexp {^clock_(registers|gates)_} [$inst getName]]} continue
+  $inst getName
+}]
+set clock_gates {}
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {![get_property [get_cells [$inst getName]] is_clock_gate]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend clock_gates $inst
+    lappend gated_nets [$net getName]
+  }
+}
+set ring_net [[[$block findBTerm ring_clk] getNet] getName]
+set tree_nets [concat $feeds $gated_nets [list $ring_net]]
+utl::info FLW 84 "trees on [llength $feeds] feeds of the spine's taps, [llength $gated_nets] clock gates\
+  and $ring_net"
+
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
+  -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
+
+# Clock nets left without a buffer
+# The builder can leave a gate driving a few registers straight, which is no tree to
+# sign-off, so such a net gets one buffer.
+set clock_sinks [lmap pin [all_registers -clock_pins] { get_full_name $pin }]
+foreach net_name [concat $gated_nets [list $ring_net]] {
+  set loads [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  set sinks [lmap pin $loads { if {[get_full_name $pin] ni $clock_sinks} continue; set pin }]
+  if {[llength $sinks]} {
+    utl::info FLW 85 "$net_name drives [llength $sinks] clock pins straight: buffered"
+    insert_buffer -net $net_name -buffer_cell $cts_buffer -buffer_name clock_leaf -net_name clock_leaf
+  }
+}
+detailed_placement
+
+# Groups to balance
+# Each group is a set of clock pins below one point where delay can go in: the registers of
+# a tap's register feed, the registers behind one clock gate of clk, an SRAM's tap, and the
+# four engines together. The tree builder balances each tree on its own, but not the trees
+# behind the gates against the rest, which come a gate and a tree later.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups {}
+foreach name $feeds {
+  if {[string match clock_registers_* $name]} {
+    dict set groups $name [list $name/A [[[$block findInst $name] findITerm X] getNet] 0.0]
+  }
+}
+foreach inst $clock_gates {
+  set name [$inst getName]
+  if {"clk" ni [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]} continue
+  dict set groups $name [list $name/CLK [[$inst findITerm GCLK] getNet] 0.0]
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match clock_tap_sram* $name]} {
+    dict set groups $name [list $name/A [[$inst findITerm X] getNet] $sram_clock_advance]
+  }
+}
+set engine_taps [lsort [lmap inst [$block getInsts] {
+  if {![string match clock_tap_engine* [$inst getName]]} continue
+  $inst getName
+}]]
+
+proc group_arrival {group} {
+  lassign $group root net advance
+  set sinks [clock_sinks_below $net]
+  mean_of [lmap iterm $sinks { get_property [pin_of $iterm] arrival_max_rise }]
+}
+
+proc engines_arrival {} {
+  global engine_taps engine_views
+  mean_of [lmap tap $engine_taps {
+    lindex [engine_register_arrival [string map {clock_tap_ u_} $tap] $engine_views] 4
+  }]
+}
+
+# A chain of buffers ahead of a pin, at the cell's place
+proc delay_ahead {pin count name} {
+  global cts_buffer
+  set cell [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+  set box [$cell getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $pin] \
+      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
+      -buffer_name $name -net_name $name
+  }
+}
+
+# Balance
+# All groups are brought up to the latest of them and the engines' registers, the SRAMs to
+# sram_clock_advance ahead of that, since delay can only be added. Each round adds buffers
+# where a group is short by more than half a buffer; the first takes a buffer for 0.2 ns,
+# which is more than one gives, and the later ones add one at a time.
+set protected [concat [get_nets {clock_centre clock_spine clock_leg_west clock_leg_east \
+  clock_branch_west clock_branch_east}] \
+  [get_cells [concat [dict keys $groups] $engine_taps]]]
+foreach object $protected {
+  unset_dont_touch $object
+}
+set before [dict map {name group} $groups { group_arrival $group }]
+set out [open $reports/clock_groups_before.rpt w]
+foreach {name late} [lsort -real -stride 2 -index 1 $before] {
+  puts $out [format "%8.3f %6d %s" $late [llength [clock_sinks_below [lindex [dict get $groups $name] 1]]] $name]
+}
+close $out
+set target [tcl::mathfunc::max [engines_arrival] {*}[dict values $before]]
+utl::info FLW 88 [format "clock groups arrive at %.3f to %.3f ns at slow, the engines' registers at\
+  %.3f ns: all go to %.3f ns" [tcl::mathfunc::min {*}[dict values $before]] \
+  [tcl::mathfunc::max {*}[dict values $before]] [engines_arrival] $target]
+set counts {}
+set steps {}
+for {set round 0} {$round < 12} {incr round} {
+  set pending {}
+  dict for {name group} [dict merge $groups [dict create engines [list engines "" 0.0]]] {
+    lassign $group root net advance
+    set late [expr {$name eq "engines" ? [engines_arrival] : [group_arrival $group]}]
+    set short [expr {$target - $advance - $late}]
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0.2}]
+    if {$short < $step / 2} continue
+    set count [expr {$round == 0 ? max(1, int($short / $step)) : 1}]
+    if {$name eq "engines"} {
+      foreach tap $engine_taps {
+        delay_ahead $tap/A $count clock_delay_engines
+      }
+    } else {
+      delay_ahead $root $count clock_delay
+    }
+    dict incr counts $name $count
+    dict set pending $name [list $late $count]
+  }
+  if {[dict size $pending] == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {name change} $pending {
+    lassign $change late count
+    set now [expr {$name eq "engines" ? [engines_arrival] : [group_arrival [dict get $groups $name]]}]
+    dict set steps $name [expr {max(0.03, ($now - $late) / $count)}]
+  }
+}
+foreach object $protected {
+  set_dont_touch $object
+}
+set delay_cells [get_cells -quiet clock_delay*]
+if {[llength $delay_cells]} {
+  set_dont_touch $delay_cells
+}
+
+# Reports
+set out [open $reports/clock_groups.rpt w]
+puts $out [format "%-60s %8s %8s %8s %8s %7s" group sinks before_s after_s aim_s buffers]
+dict for {name group} $groups {
+  lassign $group root net advance
+  puts $out [format "%-60s %8d %8.3f %8.3f %8.3f %7d" $name [llength [clock_sinks_below $net]] \
+    [dict get $before $name] [group_arrival $group] [expr {$target - $advance}] \
+    [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
+}
+puts $out [format "%-60s %8d %8s %8.3f %8.3f %7d" engines 4 - [engines_arrival] $target \
+  [expr {[dict exists $counts engines] ? [dict get $counts engines] : 0}]]
+close $out
+set balance [write_tap_report $reports/taps.rpt $engine_views]
+utl::info FLW 87 [format "engine tap spread at slow %.3f ns, %d buffers of delay" [lindex $balance 0] \
+  [tcl::mathop::+ 0 {*}[dict values $counts]]]
+
+check_placement
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_cts -out_file $reports/clock_tree.rpt
+report_clock_latency > $reports/clock_tree_latency.rpt
+report_clock_latency -include_internal_latency >> $reports/clock_tree_latency.rpt
+report_clock_skew > $reports/clock_tree_skew.rpt
+report_clock_skew -include_internal_latency >> $reports/clock_tree_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/clock_tree_limits.rpt
+
+save_stage 8_clock_tree

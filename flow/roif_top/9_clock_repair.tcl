@@ -1,0 +1,47 @@
+# Top repair behind the clock tree, at the slow and fast corners
+source flow/common/setup.tcl
+source flow/roif_top/settings.tcl
+
+read_db $layout_dir/8_clock_tree.odb
+set engine_dir $::env(ENGINE_ABSTRACT)
+read_corner_views $repair_corners [dict create slow [list $engine_dir/road_engine_slow.lib] \
+  fast [list $engine_dir/road_engine_fast.lib]]
+source flow/common/dont_use.tcl
+source flow/common/rc.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Constraints behind the tree
+# Port budgets count from the mean arrival at the registers, which the constraints can only
+# find once the tree stands. The shift mode's inputs have no least delay, so hold is repaired
+# in that mode too.
+set ::scan_ports_free 1
+set ::clock_tree_built 1
+read_constraints $::env(CONSTRAINTS) func
+source flow/roif_top/test_ports.tcl
+read_mode_constraints shift $::env(SHIFT_CONSTRAINTS) $shift_corners func
+set scenes [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
+estimate_parasitics -placement
+set reports $layout_dir/reports
+report_corner_slack $reports/cts_slack_before_repair.rpt $scenes
+
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
+detailed_placement
+check_placement
+check_macros
+check_supplies
+
+# Reports
+estimate_parasitics -placement
+report_corner_slack $reports/cts_slack.rpt $scenes
+report_clock_skew > $reports/cts_skew.rpt
+report_clock_latency >> $reports/cts_skew.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $reports/cts_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {fanout capacitance slew} -digits 3 > $reports/cts_hold_paths.rpt
+report_unit_slack $reports/cts_units.rpt 500
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt
+report_design_area > $reports/cts_area.rpt
+report_cell_usage > $reports/cts_cells.rpt
+
+save_stage 9_clock_repair

@@ -1,0 +1,106 @@
+# Top layout settings, by stage
+
+# Outline
+# The engines fill the corners. The die between them is the cross-shaped spine: a vertical
+# arm of vertical_arm_width and a horizontal arm of three macro rows with their channels.
+# The vertical arm holds the dispatcher, the ring node and the reset control, which own 1,350
+# of the top's 3,855 registers. At that share of the 328,000 um2 of cells after the scan swap,
+# with 15% for the tree and repairs, they need 132,000 um2, which would fill an arm of 194 um
+# beside the engines (2 x 567 um) to 60%. Its crossing also carries some 700 wires between
+# the north engines and the merger and ring below, and the dispatcher and the south engines,
+# and at 194 um its vertical layers ran out of tracks in global routing. At 240 um they hold,
+# and the north half, which holds the least logic, stays 25% full, so it is no plain channel.
+# With the engine at 1051.2 x 567 um the die is 2352 x 1791.72 um, 1.31:1.
+set core_margin_x 4.80
+set core_margin_y 3.78
+set vertical_arm_width 240.00
+set engine_master road_engine
+
+# Horizontal arm
+# The gaps next to the engines are plain channels and stay within 40 um. The logic channel
+# between the bank rows takes the write queues, arbiters and crossbar, the one between the
+# lower bank row and the third row the descriptor queue's and merger's logic.
+set south_gap 20.16
+set bank_channel 150.36
+set queue_channel 100.38
+set north_gap 20.16
+set bank_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set queue_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set merge_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set bank_spacing 9.60
+set macro_halo 10.0
+
+# Power grid
+set rail_layer Metal1
+set core_strap_layer TopMetal1
+set top_strap_layer TopMetal2
+set strap_width 2.2
+set strap_pitch 75.6
+set sram_strap_layer Metal5
+# The SRAMs' VDDARRAY! pins cover only 19 um of the descriptor queue, so the straps come
+# every 12 um, ground first, to cross each supply pin in either orientation.
+set sram_strap_width 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 3.0
+
+# Routing
+set signal_layers Metal2-TopMetal1
+set top_signal_layer TopMetal1
+set supply_layers {Metal1 Metal5 TopMetal1 TopMetal2}
+
+# Ports
+set pin_layers_vertical {Metal2 Metal4}
+set pin_layers_horizontal {Metal3}
+
+# Placement
+# Against 0.55, a density of 0.65 gave the better slack at placement and fewer crowded
+# routing cells at the crossing.
+set place_density 0.65
+
+# Scan
+# Chains 0 to 15 run inside the engines.
+set scan_chains {clk {16 17 18 19} ring_clk {20}}
+set max_chain_length 1000
+set scan_band_um 15.12
+set sync_first_stage *stage1*
+
+# Clock trunk
+# The H-tree's legs run clock_tap_inset inside the vertical arm's edges, and each engine's tap
+# stands that far from its engine, clear of the macro halos. The trunk's nets are kept on
+# Metal5 and TopMetal1 at twice the width and spacing.
+set clock_trunk_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_8
+set clock_sram_buffer sg13g2_buf_4
+set clock_tap_inset 16.0
+set clock_trunk_layers Metal5-TopMetal1
+
+# Clock tree below the taps and its repair
+# The fanout limit of 8 holds on clock nets too, so leaves drive 8 sinks at most. Without a
+# distance between buffers the builder gave some taps 12 to 16 leaf buffers straight.
+# The SRAMs' clock comes sram_clock_advance ahead of the registers' at slow, which leaves
+# their read data (5.2 ns after the edge) more of the cycle and eases the hold of their
+# inputs (up to 1.0 ns) while the skew over registers and SRAMs stays within 0.7 ns.
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_buffer_distance 100
+set sram_clock_advance 0.45
+set cts_buffer sg13g2_buf_4
+set clock_layers Metal4-Metal5
+set repair_corners {slow fast}
+set shift_corners {fast}
+set setup_margin 0.05
+set hold_margin 0.10
+
+# Global route
+# Metal2 keeps less in reserve than the usual half, since the crossing's vertical wires
+# need its tracks.
+set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# Detailed route, the longest step, on twice the threads of the others
+set route_threads 8
+
+# Fill
+# Plain fill only, because the decap cells break the Metal1 spacing rule (M1.b).
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

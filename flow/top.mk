@@ -1,0 +1,92 @@
+# Top stages after placement: clock trunk and tree, routing, fill, reports, GDS and sign-off
+#
+# The stages run as those of layout.mk (layout_stage, top_env), each from the previous
+# stage's database.
+
+.PHONY: cts-top global-route-top route-top gds-top signoff-top signoff-slack-top \
+        clock-metrics-top flat-timing-top
+
+TOP_FINAL := $(TOP_LAYOUT)/12_fill
+TOP_FINAL_REPORT := $(TOP_LAYOUT)/13_final_report.rpt
+TOP_GDS := $(TOP_LAYOUT)/$(TOP).gds
+TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
+TOP_SCRIPTS_CLOCK := flow/$(TOP)/settings.tcl flow/$(TOP)/clock_taps.tcl
+
+cts-top: $(TOP_LAYOUT)/9_clock_repair.odb
+global-route-top: $(TOP_LAYOUT)/10_global_route.odb
+route-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT)
+gds-top: $(TOP_GDS)
+
+# The tree and everything after it time the top at slow and fast, with the engine's views
+# of both corners.
+$(TOP_LAYOUT)/7_clock_trunk.odb: $(TOP_LAYOUT)/6_detail_place.odb flow/$(TOP)/7_clock_trunk.tcl
+	$(call layout_stage,$(TOP),7_clock_trunk,$(top_env))
+$(TOP_LAYOUT)/8_clock_tree.odb: $(TOP_LAYOUT)/7_clock_trunk.odb flow/$(TOP)/8_clock_tree.tcl \
+                                $(TOP_SCRIPTS_CLOCK) $(ENGINE_LIB_FAST)
+	$(call layout_stage,$(TOP),8_clock_tree,$(top_env))
+$(TOP_LAYOUT)/9_clock_repair.odb: $(TOP_LAYOUT)/8_clock_tree.odb flow/$(TOP)/9_clock_repair.tcl $(TOP_SDC_SHIFT)
+	$(call layout_stage,$(TOP),9_clock_repair,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
+$(TOP_LAYOUT)/10_global_route.odb: $(TOP_LAYOUT)/9_clock_repair.odb flow/$(TOP)/10_global_route.tcl
+	$(call layout_stage,$(TOP),10_global_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
+$(TOP_LAYOUT)/11_detail_route.odb: $(TOP_LAYOUT)/10_global_route.odb flow/$(TOP)/11_detail_route.tcl
+	$(call layout_stage,$(TOP),11_detail_route,$(top_env))
+$(TOP_FINAL).odb: $(TOP_LAYOUT)/11_detail_route.odb flow/$(TOP)/12_fill.tcl
+	$(call layout_stage,$(TOP),12_fill,$(top_env))
+$(TOP_FINAL_REPORT): $(TOP_FINAL).odb flow/$(TOP)/13_final_report.tcl $(TOP_SCRIPTS_CLOCK)
+	$(call layout_stage,$(TOP),13_final_report,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
+
+# GDS: the routed DEF with the layouts of the kit's cells, the SRAMs and the engine
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOP_ENGINE_GDS := $(BUILD)/$(ENGINE)/layout/$(ENGINE).gds
+kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(KIT)/sg13g2_sram/$(1)/$(2).$(1)))
+TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach name,$(TOP_SRAMS),$(call kit_view,lef,$(name))) $(ENGINE_LEF)
+TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                 $(foreach name,$(TOP_SRAMS),$(call kit_view,gds,$(name))) $(TOP_ENGINE_GDS)
+
+$(TOP_GDS): $(TOP_FINAL).odb flow/common/merge_gds.py $(TOP_ENGINE_GDS) $(ENGINE_LEF)
+	@echo "$(TOP): gds"
+	@start=$$(date +%s); \
+	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(TOP_FINAL).def --map $(PLATFORM_DIR)/sg13g2.map \
+	  $(foreach lef,$(TOP_GDS_LEFS),--lef $(lef)) $(foreach gds,$(TOP_GDS_CELLS),--cells $(gds)) \
+	  --out $@ > $(TOP_LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(TOP_LAYOUT)/logs/gds.log; exit 1; }; \
+	echo "gds $$(( $$(date +%s) - start )) s" >> $(TOP_LAYOUT)/logs/times.txt
+
+# Both levels as one design: each level's netlist and parasitics from its final database
+# CASE names a wrong-input case of tests/cases to apply before the figures are taken.
+TOP_FLAT := $(BUILD)/$(TOP)/flat
+CASE ?=
+TOP_FLAT_VIEWS := $(TOP_FLAT)/$(TOP).v $(TOP_FLAT)/$(TOP).spef $(TOP_FLAT)/$(ENGINE).v $(TOP_FLAT)/$(ENGINE).spef
+flat_env = FLAT_DIR=$(TOP_FLAT) CONSTRAINTS=$(TOP_SDC_FUNC) CASE=$(CASE) \
+           TOP_NETLIST=$(TOP_FLAT)/$(TOP).v TOP_SPEF=$(TOP_FLAT)/$(TOP).spef \
+           ENGINE_NETLIST=$(TOP_FLAT)/$(ENGINE).v ENGINE_SPEF=$(TOP_FLAT)/$(ENGINE).spef
+
+$(TOP_FLAT)/$(TOP).v $(TOP_FLAT)/$(TOP).spef &: $(TOP_FINAL).odb flow/common/flat_views.tcl
+	@mkdir -p $(TOP_FLAT)
+	LAYOUT_DIR=$(TOP_FLAT) DATABASE=$< NETLIST_OUT=$(TOP_FLAT)/$(TOP).v SPEF_OUT=$(TOP_FLAT)/$(TOP).spef \
+	  $(PNR) flow/common/flat_views.tcl > $(TOP_FLAT)/$(TOP)_views.log 2>&1 || { tail -20 $(TOP_FLAT)/$(TOP)_views.log; exit 1; }
+$(TOP_FLAT)/$(ENGINE).v $(TOP_FLAT)/$(ENGINE).spef &: $(BUILD)/$(ENGINE)/layout/10_fill.odb flow/common/flat_views.tcl
+	@mkdir -p $(TOP_FLAT)
+	LAYOUT_DIR=$(TOP_FLAT) DATABASE=$< NETLIST_OUT=$(TOP_FLAT)/$(ENGINE).v SPEF_OUT=$(TOP_FLAT)/$(ENGINE).spef \
+	  $(PNR) flow/common/flat_views.tcl > $(TOP_FLAT)/$(ENGINE)_views.log 2>&1 || { tail -20 $(TOP_FLAT)/$(ENGINE)_views.log; exit 1; }
+
+# The project's own clock and flat-timing figures; each exits 1 on a miss and 2 when it cannot run
+clock-metrics-top: $(TOP_FLAT_VIEWS) scripts/clock_metrics.tcl scripts/flat_design.tcl
+	@$(flat_env) $(PNR) scripts/clock_metrics.tcl > $(TOP_FLAT)/clock_metrics.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|CANNOT|case:|engines|  |     )" $(TOP_FLAT)/clock_metrics.log; exit $$status
+
+flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.tcl
+	@$(flat_env) $(PNR) scripts/flat_timing.tcl > $(TOP_FLAT)/flat_timing.log 2>&1; status=$$?; \
+	sed -n '/^corner/,$$p' $(TOP_FLAT)/flat_timing.log | grep -v "^wrote "; \
+	grep -E "^(CANNOT|case:)" $(TOP_FLAT)/flat_timing.log; exit $$status
+
+# Sign-off of the routed top
+# The levels check needs the engine's whole run to have passed first, and only one whole run
+# goes at a time on the machine. The slack, electrical and clock checks alone serve between
+# layouts.
+signoff-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT) $(TOP_GDS)
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF) -j $(THREADS)
+
+signoff-slack-top: $(TOP_FINAL).odb
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff-slack-top -j $(THREADS)

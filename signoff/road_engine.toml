@@ -1,0 +1,68 @@
+include = "signoff/road_engine.limits.toml"
+design = "designs/road_engine.json"
+
+[files]
+synth = "build/road_engine/synth/road_engine.v"
+def = "build/road_engine/layout/10_fill.def"
+gds = "build/road_engine/layout/road_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/road_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/road_engine_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# The top's SRAMs, which the engine's bench (the top-level testbench) instantiates
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# Engine port budgets (Leafhopper-ROIF interface, Engine port budgets)
+[[timing.port]]
+name = ["roi_*", "req_*", "hit_*", "res_*", "cfg_*"]
+modes = ["func"]
+input_ns = [0.2, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.2, 3.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Clock and scan ports in functional mode, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# Scan
+# The layout swaps every flop for its scan twin and stitches the chains from scan_in to
+# scan_out, which the RTL leaves unread and tied low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout; functional mode holds scan_en low"
+
+# Unread hit bits
+# A returned hit keeps the whole 32-bit hit word. Road finding reads only its layer, coarse
+# and z fields (27:8): the fine coordinate (7:0) is not used, the bank (30:28) is the spine's
+# and bit 31 is 0 in every stored hit.
+[[allow]]
+what = "unread_input"
+names = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]",
+         "hit_data[6]", "hit_data[7]", "hit_data[28]", "hit_data[29]", "hit_data[30]", "hit_data[31]"]
+reason = "the engine reads only the layer, coarse and z fields of a hit word; fine, bank and end of event are not used in road finding"
