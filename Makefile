@@ -133,7 +133,7 @@ ci-model:
 	python3 model/make_cases.py --check
 
 ci-latency:
-	sh tests/run_fetch_latency.sh
+	bash tests/run_fetch_latency.sh
 
 ci-bench:
 	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/bench-$(ENGINE)

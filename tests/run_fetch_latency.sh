@@ -6,6 +6,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 build=build/bench/fetch_latency
+mkdir -p "$build"
 
 verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-TIMESCALEMOD -Wno-ZERODLY +define+FUNCTIONAL \
