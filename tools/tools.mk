@@ -25,3 +25,4 @@ EQUIV := tools/eqcheck/run.sh
 
 # Hooks of the layout stages for options that only the team's router takes
 export CLOCK_TREE_HOOK := $(CURDIR)/tools/hooks/clock_tree.tcl
+export ROUTE_HOOK := $(CURDIR)/tools/hooks/route.tcl
