@@ -10,7 +10,9 @@
 
 ENGINE_LAYOUT := $(BUILD)/$(ENGINE)/layout
 TOP_LAYOUT := $(BUILD)/$(TOP)/layout
-COMMON_LAYOUT := $(filter-out flow/common/picture.tcl,$(wildcard flow/common/*.tcl))
+# The shared scripts that the stages source; pictures, netlists and views have their own
+COMMON_LAYOUT := $(addprefix flow/common/,setup.tcl tracks.tcl rc.tcl dont_use.tcl scan_swap.tcl \
+                   scan_stitch.tcl)
 ENGINE_LIB_TYP := $(ENGINE_ABSTRACT_DIR)/$(ENGINE)_typ.lib
 
 engine_env = LAYOUT_DIR=$(ENGINE_LAYOUT) NETLIST=$(ENGINE_NETLIST) CONSTRAINTS=$(ENGINE_SDC_FUNC) \

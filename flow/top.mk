@@ -24,26 +24,29 @@ $(TOP_LAYOUT)/7_clock_trunk.odb: $(TOP_LAYOUT)/6_detail_place.odb flow/$(TOP)/7_
 $(TOP_LAYOUT)/8_clock_tree.odb: $(TOP_LAYOUT)/7_clock_trunk.odb flow/$(TOP)/8_clock_tree.tcl \
                                 $(TOP_SCRIPTS_CLOCK) $(ENGINE_LIB_FAST)
 	$(call layout_stage,$(TOP),8_clock_tree,$(top_env))
-$(TOP_LAYOUT)/9_clock_repair.odb: $(TOP_LAYOUT)/8_clock_tree.odb flow/$(TOP)/9_clock_repair.tcl $(TOP_SDC_SHIFT)
+$(TOP_LAYOUT)/9_clock_repair.odb: $(TOP_LAYOUT)/8_clock_tree.odb flow/$(TOP)/9_clock_repair.tcl $(TOP_SDC_SHIFT) \
+                                  flow/$(TOP)/sram_inputs.tcl
 	$(call layout_stage,$(TOP),9_clock_repair,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 $(TOP_LAYOUT)/10_global_route.odb: $(TOP_LAYOUT)/9_clock_repair.odb flow/$(TOP)/10_global_route.tcl
 	$(call layout_stage,$(TOP),10_global_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
-$(TOP_LAYOUT)/11_detail_route.odb: $(TOP_LAYOUT)/10_global_route.odb flow/$(TOP)/11_detail_route.tcl
-	$(call layout_stage,$(TOP),11_detail_route,$(top_env))
+$(TOP_LAYOUT)/11_detail_route.odb: $(TOP_LAYOUT)/10_global_route.odb flow/$(TOP)/11_detail_route.tcl \
+                                   flow/$(TOP)/sram_inputs.tcl
+	$(call layout_stage,$(TOP),11_detail_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 $(TOP_FINAL).odb: $(TOP_LAYOUT)/11_detail_route.odb flow/$(TOP)/12_fill.tcl
 	$(call layout_stage,$(TOP),12_fill,$(top_env))
 $(TOP_FINAL_REPORT): $(TOP_FINAL).odb flow/$(TOP)/13_final_report.tcl $(TOP_SCRIPTS_CLOCK)
 	$(call layout_stage,$(TOP),13_final_report,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 
 # GDS: the routed DEF with the layouts of the kit's cells, the SRAMs and the engine
+# The reader takes LEF paths from the DEF's folder, so the engine's views go by full path.
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 TOP_ENGINE_GDS := $(BUILD)/$(ENGINE)/layout/$(ENGINE).gds
 kit_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(1)/$(2).$(1) $(KIT)/sg13g2_sram/$(1)/$(2).$(1)))
 TOP_GDS_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
-                $(foreach name,$(TOP_SRAMS),$(call kit_view,lef,$(name))) $(ENGINE_LEF)
+                $(foreach name,$(TOP_SRAMS),$(call kit_view,lef,$(name))) $(abspath $(ENGINE_LEF))
 TOP_GDS_CELLS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
-                 $(foreach name,$(TOP_SRAMS),$(call kit_view,gds,$(name))) $(TOP_ENGINE_GDS)
+                 $(foreach name,$(TOP_SRAMS),$(call kit_view,gds,$(name))) $(abspath $(TOP_ENGINE_GDS))
 
 $(TOP_GDS): $(TOP_FINAL).odb flow/common/merge_gds.py $(TOP_ENGINE_GDS) $(ENGINE_LEF)
 	@echo "$(TOP): gds"

@@ -20,12 +20,12 @@ proc judge {name value limit unit note} {
 }
 
 # Engine tap spread
-# Late arrival at slow at the first cell inside each engine that its clock pin feeds
+# Late arrival at slow at the cells inside each engine that its clock pin drives, on the
+# engine's own net of that name
 set arrivals {}
 foreach engine $engines {
-  set inside [get_pins -of_objects [get_nets -of_objects [get_pins $engine/clk]] \
-    -filter "direction == input"]
-  set inside [lsearch -all -inline -glob [lmap pin $inside { get_full_name $pin }] $engine/*]
+  set inside [get_pins -quiet -of_objects [get_nets -quiet $engine/clk] -filter "direction == input"]
+  set inside [lsearch -all -inline -glob [lmap pin $inside { get_full_name $pin }] $engine/*/*]
   if {[llength $inside] == 0} {
     fail_to_run "no cell inside $engine on its clock pin"
   }
@@ -91,7 +91,7 @@ if {$cell_area <= 0} {
 }
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 
-puts "engines' first cells, late at slow: [join [lmap engine $engines value $arrivals { format "%s %.3f" $engine $value }] {, }] ns"
+puts "engines' clock inputs, late at slow: [join [lmap engine $engines value $arrivals { format "%s %.3f" $engine $value }] {, }] ns"
 judge engine_tap_spread $spread $tap_spread_limit ns "at slow"
 judge insertion_delay [lindex $latest 0] $insertion_limit ns "at slow, latest [lindex $latest 1]"
 judge skew $all_skew $skew_limit ns "at slow over [llength $flops] registers and [llength $srams] SRAM clock pins"

@@ -56,11 +56,12 @@ read_constraints $::env(CONSTRAINTS)
 utl::teeStringBegin
 report_parasitic_annotation -report_unannotated
 set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated drivers.\n(.*?)Found} "$annotation\nFound" -> count listed]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]} {
   fail_to_run "no count of drivers without parasitics in: $annotation"
 }
 set missing {}
-foreach name [string trim $listed] {
+foreach line [split $annotation \n] {
+  if {![regexp {^\s+(\S+/\S+)\s*$} $line -> name]} continue
   set net [get_nets -quiet -of_objects [get_pins $name]]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend missing $name

@@ -56,7 +56,7 @@ foreach scene {slow fast} {
       set pins [get_pins -of_objects [get_cells $engines] -filter "direction == $filter"]
       set paths [find_timing_paths -through $pins -path_delay $side -scenes $scene \
         -group_path_count 1 -sort_by_slack]
-      set slack [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : "none"}]
+      set slack [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
       dict set worst_boundary $scene $check $direction $slack
     }
   }

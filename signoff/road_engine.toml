@@ -66,3 +66,15 @@ what = "unread_input"
 names = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4]", "hit_data[5]",
          "hit_data[6]", "hit_data[7]", "hit_data[28]", "hit_data[29]", "hit_data[30]", "hit_data[31]"]
 reason = "the engine reads only the layer, coarse and z fields of a hit word; fine, bank and end of event are not used in road finding"
+
+# Bench of the engine alone, from its specified ports: every output checked in every
+# cycle, with resets in the middle of activity
+[[extra_bench]]
+top = "road_engine_tb"
+files = ["rtl/common/clock_gate.sv", "rtl/common/sram_256x64.sv",
+         "rtl/engine/engine_best_four.sv", "rtl/engine/engine_fetch.sv", "rtl/engine/engine_histogram.sv",
+         "rtl/engine/engine_lookup.sv", "rtl/engine/engine_packer.sv", "rtl/engine/engine_scorer.sv",
+         "rtl/engine/engine_table_access.sv", "rtl/engine/engine_unpacker.sv", "rtl/engine/road_engine.sv",
+         "tb/engine_tb.sv"]
+plusargs = ["+test=table", "+test=latency", "+test=back_to_back", "+test=random +seed=1",
+            "+test=random +seed=2", "+test=windows", "+test=resets"]

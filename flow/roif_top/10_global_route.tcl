@@ -1,6 +1,8 @@
 # Top global route, with diodes at the engines' pins, repair on the routes and antenna repair
 source flow/common/setup.tcl
 source flow/roif_top/settings.tcl
+# Steps that only the team's router has come from its hook
+source $::env(ROUTE_HOOK)
 
 read_db $layout_dir/9_clock_repair.odb
 set engine_dir $::env(ENGINE_ABSTRACT)
@@ -71,13 +73,10 @@ detailed_placement
 check_placement
 
 # Trunk routing
-# The H-tree and the spine's feed keep to Metal5 and TopMetal1. The engine taps are routed
-# to one length, as are the two legs, so that the four engine paths stay mirror images.
+# The H-tree and the spine's feed keep to Metal5 and TopMetal1.
 set trunk_nets [get_nets {clock_root clock_centre clock_spine clock_leg_west clock_leg_east \
   clock_branch_west clock_branch_east clock_tap_engine*}]
-set_net_routing -layers $clock_trunk_layers $trunk_nets
-set_net_routing -match_length 1 [get_nets clock_tap_engine*]
-set_net_routing -match_length 1 [get_nets {clock_leg_west clock_leg_east}]
+keep_nets_on_layers $clock_trunk_layers $trunk_nets
 
 # Route
 # Overflow stops the stage, since detailed routing would not close on it.

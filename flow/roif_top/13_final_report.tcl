@@ -24,7 +24,9 @@ if {![regexp {check_drc: (\d+) violations} $drc_text -> drc_markers]} {
 set antenna_nets [check_antennas -report_file $reports/final_antennas.rpt]
 
 # Timing
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $layout_dir/12_fill.spef
+read_spef $layout_dir/12_fill.spef
 report_corner_slack $reports/final_slack.rpt $scenes
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > $reports/final_paths.rpt

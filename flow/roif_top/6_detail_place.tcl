@@ -12,8 +12,10 @@ source flow/common/rc.tcl
 set_routing_layers -signal $signal_layers
 
 # Repair
-# The test ports are left free in the flow's constraints, so scan_en gets its buffer tree here.
+# Every port that switches gets a buffer of its own, and since the test ports are left free in
+# the flow's constraints, scan_en gets its buffer tree here.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
 check_placement

@@ -11,7 +11,6 @@ source flow/roif_top/test_ports.tcl
 source flow/common/rc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set inset [ord::microns_to_dbu $clock_tap_inset]

@@ -38,9 +38,14 @@ set tree_nets [concat $feeds $gated_nets [list $ring_net]]
 utl::info FLW 84 "trees on [llength $feeds] feeds of the spine's taps, [llength $gated_nets] clock gates\
   and $ring_net"
 
+# The builder's own bound on skew, where it has one, comes from the tool hook.
 estimate_parasitics -placement
+set clock_tree_options {}
+if {[info exists ::env(CLOCK_TREE_HOOK)]} {
+  source $::env(CLOCK_TREE_HOOK)
+}
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $cts_cluster_size \
-  -max_skew $cts_max_skew -distance_between_buffers $cts_buffer_distance
+  -distance_between_buffers $cts_buffer_distance {*}$clock_tree_options
 
 # Clock nets left without a buffer
 # The builder can leave a gate driving a few registers straight, which is no tree to
@@ -52,6 +57,36 @@ foreach net_name [concat $gated_nets [list $ring_net]] {
   if {[llength $sinks]} {
     utl::info FLW 85 "$net_name drives [llength $sinks] clock pins straight: buffered"
     insert_buffer -net $net_name -buffer_cell $cts_buffer -buffer_name clock_leaf -net_name clock_leaf
+  }
+}
+
+# Clock nets over the fanout limit
+# With buffers far apart the builder can give a root more than 8 loads. Such a net gets a
+# buffer for each 8 of its loads, taken in order along the arm.
+proc centroid {points} {
+  set count [llength $points]
+  list [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / $count}]
+}
+
+foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet {clock_registers_* clock_gates_* clkbuf*}] \
+    -filter "direction == output"]] {
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set placed [lmap pin $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    list [$box xMin] [$box yMin] $pin
+  }]
+  set placed [lsort -integer -index 0 $placed]
+  set parts [expr {([llength $placed] + 7) / 8}]
+  set size [expr {([llength $placed] + $parts - 1) / $parts}]
+  utl::info FLW 89 "[get_full_name $net] drives [llength $loads] loads: split in $parts"
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set part [lrange $placed $first [expr {$first + $size - 1}]]
+    lassign [centroid [lmap item $part { lrange $item 0 1 }]] x y
+    insert_buffer -buffer_cell $cts_buffer -load_pins [lmap item $part { lindex $item 2 }] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_split -net_name clock_split
   }
 }
 detailed_placement
@@ -127,7 +162,9 @@ foreach {name late} [lsort -real -stride 2 -index 1 $before] {
   puts $out [format "%8.3f %6d %s" $late [llength [clock_sinks_below [lindex [dict get $groups $name] 1]]] $name]
 }
 close $out
-set target [tcl::mathfunc::max [engines_arrival] {*}[dict values $before]]
+set target [tcl::mathfunc::max [engines_arrival] {*}[dict values [dict map {name late} $before {
+  expr {$late + [lindex [dict get $groups $name] 2]}
+}]]]
 utl::info FLW 88 [format "clock groups arrive at %.3f to %.3f ns at slow, the engines' registers at\
   %.3f ns: all go to %.3f ns" [tcl::mathfunc::min {*}[dict values $before]] \
   [tcl::mathfunc::max {*}[dict values $before]] [engines_arrival] $target]

@@ -25,6 +25,8 @@ set reports $layout_dir/reports
 report_corner_slack $reports/cts_slack_before_repair.rpt $scenes
 
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
+source flow/roif_top/sram_inputs.tcl
+repair_sram_inputs
 detailed_placement
 check_placement
 check_macros

@@ -7,9 +7,11 @@
 # of the top's 3,855 registers. At that share of the 328,000 um2 of cells after the scan swap,
 # with 15% for the tree and repairs, they need 132,000 um2, which would fill an arm of 194 um
 # beside the engines (2 x 567 um) to 60%. Its crossing also carries some 700 wires between
-# the north engines and the merger and ring below, and the dispatcher and the south engines,
-# and at 194 um its vertical layers ran out of tracks in global routing. At 240 um they hold,
-# and the north half, which holds the least logic, stays 25% full, so it is no plain channel.
+# the north engines and the merger and ring below, and between the dispatcher and the south
+# engines. At 194 um the crossing's vertical layers were the most crowded part of the die in
+# global routing, 4,700 tracks over the router's reserve. 240 um, the widest at which the
+# north half, which holds the least logic, still has cells on a quarter of its area, brings
+# that to a few hundred.
 # With the engine at 1051.2 x 567 um the die is 2352 x 1791.72 um, 1.31:1.
 set core_margin_x 4.80
 set core_margin_y 3.78
@@ -75,21 +77,28 @@ set clock_tap_inset 16.0
 set clock_trunk_layers Metal5-TopMetal1
 
 # Clock tree below the taps and its repair
-# The fanout limit of 8 holds on clock nets too, so leaves drive 8 sinks at most. Without a
-# distance between buffers the builder gave some taps 12 to 16 leaf buffers straight.
+# The fanout limit of 8 holds on clock nets too, so leaves drive 8 sinks at most. The
+# distance between buffers keeps the trees behind the gates, whose registers can lie 500 um
+# apart, to four or five levels; at 100 um they took eight and came 0.8 ns late.
 # The SRAMs' clock comes sram_clock_advance ahead of the registers' at slow, which leaves
 # their read data (5.2 ns after the edge) more of the cycle and eases the hold of their
-# inputs (up to 1.0 ns) while the skew over registers and SRAMs stays within 0.7 ns.
+# inputs (up to 1.0 ns). At 0.45 ns the skew over registers and SRAMs came to 0.67 ns of the
+# 0.7 allowed, so the advance is kept smaller.
 set cts_cluster_size 8
 set cts_max_skew 0.15
-set cts_buffer_distance 100
-set sram_clock_advance 0.45
+set cts_buffer_distance 400
+set sram_clock_advance 0.35
 set cts_buffer sg13g2_buf_4
 set clock_layers Metal4-Metal5
 set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05
 set hold_margin 0.10
+
+# SRAM inputs, against their limit of 0.595 ns at slow with room for the routes' wires
+set sram_input_slew 0.40
+set sram_tied_load 0.03
+set sram_input_buffer sg13g2_buf_4
 
 # Global route
 # Metal2 keeps less in reserve than the usual half, since the crossing's vertical wires
@@ -99,7 +108,12 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # Detailed route, the longest step, on twice the threads of the others
+# Sign-off's parasitics at slow read the merger's output paths 0.65 ns later than the flow's
+# own extraction, where weak gates drive long wires, so the repair on the routes aims at
+# route_setup_margin and keeps route_limit_margin percent of the slew and load limits in hand.
 set route_threads 8
+set route_setup_margin 0.7
+set route_limit_margin 15
 
 # Fill
 # Plain fill only, because the decap cells break the Metal1 spacing rule (M1.b).
