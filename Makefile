@@ -6,9 +6,11 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth
+.PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff
 
-all: synth
+# Every result from the committed files: both levels to GDS with their hand-off views
+# (flow/views.mk) and the layout pictures
+all: handoff layout-images
 
 ENGINE := road_engine
 TOP := roif_top
@@ -115,6 +117,18 @@ early-top: $(TOP_NETLIST)
 # Layout stages: floorplan-engine, place-engine, abstract-engine, floorplan-top, place-top
 -include flow/*.mk
 
+# Sign-off of both levels from a clean checkout
+# The engine's whole run comes first, since the top's levels check reads it, and only one
+# whole run goes at a time. The project's own checks follow: hand-off views, clock figures,
+# flat timing, scan shift, four-state reset and electromigration. Every step runs, and the
+# target fails if any of them failed.
+signoff:
+	status=0; \
+	$(MAKE) signoff-engine || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify || status=1; \
+	exit $$status
+
 clean-synth:
 	rm -rf $(ENGINE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/$(ENGINE)/equivalence
 
@@ -136,8 +150,8 @@ ci-latency:
 	bash tests/run_fetch_latency.sh
 
 ci-bench:
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/bench-$(ENGINE)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI)/bench-$(TOP)
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(TOP)
 
 ci-flow: $(BUILD)/$(ENGINE)/layout/5_scan_stitch.odb
 

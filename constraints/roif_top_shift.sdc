@@ -24,7 +24,11 @@ if {![info exists ::scan_ports_free] || !$::scan_ports_free} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# Timing views of the top are written with sdc_drivers set to 0, because the clock
+# port's driver would otherwise be counted into every arc of the view.
+if {![info exists ::sdc_drivers] || $::sdc_drivers} {
+  set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 # Every port a quarter of the tester period from the mean clock arrival

@@ -723,7 +723,7 @@ module road_engine_tb;
     end
   end
 
-  // Scenario helpers
+  // Scenario tasks
   task automatic wait_edges(int edges);
     repeat (edges) begin
       @(posedge clk);

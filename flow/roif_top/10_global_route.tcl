@@ -74,8 +74,8 @@ check_placement
 
 # Trunk routing
 # The H-tree and the spine's feed keep to Metal5 and TopMetal1.
-set trunk_nets [get_nets {clock_root clock_centre clock_spine clock_leg_west clock_leg_east \
-  clock_branch_west clock_branch_east clock_tap_engine*}]
+set trunk_nets [get_nets {clock_root_net clock_centre_net clock_spine_net clock_leg_west_net clock_leg_east_net \
+  clock_branch_west_net clock_branch_east_net clock_tap_engine*}]
 keep_nets_on_layers $clock_trunk_layers $trunk_nets
 
 # Route

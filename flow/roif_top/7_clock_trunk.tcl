@@ -74,11 +74,12 @@ proc place_clock_cell {inst x y} {
   lappend clock_boxes [list $left $bottom [expr {$left + $width}]]
 }
 
-# A buffer of the trunk, driven from a net and driving a net of its own name
+# A buffer of the trunk, driven from a net and driving the net NAME_net
+# The netlist holds cells and nets in one name space, so the two names differ.
 proc clock_buffer {name master_name from_net x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $from_net
   [$inst findITerm X] connect $net
@@ -266,7 +267,7 @@ set trunk_nets {clock_root clock_centre clock_spine clock_leg_west clock_leg_eas
   clock_branch_west clock_branch_east}
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach name $trunk_nets {
-  assign_ndr -ndr clock_trunk -net $name
+  assign_ndr -ndr clock_trunk -net ${name}_net
 }
 set feed_cells [lmap inst [$block getInsts] {
   if {![regexp {^clock_(registers|gates)_} [$inst getName]]} continue
@@ -274,7 +275,7 @@ set feed_cells [lmap inst [$block getInsts] {
 }]
 set trunk_cells [concat $trunk_nets $engine_taps $spine_taps $feed_cells $sram_taps]
 set_dont_touch [get_cells $trunk_cells]
-set_dont_touch [get_nets [concat $trunk_nets $engine_taps]]
+set_dont_touch [get_nets [lmap name [concat $trunk_nets $engine_taps] { string cat $name _net }]]
 
 global_connect
 detailed_placement

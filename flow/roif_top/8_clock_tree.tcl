@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
   }
 }
 set ring_net [[[$block findBTerm ring_clk] getNet] getName]
-set tree_nets [concat $feeds $gated_nets [list $ring_net]]
+set tree_nets [concat [lmap name $feeds { string cat $name _net }] $gated_nets [list $ring_net]]
 utl::info FLW 84 "trees on [llength $feeds] feeds of the spine's taps, [llength $gated_nets] clock gates\
   and $ring_net"
 
@@ -150,8 +150,8 @@ proc delay_ahead {pin count name} {
 # sram_clock_advance ahead of that, since delay can only be added. Each round adds buffers
 # where a group is short by more than half a buffer; the first takes a buffer for 0.2 ns,
 # which is more than one gives, and the later ones add one at a time.
-set protected [concat [get_nets {clock_centre clock_spine clock_leg_west clock_leg_east \
-  clock_branch_west clock_branch_east}] \
+set protected [concat [get_nets {clock_centre_net clock_spine_net clock_leg_west_net clock_leg_east_net \
+  clock_branch_west_net clock_branch_east_net}] \
   [get_cells [concat [dict keys $groups] $engine_taps]]]
 foreach object $protected {
   unset_dont_touch $object
