@@ -30,6 +30,43 @@ lef = "build/road_engine/abstract/road_engine.lef"
 gds = "build/road_engine/layout/road_engine.gds"
 lib = { slow = "build/road_engine/abstract/road_engine_slow.lib", typical = "build/road_engine/abstract/road_engine_typ.lib", fast = "build/road_engine/abstract/road_engine_fast.lib" }
 
+# Scan
+# The layout swaps every flop for its scan twin and stitches the top's chains 16 to 20 from
+# scan_in to scan_out, which the RTL leaves unread and tied low; the engines' chains 0 to 15
+# run through their own scan ports.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout; functional mode holds scan_en low"
+
+# Clock crossings between clk and ring_clk (Leafhopper-ROIF specification, Clocks, resets and
+# modes)
+# Each FIFO cell's phase bit and each handshake bit of the crossing reset is taken into the
+# other domain by a sync_cell of three stages. A FIFO word is written before its phase flips
+# and is read only after the flipped phase has passed the reader's synchroniser, and it stays
+# unchanged until the reader's phase comes back through the writer's synchroniser.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_command_fifo.g_cell[*].u_cell.get_phase", "u_ring.u_command_fifo.g_cell[*].u_cell.put_phase",
+        "u_ring.u_response_fifo.g_cell[*].u_cell.get_phase", "u_ring.u_response_fifo.g_cell[*].u_cell.put_phase",
+        "u_ring.u_crossing_reset.core_request", "u_ring.u_crossing_reset.core_acknowledge",
+        "u_ring.u_crossing_reset.ring_request", "u_ring.u_crossing_reset.ring_acknowledge"]
+stages = 3
+reason = "FIFO cell phases and the crossing reset's request and acknowledge, each one bit into a three-stage sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_command_fifo.g_cell[*].u_cell.word"]
+to = ["u_ring.u_register_file.address", "u_ring.u_register_file.data", "u_ring.u_register_file.write"]
+reason = "a command word is read by the core only after its cell's put phase has passed the core-side synchroniser, and it is held until the get phase returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_response_fifo.g_cell[*].u_cell.word"]
+to = ["u_ring.u_sender.shift"]
+reason = "a response word is loaded by the ring side only after its cell's put phase has passed the ring-side synchroniser, and it is held until the get phase returns"
+
 # The directed bench (tests/README.rst, Directed and engine benches) counts for the mutant
 # and coverage checks.
 [[extra_bench]]
