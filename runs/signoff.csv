@@ -1,0 +1,15 @@
+name,figure,value
+road_engine,bench_fresh_interval_cycles,48.15
+road_engine,bench_roi_interval_cycles,16.21
+road_engine,cell_area_um2,273541
+road_engine,core_area_um2,582713
+road_engine,die_area_um2,596030
+road_engine,excepted_endpoints,0
+road_engine,exceptions,4
+road_engine,hold_slack_ns,0.099893
+road_engine,period_ns,7.3
+road_engine,power_mw,5.81362
+road_engine,setup_slack_ns,0.876583
+road_engine,synth_cells,10242
+road_engine,timed_endpoints,18296
+road_engine,wire_length_um,738864
