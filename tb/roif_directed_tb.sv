@@ -104,6 +104,7 @@ module roif_directed_tb;
   bit          response_done;
   int          response_length;
   logic [7:0]  response_bytes [5];
+  longint      response_start_cycle;
   longint      frame_last_cycle;
   int          frame_length;
   int          ring_commands;
@@ -336,6 +337,7 @@ module roif_directed_tb;
       end
     end else if (ring_out_valid === 1'b1) begin
       if (response_length == 0) begin
+        response_start_cycle = ring_cycle;
         if (!response_expected) begin
           fail($sformatf("ring response byte %02h with no command waiting", ring_out_data));
         end else if (ring_cycle - frame_last_cycle > 32) begin
@@ -1066,6 +1068,74 @@ module roif_directed_tb;
     check_counters();
   endtask
 
+  // Run ring_reset_open
+  // Ring resets alone, with the core running, each followed by a read from
+  // one of the first ten edges that take a command. The ring side keeps the
+  // crossing closed until its request has been acknowledged and the core's
+  // acknowledge has fallen again. Its synchronizers start at 0, so it sees
+  // the acknowledge on the third edge after the release at the earliest and
+  // drops the request on the fourth. The core's acknowledge falls after that
+  // edge and is seen on the seventh, so the crossing opens on the eighth and
+  // takes the command on the ninth. The response needs four more edges to
+  // cross and one to load, so none may start before the fourteenth edge.
+  localparam int RING_FIRST_RESPONSE_EDGE = 14;
+  localparam logic [31:0] TABLE_ADDRESS_MARK = 32'h0000_02A5;
+
+  task automatic read_after_ring_reset(int hold_cycles, int first_edge, int pending_delay,
+                                       real reset_offset_ns, ref int earliest, ref int latest);
+    logic [7:0] status;
+    logic [31:0] data;
+    int response_edge;
+
+    // A read of TABLE_ADDRESS met by the reset in the crossing, in the core
+    // or on its way back, whose answer must never come out
+    if (pending_delay >= 0) begin
+      response_done = 0;
+      response_expected = 1;
+      ring_send('{COMMAND_READ, REG_TABLE_ADDRESS});
+      ring_wait(pending_delay);
+      #(reset_offset_ns - 1.0);
+    end
+    start_ring_reset();
+    ring_wait(hold_cycles);
+    end_ring_reset();
+
+    // Edge k after the release is sampled as ring cycle release + 4 + k
+    while (ring_cycle < ring_release_cycle + 1 + first_edge) begin
+      @(posedge ring_clk);
+    end
+    ring_read(REG_ID, status, data);
+    bench_log::check_response($sformatf("read from edge %0d after a ring reset", first_edge),
+                              status, data, RESPONSE_DONE, ID_VALUE);
+    if (!response_done) begin
+      return;
+    end
+    response_edge = int'(response_start_cycle - ring_release_cycle) - 4;
+    if (response_edge < RING_FIRST_RESPONSE_EDGE) begin
+      fail($sformatf("read from edge %0d after a ring reset answered from edge %0d, before the crossing could reopen (edge %0d at the earliest)",
+                     first_edge, response_edge, RING_FIRST_RESPONSE_EDGE));
+    end
+    earliest = response_edge < earliest ? response_edge : earliest;
+    latest = response_edge > latest ? response_edge : latest;
+  endtask
+
+  task automatic run_ring_reset_open();
+    int earliest;
+    int latest;
+    earliest = 1000;
+    latest = 0;
+    expect_write(REG_TABLE_ADDRESS, TABLE_ADDRESS_MARK, RESPONSE_DONE, TABLE_ADDRESS_MARK,
+                 "TABLE_ADDRESS before the ring resets");
+    for (int round = 0; round < 42; round++) begin
+      read_after_ring_reset(4 + round % 4, 1 + round % 10, round < 10 ? -1 : 1 + (round - 10) / 4,
+                            1.0 + 10.0 * (round % 4), earliest, latest);
+    end
+    expect_read(REG_TABLE_ADDRESS, RESPONSE_DONE, TABLE_ADDRESS_MARK,
+                "TABLE_ADDRESS after the ring resets");
+    $display("first responses after a ring reset alone started on edges %0d to %0d after the release",
+             earliest, latest);
+  endtask
+
   // Run ring_start
   // Ring bytes sampled on the first three ring_clk edges after ring_rst_n
   // rises are ignored. Then both resets: commands from the first edge that
@@ -1171,6 +1241,7 @@ module roif_directed_tb;
     for (int round = 0; round < 16; round++) begin
       commands_after_resets(round % 2, (round / 2) * 4, real'((round * 7) % 5) + 0.5);
     end
+    run_ring_reset_open();
     expect_read(REG_ID, RESPONSE_DONE, ID_VALUE, "ID at the end");
   endtask
 
@@ -1188,6 +1259,7 @@ module roif_directed_tb;
     response_expected = 0;
     response_done = 0;
     response_length = 0;
+    response_start_cycle = 0;
     frame_length = 0;
     frame_last_cycle = 0;
     data_low_written = '0;
@@ -1237,6 +1309,7 @@ module roif_directed_tb;
       "judge": run_judge();
       "pressure": run_pressure();
       "ring_start": run_ring_start();
+      "ring_reset_open": run_ring_reset_open();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
