@@ -81,14 +81,14 @@ check-floorplan-engine: $(ENGINE_LAYOUT)/6_detail_place.odb
 check-floorplan-top: $(TOP_LAYOUT)/6_detail_place.odb $(ENGINE_LEF)
 	python3 scripts/check_floorplan.py --level $(TOP) --layout $(TOP_LAYOUT) --engine-lef $(ENGINE_LEF)
 
-# Pictures of the placed levels for doc/images, drawn by OpenROAD from the DEFs
+# Pictures of the routed levels for doc/images, drawn by OpenROAD from the final DEFs
 # OpenROAD leaves out cells less than a pixel high, so the top is drawn at 3.74 um a pixel,
-# which keeps each picture under 200 KB.
-layout-images: $(ENGINE_LAYOUT)/6_detail_place.odb $(TOP_LAYOUT)/6_detail_place.odb
+# which keeps each picture near 200 KB. The final DEFs come from engine.mk and top.mk.
+layout-images: $(BUILD)/$(ENGINE)/layout/10_fill.odb $(BUILD)/$(TOP)/layout/12_fill.odb flow/common/picture.tcl
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_LAYOUT)/6_detail_place.def IMAGE=doc/images/$(ENGINE)_placed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_LAYOUT)/10_fill.def IMAGE=doc/images/$(ENGINE)_routed.png \
 	  IMAGE_RESOLUTION=2.04 openroad -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$(TOP_LAYOUT)/6_detail_place.def IMAGE=doc/images/$(TOP)_placed.png \
+	QT_QPA_PLATFORM=offscreen DEF=$(TOP_LAYOUT)/12_fill.def IMAGE=doc/images/$(TOP)_routed.png \
 	  IMAGE_RESOLUTION=3.74 BLOCK_LEFS=$(ENGINE_LEF) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/common/picture.tcl
 

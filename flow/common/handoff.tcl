@@ -35,7 +35,17 @@ set spef $out_dir/${level}_$corner.spef
 write_spef $spef
 read_spef $spef
 
+write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
+  write_verilog $out_dir/$level.v
+}
+
 # Mean clock arrival at the port registers, one corner loaded
+# The integration constraints keep the input drivers, the clock port's too, so the arrival is
+# taken with them: the constraints are read again with the drivers in.
+set ::sdc_drivers 1
+read_constraints $sdc_file
 set arrivals {}
 foreach clock $clocks {
   set mean [mean_clock_arrival $clock]
@@ -44,12 +54,6 @@ foreach clock $clocks {
   }
   dict set arrivals $clock $mean
   utl::info FLW 141 [format "%s %s: mean clock arrival at the registers %.3f ns" $level $corner $mean]
-}
-
-write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$level.lef
-  write_verilog $out_dir/$level.v
 }
 
 # Integration constraints

@@ -1,4 +1,4 @@
-# Picture of a placed level, drawn by OpenROAD from its DEF
+# Picture of a level, drawn by OpenROAD from its DEF
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_lef $platform_dir/lef/sg13g2_tech.lef
