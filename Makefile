@@ -18,6 +18,8 @@ BUILD := build
 
 # Kit
 PDK_ROOT ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 STDCELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
