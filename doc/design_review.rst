@@ -125,7 +125,7 @@ Findings
      - The other domain's reset reaches each live side through a
        synchronizer on assertion too and clears it synchronously. The reset
        side stays closed until that clear is acknowledged.
-     - Bench runs ``test=core_reset`` and ``test=ring_reset``; the ring node's unit test with late-capture synchronizers
+     - Bench runs ``test=core_reset`` and ``test=ring_reset``; directed run ``test=ring_reset_open``; the ring node's unit test with late-capture synchronizers
    * - S5
      - Port budgets named no clock reference. Counted from the clock pin, an
        insertion delay of several nanoseconds leaves no time for
@@ -135,7 +135,7 @@ Findings
      - Budgets count from the mean clock arrival at the port registers. That
        arrival is the latency that integration must give the neighbouring
        logic, stated per corner in the hand-off constraints.
-     - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (not written yet)
+     - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (``make handoff``), which state the arrival per corner (``clk`` 1.918 ns at slow and 0.848 ns at fast on the top)
    * - M1
      - Found by the Murphi model. When unequal markers drop an event while
        writes are still queued, restarting the pointers at once counts a

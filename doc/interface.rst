@@ -701,8 +701,35 @@ Port timing
 Each port budget counts from the mean arrival of its clock at the port
 registers, not from the clock pin. Chip integration must clock the
 neighbouring logic with that arrival as its latency, at every corner. The
-figures for each corner are given in the hand-off constraints of each routed
-run.
+hand-off constraints of each routed level (``make handoff``) state it as the
+source latency of a virtual clock ``clk_io`` or ``ring_clk_io``, against
+which every port budget counts. On the layouts of the sign-off of both levels
+at full size (Runs, Sign-off of both levels at full size) the arrivals are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Level and clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``roif_top``, ``clk``
+     - 1.918 ns
+     - 1.235 ns
+     - 0.848 ns
+   * - ``roif_top``, ``ring_clk``
+     - 0.693 ns
+     - 0.451 ns
+     - 0.313 ns
+   * - ``road_engine``, ``clk``
+     - 1.175 ns
+     - 0.758 ns
+     - 0.510 ns
+
+They are measured with the input drivers of the constraints on the clock
+port. A new layout changes them, so integration takes them from the hand-off
+constraints of the layout it receives.
 
 .. list-table::
    :header-rows: 1

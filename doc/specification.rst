@@ -295,8 +295,32 @@ TopMetal1 for their grid, with Metal5 straps across the pattern table's
 Metal4 supply pins. The top also routes signals on TopMetal1 and carries power
 on TopMetal2, which joins the engines' TopMetal1 pins through a macro grid.
 
-The outline figures of the current layout are given in the README with the
-run that made them.
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 29ce329, the RTL of the sign-off of both levels
+at full size (Runs), where both levels passed. From then on an RTL change
+needs a reason from a report, a review or a failing test. The outline is
+fixed from that run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Outline
+     - Size
+     - Derivation
+   * - Engine die
+     - 1051.20 x 567.00 um
+     - Core 1041.60 x 559.44 um at 52.0% utilization after synthesis
+       (210,037 um2 of cells and the 93,181 um2 table)
+   * - Top die
+     - 2352.00 x 1791.72 um, 4.214 mm2, 1.31:1
+     - Two engines and the 240 um vertical arm wide, two engines and the
+       650.16 um horizontal arm tall
+   * - Plain channels
+     - 20.16 um
+     - Between each engine and the horizontal arm's macro rows
 
 Clock tree
 ----------

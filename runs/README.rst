@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+in functional mode unless the row says otherwise, and hold is the worst over
+every mode and corner that the run timed. Each run's record gives the
+commands, the report lines and what was not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 9 9 9 9 8 16
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area
+   * - First synthesis, engine at ``ROADS`` 64 (First synthesis of both
+       levels)
+     - before the first RTL commit
+     - synthesis
+     - +0.23 (estimate)
+     - 0
+     -
+     -
+     -
+     - 7,811 cells
+   * - First synthesis, top (First synthesis of both levels)
+     - before the first RTL commit
+     - synthesis
+     - +0.007 (estimate)
+     - 0
+     -
+     -
+     -
+     - 15,483 cells
+   * - Engine at ``ROADS`` 96, first whole sign-off (First sign-off of the
+       routed road engine)
+     - a751e2c RTL, d12de71 flow
+     - routed, GDS, whole sign-off
+     - +0.877
+     - 0
+     - +0.100 (shift, fast)
+     - 0
+     - 0
+     - 10,242 cells at synthesis, 12,639 placed; die 1,051.20 x 567.00 um
+       at 62.9%
+   * - Top first pass (Top first pass, placement to GDS)
+     - 067ccf4
+     - routed, GDS, flow reports
+     - +1.036 (flow's extraction)
+     - 0
+     - +0.124 (fast)
+     - 700 tracks over the router's reserve, none short
+     - 0
+     - 22,657 placed cells; die 2,352.00 x 1,791.72 um
+   * - Engine, whole sign-off at full size (Sign-off of both levels at full
+       size)
+     - 09ff80c
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +0.877
+     - 0
+     - +0.100 (shift, fast)
+     - 0
+     - 0
+     - 10,242 cells at synthesis, 12,639 placed; 62.9%
+   * - Top, whole sign-off at full size (Sign-off of both levels at full
+       size)
+     - 882e3c2
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +0.823
+     - 0
+     - +0.109 (fast)
+     - 700 tracks over the router's reserve, none short
+     - 0
+     - 12,869 cells at synthesis, 22,657 placed; 4.214 mm2
+   * - Assembled design, project checks (Sign-off of both levels at full
+       size)
+     - 1a8a058
+     - flat timing, clock figures, scan shift, four-state, electromigration
+     - +1.018 flat
+     - 0
+     - +0.070 flat (fast)
+     -
+     -
+     - 73,213 placed cells over both levels
