@@ -55,9 +55,10 @@ set pin_layers_vertical {Metal2 Metal4}
 set pin_layers_horizontal {Metal3}
 
 # Placement
-# Against 0.55, a density of 0.65 gave the better slack at placement and fewer crowded
-# routing cells at the crossing.
-set place_density 0.65
+# With the vertical arm at 240 um, a density of 0.55 spreads the north half's logic over 30%
+# of it, against 25% at 0.65, which is the least that keeps it a logic channel. Global routing
+# then ends 212 tracks over the router's reserve, against 700, for 0.04 ns of placed slack.
+set place_density 0.55
 
 # Scan
 # Chains 0 to 15 run inside the engines.
