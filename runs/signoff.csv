@@ -15,16 +15,16 @@ road_engine,timed_endpoints,18296
 road_engine,wire_length_um,738864
 roif_top,bench_fresh_interval_cycles,48.15
 roif_top,bench_roi_interval_cycles,16.21
-roif_top,cell_area_um2,418217
+roif_top,cell_area_um2,445370
 roif_top,core_area_um2,4.17922e+06
 roif_top,die_area_um2,4.21413e+06
 roif_top,excepted_endpoints,348
 roif_top,exceptions,12
-roif_top,hold_slack_ns,0.108908
+roif_top,hold_slack_ns,0.113796
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,40.5496
-roif_top,setup_slack_ns,0.823301
+roif_top,power_mw,40.8361
+roif_top,setup_slack_ns,0.712888
 roif_top,synth_cells,12869
 roif_top,timed_endpoints,20392
-roif_top,wire_length_um,2.3738e+06
+roif_top,wire_length_um,2.53935e+06
