@@ -135,7 +135,7 @@ Findings
      - Budgets count from the mean clock arrival at the port registers. That
        arrival is the latency that integration must give the neighbouring
        logic, stated per corner in the hand-off constraints.
-     - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (``make handoff``), which state the arrival per corner (``clk`` 1.918 ns at slow and 0.848 ns at fast on the top)
+     - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (``make handoff``), which state the arrival per corner (``clk`` 1.919 ns at slow and 0.848 ns at fast on the top)
    * - M1
      - Found by the Murphi model. When unequal markers drop an event while
        writes are still queued, restarting the pointers at once counts a

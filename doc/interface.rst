@@ -715,13 +715,13 @@ at full size (Runs, Sign-off of both levels at full size) the arrivals are:
      - Typical
      - Fast
    * - ``roif_top``, ``clk``
-     - 1.918 ns
-     - 1.235 ns
+     - 1.919 ns
+     - 1.236 ns
      - 0.848 ns
    * - ``roif_top``, ``ring_clk``
-     - 0.693 ns
-     - 0.451 ns
-     - 0.313 ns
+     - 0.663 ns
+     - 0.432 ns
+     - 0.300 ns
    * - ``road_engine``, ``clk``
      - 1.175 ns
      - 0.758 ns

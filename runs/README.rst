@@ -68,8 +68,8 @@ commands, the report lines and what was not run.
      - 0
      - 0
      - 10,242 cells at synthesis, 12,639 placed; 62.9%
-   * - Top, whole sign-off at full size (Sign-off of both levels at full
-       size)
+   * - Top, whole sign-off at full size, density 0.65 (Sign-off of both
+       levels at full size)
      - 882e3c2
      - routed, GDS, whole sign-off, SIGNOFF PASS
      - +0.823
@@ -78,13 +78,23 @@ commands, the report lines and what was not run.
      - 700 tracks over the router's reserve, none short
      - 0
      - 12,869 cells at synthesis, 22,657 placed; 4.214 mm2
+   * - Top, whole sign-off at full size, density 0.55 (Sign-off of both
+       levels at full size)
+     - bb59eca
+     - routed, GDS, whole sign-off, SIGNOFF PASS
+     - +0.713
+     - 0
+     - +0.114 (fast)
+     - 464 tracks over the router's reserve, none short
+     - 0
+     - 12,869 cells at synthesis, 25,935 placed; 4.214 mm2
    * - Assembled design, project checks (Sign-off of both levels at full
        size)
-     - 1a8a058
+     - bb59eca
      - flat timing, clock figures, scan shift, four-state, electromigration
-     - +1.018 flat
+     - +0.777 flat
      - 0
-     - +0.070 flat (fast)
+     - +0.099 flat (fast)
      -
      -
-     - 73,213 placed cells over both levels
+     - 76,491 placed cells over both levels

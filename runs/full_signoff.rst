@@ -15,19 +15,51 @@ eight (top).
 .. code-block:: sh
 
    make route-engine gds-engine THREADS=8
-   make route-top gds-top handoff THREADS=8
+   make route-top gds-top handoff check-floorplan-top THREADS=8
    signoff run signoff/road_engine.toml --out build/signoff/road_engine -j 6 --record
    signoff run signoff/roif_top.toml --out build/signoff/roif_top -j 8 --record
    make clock-metrics-top flat-timing-top scan-shift-engine scan-shift-top \
         four-state electromigration-engine electromigration-top THREADS=2
 
-The engine's run started at commit 09ff80c and the top's at 882e3c2. Between
-the two, only the top's flow changed: the H-tree's nets were renamed apart
-from their buffers (a netlist cannot hold a cell and a net of one name, and
-sign-off's structure and crossings checks could not read the top before), and
-the top's configuration gained its crossing and scan entries. The project's
-own checks ran on the layouts of commit 1a8a058, whose layout content is that
-of 882e3c2.
+The engine's run started at commit 09ff80c. Between it and the top's runs
+only the top's flow changed. The H-tree's nets were renamed apart from their
+buffers, since a netlist cannot hold a cell and a net of one name and
+sign-off's structure and crossings checks could not read the top before. The
+top's configuration gained its crossing and scan entries.
+
+The top was signed off twice. The first whole run, at 882e3c2 with a
+placement density of 0.65, passed (setup +0.823 ns, hold +0.109 ns, 22,657
+placed cells). A clean checkout's CI then failed the floorplan check: the
+north half of the vertical arm held cells on 24.9% of its area, just under
+the 25% that makes it a logic channel rather than a plain one over 40 um. Our
+own build had 25.1%. Placement at 0.55 and 0.60 was tried on copies of the
+flow through global routing:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - Density
+     - North half filled
+     - Setup at global route
+     - Over the router's reserve
+   * - 0.65
+     - 25%
+     - +0.74 ns placed
+     - 700 tracks
+   * - 0.60
+     - 27%
+     - +0.640 ns
+     - 476 tracks
+   * - 0.55
+     - 30%
+     - +0.975 ns
+     - 212 tracks
+
+At 0.55 the top was rebuilt (commit bb59eca) and signed off again. The
+figures below are that run's, and the project's own checks ran on the same
+layout. Spreading the cells cost 3,278 more repair buffers (25,935 placed
+cells against 22,657) and 0.11 ns of setup at sign-off.
 
 Results
 -------
@@ -46,11 +78,11 @@ Results
      - PASS
    * - Setup slack, slow, functional
      - +0.877 ns
-     - +0.823 ns
+     - +0.713 ns
      - 0
    * - Hold slack, worst mode and corner
      - +0.100 ns (shift, fast)
-     - +0.109 ns (fast)
+     - +0.114 ns (fast)
      - 0
    * - Cells at synthesis
      - 10,242
@@ -58,7 +90,7 @@ Results
      - 16,000 and 14,000 (estimate)
    * - Placed cells
      - 12,639
-     - 22,657
+     - 25,935
      -
    * - Die
      - 1051.20 x 567.00 um
@@ -66,7 +98,7 @@ Results
      - about 1.3:1
    * - Utilization (routed)
      - 62.9%
-     - 80.0% with macros
+     - 80.6% with macros
      -
    * - DRC, LVS
      - 0, clean
@@ -74,11 +106,11 @@ Results
      - 0, clean
    * - Static IR drop
      - 0.054%
-     - 0.20%
+     - 0.14%
      - 1.5% each level
    * - Power (workload)
      - 5.81 mW
-     - 40.5 mW, each engine at 5.81 mW
+     - 40.8 mW, each engine at 5.81 mW
      -
    * - Coverage, lines and branches
      - 100%, 100%
@@ -86,7 +118,7 @@ Results
      - 90%
    * - Mutants killed, all and control
      - 93.3%, 90.0%
-     - 93.3%, 100%
+     - 96.7%, 100%
      - sign-off's bars
    * - ``roi_interval_cycles``
      - 16.21
@@ -105,21 +137,21 @@ parasitics and 5% OCV:
 
 .. code-block:: text
 
-   PASS engine_tap_spread          0.013 ns  (limit 0.150) at slow
-   PASS insertion_delay            2.146 ns  (limit 5.1) at slow
-   PASS skew                       0.540 ns  (limit 0.7) at slow over 15433 registers and 14 SRAM clock pins
-   PASS hold_buffer_share          1.472 %   (limit 10.0) 3279 cells, 35707 of 2426072 um2
+   PASS engine_tap_spread          0.006 ns  (limit 0.150) at slow
+   PASS insertion_delay            2.142 ns  (limit 5.1) at slow
+   PASS skew                       0.544 ns  (limit 0.7) at slow over 15433 registers and 14 SRAM clock pins
+   PASS hold_buffer_share          1.426 %   (limit 10.0) 3130 cells, 34983 of 2453529 um2
 
    corner check      WNS ns       TNS ns  failing
-   slow   setup       1.018        0.000        0
+   slow   setup       0.777        0.000        0
    slow   hold        0.295        0.000        0
-   fast   setup       1.805        0.000        0
-   fast   hold        0.070        0.000        0
+   fast   setup       1.772        0.000        0
+   fast   hold        0.099        0.000        0
    failing paths between an engine and the spine: 0
 
    SCAN SHIFT PASS (chains 0 to 15: 737 or 738 flops; 16 to 19: 909 or 910; 20: 218)
    FOUR STATE PASS (0 of 400 core samples and 0 of 73 ring samples unknown)
-   ELECTROMIGRATION PASS: worst ratio 0.136 (engine), 0.400 (top)
+   ELECTROMIGRATION PASS: worst ratio 0.136 (engine), 0.274 (top)
 
 The hand-off views give the mean clock arrival at the port registers, which
 the integration SDC states as the source latency of the ``*_io`` clocks:
@@ -133,19 +165,19 @@ the integration SDC states as the source latency of the ``*_io`` clocks:
      - Typical
      - Fast
    * - ``roif_top``, ``clk``
-     - 1.918 ns
-     - 1.235 ns
+     - 1.919 ns
+     - 1.236 ns
      - 0.848 ns
    * - ``roif_top``, ``ring_clk``
-     - 0.693 ns
-     - 0.451 ns
-     - 0.313 ns
+     - 0.663 ns
+     - 0.432 ns
+     - 0.300 ns
    * - ``road_engine``, ``clk``
      - 1.175 ns
      - 0.758 ns
      - 0.510 ns
 
-Sign-off's own figure for the top's ``clk`` at slow is 1.873 ns, and 1.215 ns
+Sign-off's own figure for the top's ``clk`` at slow is 1.866 ns, and 1.215 ns
 for the engine. The difference of 2 to 3% comes from the two extractions.
 
 Left open and not run
@@ -153,12 +185,12 @@ Left open and not run
 
 * Surviving mutants. The engine's run left 11 (``sorted_valid`` stuck at 1)
   and 18 (``candidate_valid`` stuck at 1) among all mutants, and 90 and 109
-  among the control mutants. The top's left 5 and 12. Mutant 5 (bit 2 of the
+  among the control mutants. The top's first run left 5 and 12, its second only 5. Mutant 5 (bit 2 of the
   wrap-around grant index of a bank arbiter stuck at 0) cannot change
   anything: the turn is at most 4, so requester 4 is always taken in the
   first pass and the wrap-around pass never grants it. Mutant 12 (the ring
   side of the crossing reset settling on the first edge) is now killed by
-  ``+test=ring_reset_open``, added after this run. The engine's survivors
+  ``+test=ring_reset_open``, added between the two top runs. The engine's survivors
   are listed in the testbench notes.
 * The flat timing and clock figures use the flow's extraction, not
   sign-off's, which reads the engine's mean arrival 0.04 ns later.

@@ -11,33 +11,33 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
 Targets against measured results. E is the engine's whole sign-off at commit
-09ff80c, T the top's at 882e3c2, both SIGNOFF PASS, and F the project's own
-checks on the assembled layouts of commit 1a8a058 (record: Sign-off of both
+09ff80c, T the top's at bb59eca, both SIGNOFF PASS, and F the project's own
+checks on the assembled layouts of commit bb59eca (record: Sign-off of both
 levels at full size, in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off verdict, `road_engine` and `roif_top` | SIGNOFF PASS | PASS, PASS | E, T |
-| Setup at slow (7.30 ns, 220 ps uncertainty, 5% OCV), engine / top | >= 0 | +0.877 / +0.823 ns | E, T |
-| Hold, worst mode and corner, engine / top | >= 0 | +0.100 / +0.109 ns | E, T |
-| Flat setup at slow / fast, both levels | >= 0 | +1.018 / +1.805 ns | F |
-| Flat hold at slow / fast, both levels | >= 0 | +0.295 / +0.070 ns | F |
+| Setup at slow (7.30 ns, 220 ps uncertainty, 5% OCV), engine / top | >= 0 | +0.877 / +0.713 ns | E, T |
+| Hold, worst mode and corner, engine / top | >= 0 | +0.100 / +0.114 ns | E, T |
+| Flat setup at slow / fast, both levels | >= 0 | +0.777 / +1.772 ns | F |
+| Flat hold at slow / fast, both levels | >= 0 | +0.295 / +0.099 ns | F |
 | Failing engine-to-spine and spine-to-engine paths | 0 | 0 | F |
-| Engine tap spread at slow | 150 ps | 13 ps | F |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.146 ns | F |
-| Clock skew (flops and SRAM pins) | 0.7 ns | 0.540 ns | F |
-| Hold-buffer share of cell area | 10% | 1.47% | F |
+| Engine tap spread at slow | 150 ps | 6 ps | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.142 ns | F |
+| Clock skew (flops and SRAM pins) | 0.7 ns | 0.544 ns | F |
+| Hold-buffer share of cell area | 10% | 1.43% | F |
 | Fetch latency without contention | 7 cycles | 6 cycles | fetch latency test (`make ci-latency`) at 6845305 |
 | `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | E, T |
 | Road bins per engine (`ROADS`) | 48 to 96 | 96 | E |
 | Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,242 / 12,869 | E, T |
-| Placed cells, both levels | about 78,000 | 73,213 | E, T |
+| Placed cells, both levels | about 78,000 | 76,491 | E, T |
 | Engine utilization at synthesis / routed | 52% | 52.0% / 62.9% | E |
 | Die, top | about 1.3:1 | 2352.00 x 1791.72 um, 1.31:1 | T |
 | Engine outline | | 1051.20 x 567.00 um | E |
 | Widest plain channel | 40 um | 20.16 um | T |
-| Static IR drop, engine / top | 1.5% / 1.5% (3% per rail) | 0.054% / 0.20% | E, T |
-| DC electromigration, worst ratio to the LEF limit, engine / top | 1 | 0.136 / 0.400 | F |
+| Static IR drop, engine / top | 1.5% / 1.5% (3% per rail) | 0.054% / 0.14% | E, T |
+| DC electromigration, worst ratio to the LEF limit, engine / top | 1 | 0.136 / 0.274 | F |
 | DRC, LVS, both levels | 0, clean | 0, clean | E, T |
 | Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all pass, longest 910 | F |
 | Coverage, lines / branches, top | 90% | 99.8% / 98.7% | T |
