@@ -98,3 +98,14 @@ commands, the report lines and what was not run.
      -
      -
      - 76,491 placed cells over both levels
+   * - Clean checkout, ``make signoff`` (Sign-off of both levels at full
+       size)
+     - ff8d7c3
+     - both levels to GDS, both whole sign-offs (SIGNOFF PASS, record
+       matched), project checks
+     - +0.877, +0.713
+     - 0
+     - +0.100, +0.114
+     - 464 tracks over the router's reserve (top)
+     - 0
+     - same as the two rows above

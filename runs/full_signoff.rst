@@ -180,6 +180,24 @@ the integration SDC states as the source latency of the ``*_io`` clocks:
 Sign-off's own figure for the top's ``clk`` at slow is 1.866 ns, and 1.215 ns
 for the engine. The difference of 2 to 3% comes from the two extractions.
 
+Clean checkout
+--------------
+
+``make signoff THREADS=8`` then ran on a clean clone of commit ff8d7c3 with an
+empty build folder. It built both levels to GDS, ran both whole sign-offs and
+every project check, and exited 0. Both runs compared their figures with
+``runs/signoff.csv`` and matched:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS road_engine: 29 passed; not applicable: frozen, rebuilt, levels, goals, faults
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The flat timing, clock, scan, four-state and electromigration figures came
+out the same as above.
+
 Left open and not run
 ---------------------
 

@@ -54,6 +54,10 @@ test. The outline is fixed: the engine at 1051.20 x 567.00 um (core
 1041.60 x 559.44 um, 52.0% utilization at synthesis) and the die at
 2352.00 x 1791.72 um (4.214 mm2). `signoff/pending` is empty.
 
+`make signoff` on a clean checkout of commit ff8d7c3 rebuilt both levels,
+signed both off (SIGNOFF PASS, with the figures of `runs/signoff.csv`
+matched) and passed every project check.
+
 ## Documents
 
 | Document | File | Contents |
