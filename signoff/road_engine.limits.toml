@@ -23,3 +23,8 @@ ir_drop_pct = 1.5              # engine share of the 3% static drop budget
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# Outline fixed at RTL freeze: 1051.20 x 567.00 um, 52% utilization at synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 596100

@@ -87,3 +87,8 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_roi_interval_cycles"
 max = 20.0
+
+# Outline fixed at RTL freeze: 2352.00 x 1791.72 um (1.31:1), from 52% engine utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4214200
