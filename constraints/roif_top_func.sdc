@@ -31,7 +31,7 @@ if {![info exists ::sdc_drivers] || $::sdc_drivers} {
 }
 set_load 0.020 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the port registers
+# Port budgets count from the mean clock arrival at the level's registers
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 

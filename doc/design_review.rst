@@ -132,7 +132,7 @@ Findings
        ``roi_in_ready`` and the records, and inputs need nanoseconds of hold
        padding.
      - serious
-     - Budgets count from the mean clock arrival at the port registers. That
+     - Budgets count from the mean clock arrival at the level's registers. That
        arrival is the latency that integration must give the neighbouring
        logic, stated per corner in the hand-off constraints.
      - Constraints (``at_mean_arrival``); the sign-off clocks check; hand-off constraints (``make handoff``), which state the arrival per corner (``clk`` 1.919 ns at slow and 0.848 ns at fast on the top)

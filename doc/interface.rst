@@ -698,7 +698,7 @@ and ``test_mode`` are low and ``scan_out`` is 0 in the RTL.
 Port timing
 -----------
 
-Each port budget counts from the mean arrival of its clock at the port
+Each port budget counts from the mean arrival of its clock at the level's
 registers, not from the clock pin. Chip integration must clock the
 neighbouring logic with that arrival as its latency, at every corner. The
 hand-off constraints of each routed level (``make handoff``) state it as the
@@ -941,7 +941,7 @@ Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
 One budget set holds for all four placements. Budgets count from the mean
-arrival of ``clk`` at the engine's port registers.
+arrival of ``clk`` at the engine's registers.
 
 .. list-table::
    :header-rows: 1

@@ -195,7 +195,7 @@ Port budgets
 
 The RoI port is driven and sampled unregistered across the die, so its inputs
 and ``roi_in_ready`` are registered right at the north edge. Every port budget
-counts from the mean arrival of its clock at the port registers. That arrival
+counts from the mean arrival of its clock at the level's registers. That arrival
 is the clock latency that chip integration must give the neighbouring logic,
 at each corner, and the hand-off constraints state it.
 

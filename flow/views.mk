@@ -4,7 +4,9 @@
 # and .arrival for slow, typ and fast. Each corner is written in a router session of its own
 # (flow/common/handoff.tcl), one after the other. The integration SDC counts every port budget
 # from a virtual clock CLOCK_io whose source latency is the mean clock arrival at the level's
-# port registers at that corner, and LEVEL_CORNER.arrival lists those latencies.
+# registers at that corner, and LEVEL_CORNER.arrival lists those latencies. The top's
+# sessions also write LEVEL_CORNER.taps, the position and arrival of each tap of its clock
+# trunk at that corner (flow/roif_top/handoff_taps.tcl).
 
 .PHONY: handoff handoff-engine handoff-top
 
@@ -15,12 +17,13 @@ handoff: handoff-engine handoff-top
 handoff-engine: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(ENGINE)/$(ENGINE)_$(c).sdc) $(HANDOFF)/$(ENGINE)/$(ENGINE).gds
 handoff-top: $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)/$(TOP)_$(c).sdc) $(HANDOFF)/$(TOP)/$(TOP).gds
 
-# LEVEL, database, constraints, clocks, corner, timing view of the hardened block or empty
+# LEVEL, database, constraints, clocks, corner, timing view of the hardened block or empty,
+# and the session's script where it is not the common one
 define handoff_corner
 	@mkdir -p $(dir $@)logs
 	@echo "$(1): hand-off views, $(5)"
 	LEVEL=$(1) DATABASE=$(2) CONSTRAINTS=$(3) CLOCKS="$(4)" CORNER=$(5) BLOCK_VIEW=$(6) \
-	HANDOFF_DIR=$(dir $@) LAYOUT_DIR=$(dir $@) $(PNR) flow/common/handoff.tcl \
+	HANDOFF_DIR=$(dir $@) LAYOUT_DIR=$(dir $@) $(PNR) $(or $(7),flow/common/handoff.tcl) \
 	  > $(dir $@)logs/$(1)_$(5).log 2>&1 || { tail -20 $(dir $@)logs/$(1)_$(5).log; exit 1; }
 endef
 
@@ -35,13 +38,15 @@ $(HANDOFF)/$(ENGINE)/$(ENGINE).gds: $(ENGINE_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-# Top: both clocks, with the engine's timing view of the same corner
-$(HANDOFF)/$(TOP)/$(TOP)_slow.sdc: $(TOP_FINAL).odb $(TOP_SDC_FUNC) flow/common/handoff.tcl $(ENGINE_LIB_SLOW)
-	$(call handoff_corner,$(TOP),$<,$(TOP_SDC_FUNC),clk ring_clk,slow,$(ENGINE_LIB_SLOW))
+# Top: both clocks, with the engine's timing view of the same corner, and the trunk's taps
+TOP_HANDOFF_SCRIPT := flow/$(TOP)/handoff_taps.tcl
+$(HANDOFF)/$(TOP)/$(TOP)_slow.sdc: $(TOP_FINAL).odb $(TOP_SDC_FUNC) flow/common/handoff.tcl $(TOP_HANDOFF_SCRIPT) \
+                                   $(TOP_SCRIPTS_CLOCK) $(ENGINE_LIB_SLOW)
+	$(call handoff_corner,$(TOP),$<,$(TOP_SDC_FUNC),clk ring_clk,slow,$(ENGINE_LIB_SLOW),$(TOP_HANDOFF_SCRIPT))
 $(HANDOFF)/$(TOP)/$(TOP)_typ.sdc: $(HANDOFF)/$(TOP)/$(TOP)_slow.sdc $(ENGINE_LIB_TYP)
-	$(call handoff_corner,$(TOP),$(TOP_FINAL).odb,$(TOP_SDC_FUNC),clk ring_clk,typ,$(ENGINE_LIB_TYP))
+	$(call handoff_corner,$(TOP),$(TOP_FINAL).odb,$(TOP_SDC_FUNC),clk ring_clk,typ,$(ENGINE_LIB_TYP),$(TOP_HANDOFF_SCRIPT))
 $(HANDOFF)/$(TOP)/$(TOP)_fast.sdc: $(HANDOFF)/$(TOP)/$(TOP)_typ.sdc $(ENGINE_LIB_FAST)
-	$(call handoff_corner,$(TOP),$(TOP_FINAL).odb,$(TOP_SDC_FUNC),clk ring_clk,fast,$(ENGINE_LIB_FAST))
+	$(call handoff_corner,$(TOP),$(TOP_FINAL).odb,$(TOP_SDC_FUNC),clk ring_clk,fast,$(ENGINE_LIB_FAST),$(TOP_HANDOFF_SCRIPT))
 $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@

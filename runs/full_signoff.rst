@@ -153,7 +153,7 @@ parasitics and 5% OCV:
    FOUR STATE PASS (0 of 400 core samples and 0 of 73 ring samples unknown)
    ELECTROMIGRATION PASS: worst ratio 0.136 (engine), 0.274 (top)
 
-The hand-off views give the mean clock arrival at the port registers, which
+The hand-off views give the mean clock arrival at the level's registers, which
 the integration SDC states as the source latency of the ``*_io`` clocks:
 
 .. list-table::

@@ -6,7 +6,7 @@
 #   LEVEL_CORNER.lib    the timing view, from the constraints without input drivers
 #   LEVEL_CORNER.sdc    the integration constraints: the level's functional constraints with
 #                       every port budget counted from a virtual I/O clock whose source latency
-#                       is the mean clock arrival at the port registers at this corner, which
+#                       is the mean clock arrival at the level's registers at this corner, which
 #                       the neighbours' registers must match
 #   LEVEL.lef, LEVEL.v  the abstract and the netlist (slow session only)
 # Environment: LEVEL, DATABASE, CORNER, CONSTRAINTS, HANDOFF_DIR, BLOCK_VIEW (the timing view
@@ -41,7 +41,7 @@ if {$corner eq "slow"} {
   write_verilog $out_dir/$level.v
 }
 
-# Mean clock arrival at the port registers, one corner loaded
+# Mean clock arrival at the level's registers, one corner loaded
 # The integration constraints keep the input drivers, the clock port's too, so the arrival is
 # taken with them: the constraints are read again with the drivers in.
 set ::sdc_drivers 1
@@ -75,7 +75,7 @@ foreach line [split $text "\n"] {
     }
     set period [get_property [get_clocks $clock] period]
     set latency [format %.3f [dict get $arrivals $clock]]
-    lappend lines "# Port registers of $clock are clocked $latency ns after the $clock pin at $corner."
+    lappend lines "# Registers of $clock are clocked $latency ns after the $clock pin at $corner, on the mean."
     lappend lines "create_clock -name ${clock}_io -period $period"
     lappend lines "set_clock_latency -source $latency \[get_clocks ${clock}_io\]"
     lappend lines "set $name \[list -clock ${clock}_io\]"

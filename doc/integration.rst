@@ -1,0 +1,390 @@
+Leafhopper-ROIF integration
+===========================
+
+``roif_top`` is delivered as one hard block, and the preprocessor die carries
+two of them, one filler per detector half (Leafhopper-ROIF specification,
+opening). Each filler is placed whole from the views below. The ports, their
+formats and their rules are given in Leafhopper-ROIF interface, and the
+outline, clocking and budgets in the specification.
+
+Unless a line says otherwise, the figures below come from ``make all`` at
+commit f9091df followed by ``make handoff-top``. That build rebuilt the
+layout of the top's whole sign-off (Sign-off of both levels at full size, in
+the run records) bit for bit: its routed DEF and merged GDS have the digests
+that the sign-off recorded. Positions are in the block's own frame, with the
+origin at the lower-left corner of the outline in R0.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels into ``build/handoff/``, one
+router session per corner. Those of the filler are in
+``build/handoff/roif_top/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - File
+     - Contents
+     - Corners
+   * - ``roif_top.gds``
+     - The merged layout: the routed top with the kit's cells, the 10 SRAMs
+       of the top and the engine's layout in its four places
+     - all
+   * - ``roif_top.lef``
+     - Abstract: outline, pins with their antenna figures, and one
+       obstruction over the whole outline on every layer
+     - all (abstract)
+   * - ``roif_top.v``
+     - The routed netlist, filler cells included, with the engines as four
+       instances of ``road_engine``
+     - all
+   * - ``roif_top_CORNER.lib``
+     - Timing model of the ports (library ``roif_top_CORNER``), written with
+       the engine's view of the same corner and without the input drivers
+     - slow, typ, fast
+   * - ``roif_top_CORNER.spef``
+     - Parasitics of the top's own nets from the flow's extraction
+     - slow, typ, fast, one set of rules
+   * - ``roif_top_CORNER.sdc``
+     - Integration constraints of the functional mode, with the port budgets
+       counted from the virtual clocks ``clk_io`` and ``ring_clk_io``
+     - slow, typ, fast
+   * - ``roif_top_CORNER.arrival``
+     - The source latencies of ``clk_io`` and ``ring_clk_io``
+     - slow, typ, fast
+   * - ``roif_top_CORNER.taps``
+     - Position of each tap of the clock trunk, its arrival and the mean
+       arrival at the registers below it
+     - slow, typ, fast
+
+The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The kit characterizes its SRAMs at -55 C for the fast
+corner, so the fast views combine cells at -40 C with SRAMs at -55 C. For a
+flat timing run of the die, the engine's own netlist, parasitics and timing
+views are in ``build/handoff/road_engine/``.
+
+Two of these views are narrower than their names. The platform's extraction
+rules hold one set of values, so the three SPEF files are one extraction and
+none of them is a maximum or minimum RC corner, where sign-off extracts its
+own slow and fast parasitics. The Liberty files model the ports only. The
+hand-off holds no shift-mode constraints.
+
+Outline and pins
+----------------
+
+The outline is fixed at RTL freeze (Leafhopper-ROIF specification, Floorplan,
+RTL freeze). Every signal pin lies on the outline, within the span of the arm
+of the spine that ends at its edge. Pins on the north and south edges are
+drawn on the vertical layers, 0.20 um wide and 0.72 um deep, and those on the
+west and east edges on Metal3, 0.72 um deep and 0.20 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 10 8 16 28
+
+   * - Ports
+     - Edge
+     - Pins
+     - Layers
+     - Pin centres along the edge
+   * - ``roi_in_valid``, ``roi_in_ready``, ``roi_in_data``
+     - north
+     - 50
+     - Metal2, Metal4
+     - x = 1056.96 to 1080.00 um
+   * - ``hit_a_*``, ``hit_b_*``
+     - west
+     - 68
+     - Metal3
+     - y = 951.72 to 1049.16 um
+   * - ``rec_out_*``
+     - east
+     - 66
+     - Metal3
+     - y = 687.12 to 764.40 um
+   * - ``clk``
+     - south
+     - 1
+     - Metal2
+     - x = 1176.00 um, the outline's centre line
+   * - ``ring_clk``, ``ring_in_*``, ``ring_out_*``, ``rst_n``,
+       ``ring_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
+     - south
+     - 65
+     - Metal2, Metal4
+     - x = 1056.00 to 1295.04 um
+
+Every input pin carries a gate area and every output pin a diffusion area in
+the abstract, so the die's antenna check can judge the wires that reach them.
+No port meets logic without a buffer between (sign-off's port buffer check).
+
+Supply
+------
+
+``VDD`` and ``VSS`` are pins on TopMetal2, the top layer of the stack. Each is
+a set of horizontal straps 2.2 um wide that run the full width of the block,
+from the west edge to the east edge. The flow draws them at a pitch of 75.6 um
+for each net, with the first strap's centre half a pitch (37.8 um) above the
+lower edge of the core, which lies 3.78 um above the outline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Net
+     - Straps
+     - Centres in R0 and MY
+     - Centres in MX and R180
+   * - ``VSS``
+     - 24
+     - y = 41.58 + 75.6 k um, k = 0 to 23
+     - y = 11.34 + 75.6 k um, k = 0 to 23
+   * - ``VDD``
+     - 23
+     - y = 79.38 + 75.6 k um, k = 0 to 22
+     - y = 49.14 + 75.6 k um, k = 0 to 22
+
+Below them the block has TopMetal1 straps of the same width and pitch over
+the spine, Metal1 rails, and its own grids for the engines and SRAMs. The
+die's grid must meet every strap at the block's west or east edge, on
+TopMetal2 and at these heights. If the die's TopMetal2 straps have the same
+75.6 um pitch, a filler in R0 or MY is placed with its lower edge 41.58 um
+below one of the die's ``VSS`` straps, and one in MX or R180 with its lower
+edge 11.34 um below one.
+
+The block's static drop of 0.138% on ``VDD`` and 0.107% on ``VSS`` at the
+typical corner and the workload's 40.8 mW (Sign-off of both levels at full
+size) was taken with every strap held ideal along its whole length. The specification's 3% per rail covers the two levels
+(Leafhopper-ROIF specification, Power), so the drop of the die's grid up to
+these straps is outside it.
+
+Keep-out and routing over the block
+-----------------------------------
+
+The die routes nothing over the block. The top routes signals on Metal2 to
+TopMetal1 and power on TopMetal2 (Leafhopper-ROIF specification, Floorplan),
+and its abstract blocks every layer from Metal1 to TopMetal2 over the whole
+outline, pins aside. The die's TopMetal2 straps stop at the west and east
+edges, where they join the block's, and its TopMetal1 straps stop at all four
+edges.
+
+The block keeps its own cells 4.80 um inside its west and east edges and
+3.78 um inside its north and south edges. The project sets no keep-out around
+the block on the die. The top leaves a 10 um halo free of cells around each
+of its own macros, the engines included, and we ask for the same around each
+filler.
+
+The second filler
+-----------------
+
+Either filler may be placed in R0, MY, MX or R180. Mirroring keeps every
+pin on its layer and every strap horizontal, but it moves the port groups
+between edges and reverses their order along the edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Orientation
+     - North edge
+     - South edge
+     - West edge
+     - East edge
+   * - R0
+     - ``roi_in_*``
+     - ``clk``, ring, resets, test and scan
+     - ``hit_a_*``, ``hit_b_*``
+     - ``rec_out_*``
+   * - MY
+     - ``roi_in_*``
+     - ``clk``, ring, resets, test and scan
+     - ``rec_out_*``
+     - ``hit_a_*``, ``hit_b_*``
+   * - MX
+     - ``clk``, ring, resets, test and scan
+     - ``roi_in_*``
+     - ``hit_a_*``, ``hit_b_*``
+     - ``rec_out_*``
+   * - R180
+     - ``clk``, ring, resets, test and scan
+     - ``roi_in_*``
+     - ``rec_out_*``
+     - ``hit_a_*``, ``hit_b_*``
+
+A pin at x in R0 lies at 2352.00 - x in MY, and one at y lies at
+1791.72 - y in MX. ``clk`` stays at x = 1176.00 um in every orientation. MX
+and R180 move the supply straps as in the table of Supply. A quarter turn
+would put every pin and strap across its layer's direction, so R90, R270
+and their mirrors are not used. The netlist, parasitics and timing views hold
+in all four orientations.
+
+The abstract gives no ``SYMMETRY`` statement, which a strict reader of LEF
+takes to allow R0 alone. The top places its own engines, whose abstract has
+none either, in all four orientations by giving each orientation
+explicitly, and sign-off accepted that layout.
+
+Clocks and port timing
+----------------------
+
+Every port budget counts from the mean arrival of the port's clock at the
+block's registers, and the integration constraints state that arrival as the
+source latency of ``clk_io`` or ``ring_clk_io`` at each corner. The die must
+clock the neighbouring registers of each port that much later than the
+block's clock pin. For example, if the die's tree brings ``clk`` to the
+filler's pin at 2.0 ns at slow, the registers that drive the hit streams must
+be clocked at 2.0 ns plus the slow arrival of ``roif_top`` (Leafhopper-ROIF
+interface, Port timing, where the arrivals of the sign-off layout are
+given). ``make all`` at f9091df wrote the same arrivals into the
+``.arrival`` files.
+
+The budgets of the data ports are in Leafhopper-ROIF specification, Port
+budgets, and Leafhopper-ROIF interface, Port timing. The integration
+constraints give the other ports a quarter of their clock's period, with a
+minimum delay of 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to
+       ``scan_in[19]``
+     - ``clk_io``
+     - 1.825 ns
+     -
+   * - ``scan_out[0]`` to ``scan_out[19]``
+     - ``clk_io``
+     -
+     - 1.825 ns
+   * - ``ring_rst_n``, ``scan_in[20]``, and ``scan_en`` and ``test_mode``
+       once more
+     - ``ring_clk_io``
+     - 10 ns
+     -
+   * - ``scan_out[20]``
+     - ``ring_clk_io``
+     -
+     - 10 ns
+
+Every input is driven by a ``sg13g2_buf_4`` and every output loaded with
+20 fF in these constraints. In scan shift both clocks run at 40 ns and every
+port has 10 ns, counted the same way.
+
+The clock trunk is an H-tree from the ``clk`` pin (Leafhopper-ROIF
+specification, Clock tree). The ``.taps`` files give each tap's place and
+its late and early arrival at that corner, timed in the hand-off's own
+sessions, so that a die-level clock run can be compared with the block's tap
+by tap.
+
+Resets and test mode
+--------------------
+
+Both resets are asserted asynchronously and released inside the block
+through its own synchronizers. Their pulse width and the release on the
+third edge are given in Leafhopper-ROIF interface, Clocks and resets. The
+constraints still time the release against the clock of its domain, with the
+budgets above.
+
+In functional use ``scan_en`` and ``test_mode`` are held low. Both are
+static in each mode, and both reach the core and the ring domains. Because
+``test_mode`` makes every reset follow its pin (Leafhopper-ROIF interface,
+Scan), the die's reset drivers act on the registers without a synchronizer in
+test.
+
+Scan
+----
+
+The block has 21 chains, each from ``scan_in[n]`` to ``scan_out[n]`` and
+each on one clock (Leafhopper-ROIF interface, Scan). The lengths are those of
+the layout's stitch reports in ``make all`` at f9091df, and the gate-level
+shift of Sign-off of both levels at full size found the same:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Chains
+     - Where
+     - Clock
+     - Flip-flops
+   * - 4e, 4e + 1, 4e + 2 (e = 0 to 3)
+     - engine e
+     - ``clk``
+     - 737 each
+   * - 4e + 3 (e = 0 to 3)
+     - engine e
+     - ``clk``
+     - 738
+   * - 16, 17, 18
+     - spine
+     - ``clk``
+     - 909 each
+   * - 19
+     - spine
+     - ``clk``
+     - 910
+   * - 20
+     - ring node
+     - ``ring_clk``
+     - 218
+
+The RTL ties ``scan_out`` low, but the netlist drives each bit from the last
+flip-flop of its chain, so ``scan_out`` toggles in functional mode too.
+
+What was checked
+----------------
+
+Both levels passed their whole sign-off, and ``make signoff`` repeated both
+passes on a clean checkout (Sign-off of both levels at full size). The checks
+that bear on integration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Check
+     - What was run
+   * - DRC
+     - The kit's KLayout deck, 862 rules, 0 markers at each level. The SRAMs
+       are the kit's black boxes and were not checked inside. At the top the
+       engine was a black box too, accepted on its own passing run.
+   * - LVS
+     - 82,571 instances, 25,731 nets and 252 ports compared at the top,
+       clean. The SRAMs and the engine were compared at their pins, and the
+       engine's inside in its own run.
+   * - Antennas
+     - The technology LEF's rules on the routed top, no net over its
+       ratio.
+   * - Static IR drop
+     - As given under Supply.
+   * - Electromigration
+     - **[To be filled in: the DC electromigration conditions and result,
+       which are being recomputed.]**
+
+Not run, or left out of the views:
+
+* The kit's density rules were not run at either level, and the GDS holds
+  no metal fill, since the flow places filler cells only. The TopMetal2
+  straps alone cover 5.8% of the outline (two straps of 2.2 um every
+  75.6 um), against the minimum density of 25% that the technology LEF
+  gives for TopMetal2.
+* The Liberty views leave out every path exception given with ``-through``
+  or ``-to``, and the router warns of it each time ``write_timing_model``
+  writes one. All four exceptions of the functional constraints are of that
+  kind: the bound of one core period and the
+  removed hold checks between ``clk`` and ``ring_clk``. An arc of the view
+  that one of them would loosen is timed without it, which errs on the
+  tight side. The integration constraints keep all four.
+* The hand-off views are written and not read by any check. No timing run
+  of the die's neighbours against the Liberty views or the integration
+  constraints was made here.
+* The flat timing and clock figures across both levels use the flow's
+  extraction, as the SPEF files do, and were not repeated on sign-off's
+  parasitics.
+* No release run of the sign-off command was made.

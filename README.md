@@ -64,6 +64,7 @@ matched) and passed every project check.
 |---|---|---|
 | Leafhopper-ROIF specification | `doc/specification.rst` | Structure, clocking, floorplan, budgets |
 | Leafhopper-ROIF interface | `doc/interface.rst` | Ports, formats, event and ordering rules, registers, engine ports |
+| Leafhopper-ROIF integration | `doc/integration.rst` | Views, pins, supply grid, orientations, clock arrivals and test ports, for placing the filler on the die |
 | Road engine | `doc/engine.rst` | The road engine and its cycle table |
 | Hit writer and bank fabric, Dispatcher and record merger, Ring node | `doc/spine_banks.rst`, `doc/spine_dispatch.rst`, `doc/ring.rst` | The top's units |
 | Design review | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
@@ -83,6 +84,6 @@ The project needs the machine's installed tools: the sign-off command
 | `make` | Both levels to GDS with their hand-off views and the layout pictures |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
-| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty, SPEF and integration SDC for slow, typical and fast |
+| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty, SPEF and integration SDC for slow, typical and fast, with the top's clock taps at each corner |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own scripts |
 | `make model` | The Murphi model of the event rules (outside CI, needs `rumur`) |
