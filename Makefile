@@ -6,7 +6,7 @@
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff
+.PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff release
 
 # Every result from the committed files: both levels to GDS with their hand-off views
 # (flow/views.mk) and the layout pictures
@@ -122,14 +122,19 @@ early-top: $(TOP_NETLIST)
 # Sign-off of both levels from a clean checkout
 # The engine's whole run comes first, since the top's levels check reads it, and only one
 # whole run goes at a time. The project's own checks follow: hand-off views, clock figures,
-# flat timing, scan shift, four-state reset and electromigration. Every step runs, and the
-# target fails if any of them failed.
+# flat timing, scan shift, four-state reset, electromigration and the strict antenna reading.
+# Every step runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify || status=1; \
+	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify antenna-strict-top || status=1; \
 	exit $$status
+
+# A release applies the sign-off's release bars, in which an open item fails
+SIGNOFF_FLAGS ?=
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 clean-synth:
 	rm -rf $(ENGINE_SYNTH_DIR) $(TOP_SYNTH_DIR) $(BUILD)/$(ENGINE)/equivalence

@@ -57,7 +57,7 @@ $(ENGINE_GDS): $(ENGINE_FINAL).odb flow/common/merge_gds.py
 # The whole run takes long and fills the machine's memory, so only one runs at a time. The
 # slack and electrical checks alone serve between layouts.
 signoff-engine: $(ENGINE_FINAL).odb $(ENGINE_FINAL_REPORT) $(ENGINE_GDS) views-engine
-	signoff run signoff/$(ENGINE).toml --out $(ENGINE_SIGNOFF) -j $(THREADS)
+	signoff run signoff/$(ENGINE).toml --out $(ENGINE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-slack-engine: $(ENGINE_FINAL).odb
 	signoff run signoff/$(ENGINE).toml --only slack,electrical --out $(BUILD)/signoff-slack-engine -j $(THREADS)

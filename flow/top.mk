@@ -89,7 +89,7 @@ flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.t
 # goes at a time on the machine. The slack, electrical and clock checks alone serve between
 # layouts.
 signoff-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT) $(TOP_GDS)
-	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-slack-top: $(TOP_FINAL).odb
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff-slack-top -j $(THREADS)
