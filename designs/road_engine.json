@@ -79,7 +79,9 @@
    "+test=core_reset",
    "+test=ring_reset",
    "+test=vectors +cases=hand_small,clip_committed,road_window,numbering_position",
-   "+test=fresh +seed=2"
+   "+test=fresh +seed=2",
+   "+test=next_event",
+   "+test=same_bank"
   ]
  },
  "spec": "doc/interface.rst",

@@ -170,7 +170,7 @@ Findings
      - minor
      - Once the last descriptor is out, the head waits for the release and
        is judged against the next sealed event.
-     - Reference model self-test. No bench run forces the race yet.
+     - Bench run ``test=next_event``; reference model self-test
    * - D2
      - Found at the first placement. The top's core domain held 4,916
        flip-flops, more than its four scan chains of 1,000.

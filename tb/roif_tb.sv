@@ -92,6 +92,10 @@ module roif_tb;
   longint      last_roi_accept_cycle;
   longint      roi_blocked_samples;
   int          roi_accepted_base;
+  longint      roi_taken_cycles [$];
+  bit          stream_watch;
+  longint      stream_moved_cycle;
+  bit          break_expect;
 
   // Ring ports
   bit          trace_ring;
@@ -271,6 +275,10 @@ module roif_tb;
 
     if (taken_roi) begin
       last_roi_accept_cycle = core_cycle;
+      roi_taken_cycles.push_back(core_cycle);
+    end
+    if (stream_watch && (taken_a || taken_b) && stream_moved_cycle < 0) begin
+      stream_moved_cycle = core_cycle;
     end
     if (roi_in_valid && roi_in_ready === 1'b0 && rst_n) begin
       roi_blocked_samples++;
@@ -1626,6 +1634,440 @@ module roif_tb;
     check_counters();
   endtask
 
+  // Runs next_event and same_bank
+  // Layers 0 to 3 bin into road 0 and layers 4 to 7 into road 1, over the
+  // whole z range, so a record shows which layers its hits had. Even events
+  // carry layers 0 to 3 and odd events layers 4 to 7, so a hit read from the
+  // wrong event shows up on the other road.
+  task automatic load_layer_table();
+    logic [63:0] entries [256];
+    bit used [256];
+    for (int address = 0; address < 256; address++) begin
+      used[address] = 0;
+      entries[address] = '0;
+    end
+    for (int layer = 0; layer < 8; layer++) begin
+      entries[{3'(layer), 5'd0}] = table_entry(1, layer / 4, layer / 4, 0, 4095, 25'(layer / 4));
+      used[{3'(layer), 5'd0}] = 1;
+    end
+    load_table(entries, used);
+  endtask
+
+  // The list is dealt to A and B in turn, so the hits are numbered in list
+  // order. It holds the banks one after the other in the given order, and
+  // each bank's hits step through its layers, so neighbouring addresses
+  // differ. z stays where no offset can push it out of the window.
+  function automatic stored_event push_listed_event(int event_number, int counts [8],
+                                                    int order [8], int first_layer [8],
+                                                    int layers [8]);
+    logic [31:0] hits [$];
+    logic [31:0] hits_a [$];
+    logic [31:0] hits_b [$];
+    foreach (order[i]) begin
+      int bank;
+      bank = order[i];
+      for (int j = 0; j < counts[bank]; j++) begin
+        int z;
+        z = traffic.random.range(1000, 3000);
+        hits.push_back(hit_word(bank, first_layer[bank] + j % layers[bank], 0, z,
+                                traffic.random.below(256)));
+      end
+    end
+    foreach (hits[i]) begin
+      if (i % 2 == 0) begin
+        hits_a.push_back(hits[i]);
+      end else begin
+        hits_b.push_back(hits[i]);
+      end
+    end
+    traffic.push_hits(0, hits_a, 0, 1);
+    traffic.push_hits(1, hits_b, 0, 1);
+    traffic.push_marker(0, event_number, 0);
+    traffic.push_marker(1, event_number, 0);
+    return number_hits(hits_a, hits_b);
+  endfunction
+
+  // A bank serves one access per cycle and a hit is back in its engine six
+  // cycles after the request. So the n hits that RoIs read from one bank,
+  // the first of them taken at roi_in on edge k, are not all back before
+  // edge k + n + 6, and the next event cannot have started before then.
+  function automatic longint reads_back_bound(int indices [$], int banks [$], int counts [$]);
+    longint bound;
+    bound = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      longint first;
+      int total;
+      first = -1;
+      total = 0;
+      foreach (indices[i]) begin
+        if (banks[i] == bank) begin
+          if (first < 0 || roi_taken_cycles[indices[i]] < first) begin
+            first = roi_taken_cycles[indices[i]];
+          end
+          total += counts[i];
+        end
+      end
+      if (first >= 0 && first + total + 6 > bound) begin
+        bound = first + total + 6;
+      end
+    end
+    return bound;
+  endfunction
+
+  task automatic check_streams_held(int taken_a_before, int taken_b_before, string when);
+    if (!hit_a_valid || !hit_b_valid) begin
+      fail({"bench setup: the next event's words are not waiting on both streams ", when});
+    end
+    if (traffic.source_a.accepted != taken_a_before ||
+        traffic.source_b.accepted != taken_b_before || hit_a_ready !== 1'b0 ||
+        hit_b_ready !== 1'b0) begin
+      fail($sformatf("%s: the streams took %0d and %0d words with ready %b %b while the event was sealed",
+                     when, traffic.source_a.accepted - taken_a_before,
+                     traffic.source_b.accepted - taken_b_before, hit_a_ready, hit_b_ready));
+    end
+  endtask
+
+  task automatic check_release(longint bound, string when);
+    if (stream_moved_cycle < 0) begin
+      fail({when, ": the next event's words were never taken"});
+    end else if (stream_moved_cycle < bound) begin
+      fail($sformatf("%s: the next event's first word was taken on edge %0d, but the reads of the event cannot be back before edge %0d",
+                     when, stream_moved_cycle, bound));
+    end
+  endtask
+
+  task automatic check_next_sealed(logic [7:0] event_number, string when);
+    logic [31:0] value;
+    logic [7:0] want;
+    want = break_expect ? event_number - 1 : event_number;
+    read_status(value);
+    if (value[5:4] !== 2'b11 || value[15:8] !== want || value[3:0] !== 4'h0) begin
+      fail($sformatf("%s: STATUS %08h, wanted event %02h sealed, the writer aligned, no engine drained",
+                     when, value, want));
+    end
+    expect_read(REG_EVENTS, RESPONSE_DONE, (traffic.model.events - (break_expect ? 1 : 0)) & 32'hFFFF,
+                {"EVENTS ", when});
+  endtask
+
+  // Run next_event
+  // Each round ends an event with its last descriptor and sends the next
+  // event's first descriptor right behind it on roi_in, 0, 1, 2, 3, 5 or 8
+  // idle cycles later, while the next event's hits wait on the streams. The
+  // four kinds of round differ in what the last descriptor leaves behind:
+  //   0  its own 40 reads, on an otherwise idle filler
+  //   1  the same, and a descriptor of its own event after it, which is stale
+  //   2  an empty last descriptor behind a 40-hit read, and a stale one after it
+  //   3  its reads queued behind four engines busy on another bank
+  // The next event holds 12 hits in the bank that the last descriptor reads,
+  // written first or last, and its first descriptor reads the last four.
+  function automatic stored_event push_round_event(int event_number, int round);
+    int counts [8];
+    int order [8];
+    int first_layer [8];
+    int layers [8];
+    int long_bank;
+    int short_bank;
+    int busy_bank;
+    int position;
+    long_bank = round % 8;
+    short_bank = (round + 7) % 8;
+    busy_bank = (round + 4) % 8;
+    for (int bank = 0; bank < 8; bank++) begin
+      counts[bank] = traffic.random.range(3, 16);
+      first_layer[bank] = 4 * (event_number % 2);
+      layers[bank] = 4;
+    end
+    counts[long_bank] = 40;
+    counts[short_bank] = 12;
+    counts[busy_bank] = 30;
+    position = 0;
+    if (round % 2 == 0) begin
+      order[position++] = short_bank;
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank != long_bank && bank != short_bank) begin
+        order[position++] = bank;
+      end
+    end
+    order[position++] = long_bank;
+    if (round % 2 == 1) begin
+      order[position++] = short_bank;
+    end
+    return push_listed_event(event_number, counts, order, first_layer, layers);
+  endfunction
+
+  task automatic run_next_event();
+    localparam int ROUNDS = 24;
+    int gaps [6];
+    stored_event stored [$];
+    logic [7:0] first_event;
+    int roi;
+    int stale_wanted;
+    gaps = '{0, 1, 2, 3, 5, 8};
+    bring_up();
+    load_layer_table();
+    record_ready_percent = 100;
+    first_event = 8'hF4;
+    traffic.push_alignment(first_event - 1, 0, 0);
+    stored.push_back(push_round_event(first_event, 0));
+    model_update();
+    roi = 0;
+    stale_wanted = 0;
+
+    for (int r = 0; r < ROUNDS; r++) begin
+      logic [7:0] number;
+      int kind;
+      int gap;
+      int long_bank;
+      int busy_bank;
+      int last_index;
+      int behind;
+      int indices [$];
+      int banks [$];
+      int counts [$];
+      int taken_a_before;
+      int taken_b_before;
+      logic [47:0] last_roi;
+      logic [47:0] stale_roi;
+      longint bound;
+      string when;
+      number = first_event + r;
+      kind = r % 4;
+      gap = gaps[r / 4];
+      long_bank = r % 8;
+      busy_bank = (r + 4) % 8;
+      when = $sformatf("next_event round %0d (kind %0d, gap %0d, event %02h)", r, kind, gap,
+                       number);
+
+      // The next event waits on the streams until this one is released
+      stored.push_back(push_round_event(8'(number + 1), r + 1));
+      model_update();
+      wait_sealed(number);
+      taken_a_before = traffic.source_a.accepted;
+      taken_b_before = traffic.source_b.accepted;
+
+      // What the last descriptor leaves behind
+      case (kind)
+        0, 1: begin
+          traffic.push_descriptor(descriptor(number, roi++, 0, busy_bank, 2, 10,
+                                             traffic.random_offset(), 0), 0);
+          traffic.push_descriptor(descriptor(number, roi++, 0, (r + 2) % 8, 0, 255,
+                                             traffic.random_offset(), 1), 0);
+          model_update();
+          wait_records(5000);
+        end
+        2: begin
+          indices.push_back(traffic.source_roi.history.size());
+          banks.push_back(long_bank);
+          counts.push_back(40);
+          traffic.push_descriptor(descriptor(number, roi++, 0, long_bank, 0, 40,
+                                             traffic.random_offset(), 0), 0);
+        end
+        default: begin
+          for (int i = 0; i < 4; i++) begin
+            indices.push_back(traffic.source_roi.history.size());
+            banks.push_back(busy_bank);
+            counts.push_back(30);
+            traffic.push_descriptor(descriptor(number, roi++, 0, busy_bank, 0, 30,
+                                               traffic.random_offset(), i), 0);
+          end
+        end
+      endcase
+      check_streams_held(taken_a_before, taken_b_before, when);
+
+      // The last descriptor and what follows it
+      last_index = traffic.source_roi.history.size();
+      if (kind == 2) begin
+        last_roi = descriptor(number, roi++, 1, long_bank, 0, 0, 0, 2);
+      end else begin
+        last_roi = descriptor(number, roi++, 1, long_bank, 0, 40, traffic.random_offset(), 0);
+        indices.push_back(last_index);
+        banks.push_back(long_bank);
+        counts.push_back(40);
+      end
+      stream_moved_cycle = -1;
+      stream_watch = 1;
+      traffic.push_descriptor(last_roi, 0);
+      behind = 1;
+      if (kind == 1 || kind == 2) begin
+        stale_roi = descriptor(number, roi++, kind == 2, long_bank, 0, 5, 0, 3);
+        traffic.push_descriptor(stale_roi, gap);
+        stale_wanted++;
+        behind = 2;
+      end
+      traffic.push_descriptor(descriptor(8'(number + 1), roi++, 0, long_bank, 8, 255,
+                                         traffic.random_offset(), 1), gap);
+      model_update();
+      if (break_expect && behind == 2) begin
+        expected[expected.size() - 2] = traffic.model.dispatched_record(stale_roi, stored[r]);
+      end
+      wait_records(20000);
+      stream_watch = 0;
+
+      // Arrival at roi_in, the release and the next seal
+      for (int i = 1; i <= behind; i++) begin
+        longint distance;
+        distance = roi_taken_cycles[last_index + i] - roi_taken_cycles[last_index + i - 1];
+        if (distance != gap + 1 + (break_expect ? 1 : 0)) begin
+          fail($sformatf("%s: descriptor %0d behind the last one taken %0d cycles after the one before it, wanted %0d",
+                         when, i, distance, gap + 1 + (break_expect ? 1 : 0)));
+        end
+      end
+      bound = reads_back_bound(indices, banks, counts);
+      check_release(bound, when);
+      $display("%s: next event's first word %0d cycles after the last descriptor, reads back %0d cycles after it at the earliest",
+               when, stream_moved_cycle - roi_taken_cycles[last_index],
+               bound - roi_taken_cycles[last_index]);
+      check_next_sealed(8'(number + 1), when);
+    end
+
+    // The last event ends with its own last descriptor
+    traffic.push_descriptor(descriptor(8'(first_event + ROUNDS), roi++, 1, 3, 0, 6, 0, 0), 0);
+    model_update();
+    wait_records(5000);
+    expect_quiet(200);
+    check_counters();
+    expect_model("STALE_DESCRIPTORS", traffic.model.stale_descriptors, stale_wanted);
+    expect_model("PROTOCOL_ERRORS", traffic.model.protocol_errors, 0);
+    expect_model("EVENTS", traffic.model.events, ROUNDS + 1);
+  endtask
+
+  // Run same_bank
+  // A lone engine reads one hit per cycle, and a descriptor sent right behind
+  // another reaches its engine a fixed number of cycles later. A second RoI
+  // that starts that many addresses further on therefore asks for the same
+  // address of the same bank in the same cycle as the first, and the two then
+  // stay in step. The ports show neither that distance nor the grant order,
+  // so the run sweeps the distance. Every bank but 6 steps through all eight
+  // layers, so an RoI of up to seven hits shows exactly where it read.
+  task automatic push_same_bank(stored_event stored, int bank, int starts [$], int counts [$],
+                                inout int roi);
+    foreach (starts[i]) begin
+      logic [47:0] next_roi;
+      next_roi = descriptor(8'h90, roi++, 0, bank, starts[i], counts[i],
+                            traffic.random.range(-500, 500), i);
+      traffic.push_descriptor(next_roi, 0);
+      model_update();
+
+      // Expect the later engines to get the hit after the one they asked for
+      if (break_expect && i > 0) begin
+        logic [31:0] hits [$];
+        for (int j = 1; j <= counts[i]; j++) begin
+          hits.push_back(stored.words[bank][starts[i] + j]);
+        end
+        expected[expected.size() - 1] = traffic.model.make_record(next_roi, 4'd0, hits);
+      end
+    end
+    wait_records(5000);
+  endtask
+
+  task automatic run_same_bank();
+    int counts [8];
+    int order [8];
+    int first_layer [8];
+    int layers [8];
+    stored_event stored;
+    int roi;
+    int taken_a_before;
+    int taken_b_before;
+    int indices [$];
+    int banks [$];
+    int reads [$];
+    int first_index;
+    bring_up();
+    load_layer_table();
+    record_ready_percent = 100;
+    traffic.push_alignment(8'h8F, 0, 0);
+    for (int bank = 0; bank < 8; bank++) begin
+      counts[bank] = 24;
+      order[bank] = bank;
+      first_layer[bank] = 0;
+      layers[bank] = 8;
+    end
+    counts[3] = 96;
+    counts[6] = 96;
+    layers[6] = 4;
+    stored = push_listed_event(8'h90, counts, order, first_layer, layers);
+
+    // Event 91 writes bank 6 alone and waits on the streams
+    for (int bank = 0; bank < 8; bank++) begin
+      counts[bank] = 0;
+      first_layer[bank] = 4;
+      layers[bank] = 4;
+    end
+    counts[6] = 48;
+    void'(push_listed_event(8'h91, counts, order, first_layer, layers));
+    model_update();
+    wait_sealed(8'h90);
+    taken_a_before = traffic.source_a.accepted;
+    taken_b_before = traffic.source_b.accepted;
+    roi = 0;
+
+    // Two engines, the second RoI d addresses on, with every engine free and
+    // then with engines 3 and 0 alone, whose requesters lie at both ends
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1) begin
+        expect_write(REG_CONTROL, 32'h6, RESPONSE_DONE, 32'h6, "CONTROL engines 3 and 0 alone");
+      end
+      for (int d = 0; d < 12; d++) begin
+        push_same_bank(stored, 3, '{4 * d + pass, 4 * d + pass + d}, '{12, 6}, roi);
+      end
+    end
+    expect_write(REG_CONTROL, 32'h0, RESPONSE_DONE, 32'h0, "CONTROL release");
+
+    // Three and four engines, each RoI starting where the ones before it
+    // have got to while they share the bank
+    for (int third = 5; third <= 7; third++) begin
+      push_same_bank(stored, 3, '{40, 44, 40 + third}, '{24, 20, 6}, roi);
+      for (int fourth = 6; fourth <= 9; fourth++) begin
+        push_same_bank(stored, 3, '{40, 44, 40 + third, 40 + fourth}, '{24, 20, 16, 6}, roi);
+      end
+    end
+
+    // Pairs on the other banks but 6
+    for (int bank = 0; bank < 8; bank++) begin
+      if (bank != 3 && bank != 6) begin
+        for (int d = 3; d <= 6; d++) begin
+          push_same_bank(stored, bank, '{0, d}, '{12, 6}, roi);
+        end
+      end
+    end
+
+    // A read and a write never meet on one bank, so the closest the ports
+    // allow is the last read of an event right before the next event's first
+    // write, and the first read right after the seal. Four engines read all
+    // of bank 6, and event 91's descriptors wait at the head for bank 6.
+    check_streams_held(taken_a_before, taken_b_before, "same_bank before the last reads");
+    first_index = traffic.source_roi.history.size();
+    for (int i = 0; i < 4; i++) begin
+      indices.push_back(traffic.source_roi.history.size());
+      banks.push_back(6);
+      reads.push_back(96);
+      traffic.push_descriptor(descriptor(8'h90, roi++, i == 3, 6, 0, 96, traffic.random_offset(),
+                                         0), 0);
+    end
+    stream_moved_cycle = -1;
+    stream_watch = 1;
+    traffic.push_descriptor(descriptor(8'h91, roi++, 0, 6, 44, 255, traffic.random_offset(), 0),
+                            0);
+    traffic.push_descriptor(descriptor(8'h91, roi++, 0, 6, 47, 1, 0, 1), 0);
+    traffic.push_descriptor(descriptor(8'h91, roi++, 0, 6, 40, 8, traffic.random_offset(), 2), 0);
+    traffic.push_descriptor(descriptor(8'h91, roi++, 0, 6, 0, 48, traffic.random_offset(), 3), 0);
+    model_update();
+    wait_records(20000);
+    stream_watch = 0;
+    check_release(reads_back_bound(indices, banks, reads), "same_bank bank 6");
+    $display("same_bank: event 91's first word %0d cycles after the first read of bank 6 was sent",
+             stream_moved_cycle - roi_taken_cycles[first_index]);
+    check_next_sealed(8'h91, "same_bank after event 90");
+
+    traffic.push_descriptor(descriptor(8'h91, roi++, 1, 6, 0, 4, 0, 0), 0);
+    model_update();
+    wait_records(5000);
+    expect_quiet(200);
+    check_counters();
+  endtask
+
   // Run vectors
   function automatic bit read_hex_lines(string path, ref string lines [$]);
     int handle;
@@ -1801,6 +2243,8 @@ module roif_tb;
     taken_roi = 0;
     taken_a = 0;
     taken_b = 0;
+    stream_watch = 0;
+    stream_moved_cycle = -1;
 
     // Both resets start high and fall at 1 ns, so that flip-flops with an
     // asynchronous reset see an edge whatever state they start in
@@ -1823,6 +2267,8 @@ module roif_tb;
       test_name = "workload";
     end
     trace_ring = $test$plusargs("trace_ring");
+    // Wrong expectations for next_event and same_bank, which must then fail
+    break_expect = $test$plusargs("break_expect");
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -1847,6 +2293,8 @@ module roif_tb;
       "ring": run_ring();
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
+      "next_event": run_next_event();
+      "same_bank": run_same_bank();
       "vectors": run_vectors();
       default: fail({"unknown test ", test_name});
     endcase
