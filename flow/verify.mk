@@ -3,8 +3,8 @@
 # Results go to build/verify. Each test- target runs one check on its wrong input from
 # tests/cases and passes only when the check fails there with exit 1.
 
-.PHONY: verify scan-shift-engine scan-shift-top four-state electromigration-engine \
-        electromigration-top test-verify test-scan-shift test-four-state test-electromigration
+.PHONY: verify scan-shift-engine scan-shift-top four-state em-run-engine em-run-top \
+        electromigration-engine electromigration-top test-verify test-scan-shift test-four-state test-electromigration
 
 VERIFY := $(BUILD)/verify
 
@@ -62,19 +62,40 @@ test-four-state:
 	status=0; sh scripts/four_state/run.sh $(FOUR_STATE)/no_reset tests/cases/four_state/roi_input_no_held_reset.patch \
 	  "$(call simulate,$(FOUR_STATE)/no_reset/files.f,four_state_tb,1)" || status=$$?; test $$status -eq 1
 
-# Electromigration, on the current files of each level's sign-off run
-EM_ENGINE_RUN ?= $(BUILD)/signoff/$(ENGINE)
-EM_TOP_RUN ?= $(BUILD)/signoff/$(TOP)
+# Electromigration
+# Each level's currents come from sign-off's power and drop checks alone at EM_CORNER, the
+# corner of highest power (scripts/README.rst, Electromigration). The configuration written
+# here includes the level's own and changes only the power corner, so the whole sign-off keeps
+# its typical corner. The top's run takes the engines' power from the engine's corner run,
+# because by default it would take the engine's whole sign-off, which is at typical.
+EM_CORNER ?= fast_1p32V_m40C
+EM_ENGINE_RUN := $(VERIFY)/em_$(EM_CORNER)_$(ENGINE)
+EM_TOP_RUN := $(VERIFY)/em_$(EM_CORNER)_$(TOP)
 electromigration = python3 scripts/electromigration.py --config signoff/$(1).toml --run $(2) \
-  --tech-lef $(TECH_LEF) $(foreach lef,$(3),--macro-lef $(lef))
+  --corner $(EM_CORNER) --tech-lef $(TECH_LEF) $(foreach lef,$(3),--macro-lef $(lef))
 
-electromigration-engine:
+em-run-engine:
+	mkdir -p $(VERIFY)
+	printf 'include = "signoff/$(ENGINE).toml"\nname = "$(ENGINE)"\n\n[power]\ncorner = "$(EM_CORNER)"\n' \
+	  > $(EM_ENGINE_RUN).toml
+	signoff run $(EM_ENGINE_RUN).toml --only power,ir --out $(EM_ENGINE_RUN) -j $(THREADS)
+
+em-run-top: em-run-engine
+	mkdir -p $(VERIFY)
+	engine_mw=$$(python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	  assert record["checks"]["power"]["status"] == "pass"; print(record["figures"]["power_mw"])' \
+	  $(EM_ENGINE_RUN)/report.json) || { echo "no power of $(ENGINE) at $(EM_CORNER) in $(EM_ENGINE_RUN)"; exit 2; }; \
+	printf 'include = "signoff/$(TOP).toml"\nname = "$(TOP)"\n\n[power]\ncorner = "$(EM_CORNER)"\nmacro_mw.$(ENGINE) = %s\n' \
+	  "$$engine_mw" > $(EM_TOP_RUN).toml
+	signoff run $(EM_TOP_RUN).toml --only power,ir --out $(EM_TOP_RUN) -j $(THREADS)
+
+electromigration-engine: em-run-engine
 	$(call electromigration,$(ENGINE),$(EM_ENGINE_RUN),$(call sram_lefs,$(ENGINE_SRAMS)))
 
-electromigration-top:
+electromigration-top: em-run-top
 	$(call electromigration,$(TOP),$(EM_TOP_RUN),$(call sram_lefs,$(TOP_SRAMS)) $(ENGINE_LEF))
 
-# The engine's run with its largest VDD current raised a hundredfold
+# The engine's corner run with its largest VDD current raised a hundredfold
 test-electromigration:
 	python3 tests/cases/electromigration/raise_current.py $(EM_ENGINE_RUN) --out $(VERIFY)/electromigration/raised
 	status=0; $(call electromigration,$(ENGINE),$(VERIFY)/electromigration/raised,$(call sram_lefs,$(ENGINE_SRAMS))) \

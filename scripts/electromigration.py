@@ -13,9 +13,12 @@ import sys
 import tomllib
 from collections import defaultdict
 
-# The kit's SG13G2 Process Specification (Maximum Current Densities) rates the LEF's values
-# for 11 years at 105 C. Above that temperature they are not limits, so the check cannot run.
+# The SG13G2 Process Specification (section 2.15, Maximum Current Densities, with measurement
+# condition A.v) rates the LEF's values for 11 years at 105 C, while the design's slow corner is
+# at 125 C. The kit gives no derating to 125 C, so the limits are used as they are and every
+# result carries that caveat.
 RATED_TEMPERATURE_C = 105.0
+HOTTEST_CORNER_C = 125.0
 BUCKET_UM = 20.0
 ORIENTATIONS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 
@@ -278,8 +281,8 @@ def limit(layer, size):
     return layer["density"] * size
 
 
-def run_temperature(run):
-    """Temperature of the Liberty that the run's power analysis read."""
+def run_corner(run, corner):
+    """Liberty file and temperature of the run's power analysis, which must be at this corner."""
     script = os.path.join(run, "power", "power.tcl")
     try:
         with open(script) as handle:
@@ -288,31 +291,43 @@ def run_temperature(run):
         raise CheckError(f"no power analysis in {run} ({script})")
     if not libraries:
         raise CheckError(f"{script} names no Liberty")
+    liberty = os.path.basename(libraries[0])
+    if not liberty.endswith(f"_{corner}.lib"):
+        raise CheckError(f"the run's power analysis read {liberty}, not the {corner} corner")
     with open(libraries[0]) as handle:
         match = re.search(r"nom_temperature\s*:\s*(-?[\d.]+)", handle.read(200000))
     if not match:
         raise CheckError(f"{libraries[0]} has no nom_temperature")
-    return float(match.group(1)), os.path.basename(libraries[0])
+    return liberty, float(match.group(1))
 
 
-def check_run_input(run, def_path):
-    """The run's record must name this DEF with its present contents."""
-    record = os.path.join(run, "report.json")
+def read_record(run, def_path):
+    """The run's record, which must hold passed power and drop checks on this DEF as it is now."""
+    path = os.path.join(run, "report.json")
     try:
-        with open(record) as handle:
-            recorded = json.load(handle).get("inputs", {}).get(def_path)
+        with open(path) as handle:
+            record = json.load(handle)
     except (OSError, ValueError):
-        raise CheckError(f"no readable record of the run ({record})")
+        raise CheckError(f"no readable record of the run ({path})")
+    for check in ("power", "ir"):
+        status = record.get("checks", {}).get(check, {}).get("status")
+        if status != "pass":
+            raise CheckError(f"the run's {check} check did not pass ({status})")
+    if "name" not in record or "power_mw" not in record.get("figures", {}):
+        raise CheckError(f"{path} gives no name or no power_mw")
+    recorded = record.get("inputs", {}).get(def_path)
     if recorded is None:
         raise CheckError(f"the run did not read {def_path}")
     with open(def_path, "rb") as handle:
         if hashlib.sha256(handle.read()).hexdigest() != recorded:
             raise CheckError(f"{def_path} has changed since the run read it")
+    return record
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="the sign-off run's folder, with ir/ and power/")
+    parser.add_argument("--corner", required=True, help="the power corner that the run must be at")
     parser.add_argument("--config", required=True, help="the sign-off configuration, whose [files] def the run read")
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--macro-lef", action="append", default=[])
@@ -328,15 +343,12 @@ def main():
             def_path = tomllib.load(handle).get("files", {}).get("def")
         if not def_path:
             raise CheckError(f"{args.config} names no routed DEF ([files] def)")
-        temperature, liberty = run_temperature(args.run)
-        if temperature > RATED_TEMPERATURE_C:
-            raise CheckError(f"the run is at {temperature:g} C, above the {RATED_TEMPERATURE_C:g} C "
-                             f"that the LEF's limits hold for")
+        liberty, temperature = run_corner(args.run, args.corner)
         nets, vias = read_def(def_path, layers, lef_vias, macros)
         files = sorted(glob.glob(os.path.join(args.run, "ir", "*.current.csv")))
         if not files:
             raise CheckError(f"no current file in {os.path.join(args.run, 'ir')}")
-        check_run_input(args.run, def_path)
+        record = read_record(args.run, def_path)
 
         results = []
         estimated = defaultdict(int)
@@ -404,7 +416,14 @@ def main():
         return 2
 
     # Report
-    print(f"run {args.run} on {def_path}, {temperature:g} C ({liberty}), limits rated at {RATED_TEMPERATURE_C:g} C")
+    level = record["name"]
+    figures = record["figures"]
+    print(f"{level}: run {args.run} on {def_path}")
+    print(f"currents at {args.corner} ({liberty}, {temperature:g} C), power {figures['power_mw']:.3f} mW "
+          f"of which macros {figures.get('macro_power_mw', 0.0):.3f} mW")
+    print(f"limits: the technology LEF's DCCURRENTDENSITY, rated for 11 years at {RATED_TEMPERATURE_C:g} C")
+    print(f"caveat: the kit gives no derating from {RATED_TEMPERATURE_C:g} C to the specification's "
+          f"{HOTTEST_CORNER_C:g} C, so operation above {RATED_TEMPERATURE_C:g} C is not covered")
     worst_by_layer = {}
     for result in results:
         key = (result[1], result[2])
@@ -433,11 +452,12 @@ def main():
             ratio, net, layer, milliamps, size, ax, ay, bx, by, _ = worst_drawn
             print(f"worst on drawn shapes: {net} {layer} {milliamps:.4f} mA through {size}, "
                   f"({ax:g}, {ay:g}) to ({bx:g}, {by:g}): ratio {ratio:.3f}")
+    worst = results[0][0]
+    summary = f"{level} at {args.corner}, limits at {RATED_TEMPERATURE_C:g} C: worst ratio {worst:.3f}"
     if over:
-        print(f"ELECTROMIGRATION FAIL: {len(over)} segments or vias over their limit, worst ratio "
-              f"{results[0][0]:.3f}")
+        print(f"ELECTROMIGRATION FAIL {summary}, {len(over)} segments or vias over their limit")
         return 1
-    print(f"ELECTROMIGRATION PASS: worst ratio {results[0][0]:.3f}")
+    print(f"ELECTROMIGRATION PASS {summary}, margin {100.0 * (1.0 - worst):.1f}% of the limit")
     return 0
 
 
