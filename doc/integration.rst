@@ -360,12 +360,17 @@ that bear on integration:
        engine's inside in its own run.
    * - Antennas
      - The technology LEF's rules on the routed top, no net over its
-       ratio.
+       ratio. The kit's deck on the merged GDS, read so that a diode protects
+       only the part of a net that reaches it on the layer being judged
+       (``make antenna-strict-top``): no marker, engines included.
    * - Static IR drop
      - As given under Supply.
    * - Electromigration
-     - **[To be filled in: the DC electromigration conditions and result,
-       which are being recomputed.]**
+     - The supply currents of the fast corner (1.32 V, the highest power:
+       7.18 mW an engine, 50.3 mW the filler) against the technology LEF's
+       limits, worst ratio 0.150 in an engine and 0.310 in the top. The kit
+       rates the limits at 105 C and gives no derating to 125 C, so the
+       margin above 105 C is not known.
 
 Not run, or left out of the views:
 

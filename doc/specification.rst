@@ -341,7 +341,10 @@ Power
 
 Static IR drop is shared between the levels: 1.5% inside an engine and 1.5%
 in the top, so that the two add to no more than 3% per rail. DC
-electromigration is held to the technology LEF's current limits.
+electromigration is held to the technology LEF's current limits, with the
+currents of the fast corner (1.32 V), which draws the most. The kit rates
+those limits at 105 C and gives no derating to the 125 C of the slow corner,
+so operation above 105 C rests on the margin alone.
 
 Sign-off
 --------
