@@ -63,7 +63,10 @@
    "tb/roif_tb_pkg.sv",
    "tb/roif_tb.sv"
   ],
-  "inc": [],
+  "inc": [
+   "tb/roif_tb_harness.svh",
+   "tb/roif_tb_scenarios.svh"
+  ],
   "data": [
    "tests/cases"
   ],

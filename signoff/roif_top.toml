@@ -71,6 +71,7 @@ reason = "a response word is loaded by the ring side only after its cell's put p
 # and coverage checks.
 [[extra_bench]]
 top = "roif_directed_tb"
+inc = ["tb/roif_tb_harness.svh", "tb/roif_tb_scenarios.svh"]
 files = [
   "rtl/common/clock_gate.sv", "rtl/common/reset_sync.sv", "rtl/common/sync_cell.sv",
   "rtl/common/sram_256x32.sv", "rtl/common/sram_256x64.sv", "rtl/common/sram_64x64.sv",
