@@ -179,3 +179,74 @@ Findings
        holds its record until its credit returns) and one shared set of
        assignment registers: 3,637 flip-flops.
      - Floorplan check in CI (chain lengths)
+
+Later findings
+--------------
+
+A reading of the signed-off design found gaps in what its tests and runs
+showed. None of them called for an RTL change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The race of D1 was forced only in the reference model's self-test.
+       With the D1 fix removed from the RTL, every bench run still passed.
+     - minor
+     - A bench run that sends the next event's first descriptor 0 to 8
+       cycles after an event's last one. With the fix removed it fails.
+     - Bench run ``test=next_event``
+   * - L2
+     - No run forced two engines onto one address of one bank in one cycle,
+       or an engine read up against a stream write to that bank, so the
+       grant order and the return order there were untested.
+     - minor
+     - A bench run that spaces RoIs so that two to four engines read one
+       address in one cycle, and brings an event's reads up to the next
+       event's writes on one bank. A read and a write of one bank never
+       meet in one cycle, since reads come only from a sealed event, whose
+       streams are held.
+     - Bench run ``test=same_bank``
+   * - L3
+     - Four mutants of the engine survived, said to be equivalent by proofs
+       that were not kept, so no run supported the claim.
+     - minor
+     - None of them shows at the ports. Each is now proved equal to the
+       RTL at the outputs of its unit, at 96 and 48 roads, by a kept script
+       that fails on a mutant which does change an output. So is a fifth,
+       the mask gate's enable, which the sign-off's own proof left open in
+       one run.
+     - ``make prove-survivors`` (its failing case in
+       ``make test-prove-survivors``)
+   * - L4
+     - Electromigration was judged with the typical corner's currents at
+       25 C, while the specification's corners reach 1.32 V and 125 C.
+     - minor
+     - Currents of the fast corner, the highest, 23% above typical. The kit
+       gives no derating of its limits beyond 105 C, which is stated as a
+       caveat. Worst ratio 0.150 in the engine and 0.310 in the top.
+     - ``make electromigration-engine`` and ``make electromigration-top``
+   * - L5
+     - The top puts diodes at the engines' pins because the engine's
+       abstract carries no antenna figures, and sign-off reads the top
+       against that abstract, so a net across the engine's edge could break
+       the rule in the GDS unseen. The kit's deck also counts a diode that
+       only a higher metal joins.
+     - minor
+     - The kit's deck, read so that a diode protects only what reaches it on
+       the layer being judged, on the merged top GDS: no marker.
+     - ``make antenna-strict-top`` (its failing case in
+       ``make test-antenna-strict``)
+   * - L6
+     - The documents said that port budgets count from the mean clock
+       arrival at the port registers, while the constraints take the mean
+       over every register of the clock.
+     - minor
+     - The documents now say the level's registers, as computed.
+     - Leafhopper-ROIF interface, Port timing; hand-off constraints
