@@ -244,6 +244,16 @@ showed. None of them called for an RTL change.
      - ``make antenna-strict-top`` (its failing case in
        ``make test-antenna-strict``)
    * - L6
+     - The release bars of the sign-off command had not been applied to
+       either level, and at a release the main bench alone caught 80% of the
+       top's mutants and 65% of the engine's control mutants, under the bars.
+     - minor
+     - The main bench now carries the directed scenarios that caught the
+       missing mutants. Release run of both levels from a clean clone:
+       SIGNOFF PASS at both, the engine's mutants at the bars (86.7% and
+       70.0%) and the top's above them (96.7% and 95.0%).
+     - ``make release`` (Runs, Closure and release 1.0)
+   * - L7
      - The documents said that port budgets count from the mean clock
        arrival at the port registers, while the constraints take the mean
        over every register of the clock.

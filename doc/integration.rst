@@ -392,4 +392,7 @@ Not run, or left out of the views:
 * The flat timing and clock figures across both levels use the flow's
   extraction, as the SPEF files do, and were not repeated on sign-off's
   parasitics.
-* No release run of the sign-off command was made.
+* The release run of version 1.0 (``make release`` on a clean clone of
+  commit 15960e6) rebuilt both levels to the same GDS, byte for byte, and
+  passed the sign-off with its release bars at both. The kit's density and
+  extra rules are not part of that run.

@@ -109,3 +109,34 @@ commands, the report lines and what was not run.
      - 464 tracks over the router's reserve (top)
      - 0
      - same as the two rows above
+   * - Engine, whole sign-off with the outline goal (Closure and release
+       1.0)
+     - f9091df
+     - whole sign-off, SIGNOFF PASS, goals pass, recorded
+     - +0.877
+     - 0
+     - +0.100 (shift, fast)
+     - 0
+     - 0
+     - die 596,030 um2 against the goal of 596,100
+   * - Top, whole sign-off with the outline goal and two new bench runs
+       (Closure and release 1.0)
+     - 274332b
+     - whole sign-off, SIGNOFF PASS, goals pass, recorded
+     - +0.713
+     - 0
+     - +0.114 (fast)
+     - 464 tracks over the router's reserve, none short
+     - 0
+     - die 4,214,125 um2 against the goal of 4,214,200
+   * - Release 1.0, ``make release`` on a clean clone (Closure and release
+       1.0)
+     - 15960e6
+     - both levels to GDS, both whole sign-offs with the release bars
+       (SIGNOFF PASS, record matched), project checks
+     - +0.877, +0.713
+     - 0
+     - +0.100, +0.114
+     - 464 tracks over the router's reserve (top)
+     - 0
+     - 10,242 and 12,869 cells at synthesis; 76,491 placed over both levels
