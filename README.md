@@ -80,7 +80,7 @@ SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
 Every figure in the table above comes from that run, and none moved from
 the earlier sign-off of both levels at full size except electromigration,
 which is now judged at the fast corner. For placing the filler on the die,
-see the integration notes (`doc/integration.rst`).
+see [Leafhopper-ROIF integration](doc/integration.rst).
 
 Closed: both levels signed off with the outline goals and the release bars,
 the review's later findings L1 to L7 (design review), and the hand-off views
