@@ -96,6 +96,9 @@ detailed_placement
 # a tap's register feed, the registers behind one clock gate of clk, an SRAM's tap, and the
 # four engines together. The tree builder balances each tree on its own, but not the trees
 # behind the gates against the rest, which come a gate and a tree later.
+# A gate's delay goes after its output, so that it only switches while the gate is open. The
+# gate's own clock then comes up to 0.8 ns earlier, which its enable can spare: the enables
+# had at least 2.3 ns of setup slack at slow.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set groups {}
@@ -107,7 +110,7 @@ foreach name $feeds {
 foreach inst $clock_gates {
   set name [$inst getName]
   if {"clk" ni [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]} continue
-  dict set groups $name [list $name/CLK [[$inst findITerm GCLK] getNet] 0.0]
+  dict set groups $name [list $name/GCLK [[$inst findITerm GCLK] getNet] 0.0]
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -133,15 +136,22 @@ proc engines_arrival {} {
   }]
 }
 
-# A chain of buffers ahead of a pin, at the cell's place
-proc delay_ahead {pin count name} {
-  global cts_buffer
-  set cell [[ord::get_db_block] findInst [lindex [split $pin /] 0]]
+# A chain of delay buffers at a cell's place: ahead of an input pin, or right after a clock
+# gate's output, where it only switches while the gate is open
+proc add_delay {pin count name} {
+  global clock_delay_buffer
+  lassign [split $pin /] cell_name pin_name
+  set cell [[ord::get_db_block] findInst $cell_name]
   set box [$cell getBBox]
+  set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $cts_buffer -load_pins [get_pins $pin] \
-      -location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]] \
-      -buffer_name $name -net_name $name
+    if {$pin_name eq "GCLK"} {
+      insert_buffer -buffer_cell $clock_delay_buffer -net [[$cell findITerm GCLK] getNet] \
+        -location $location -buffer_name $name -net_name $name
+    } else {
+      insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $pin] \
+        -location $location -buffer_name $name -net_name $name
+    }
   }
 }
 
@@ -181,10 +191,10 @@ for {set round 0} {$round < 12} {incr round} {
     set count [expr {$round == 0 ? max(1, int($short / $step)) : 1}]
     if {$name eq "engines"} {
       foreach tap $engine_taps {
-        delay_ahead $tap/A $count clock_delay_engines
+        add_delay $tap/A $count clock_delay_engines
       }
     } else {
-      delay_ahead $root $count clock_delay
+      add_delay $root $count clock_delay
     }
     dict incr counts $name $count
     dict set pending $name [list $late $count]

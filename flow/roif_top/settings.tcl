@@ -91,6 +91,14 @@ set cts_buffer_distance 400
 set sram_clock_advance 0.35
 set cts_buffer sg13g2_buf_4
 set clock_layers Metal4-Metal5
+
+# Balance delay
+# Each cell of a balance chain drives one pin a few microns away, so the smallest buffer
+# serves. A buf_1 there gives 0.09 ns at slow against 0.13 for a buf_4, at a third of the
+# energy per edge, so a chain takes half the power for its delay. A delay cell would take
+# less again, but it is 10% faster at fast than the engines' buffers and counts as a hold
+# buffer.
+set clock_delay_buffer sg13g2_buf_1
 set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05
