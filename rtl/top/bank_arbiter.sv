@@ -8,6 +8,7 @@ module bank_arbiter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        write_valid,
   input  logic [7:0]  write_addr,
   input  logic [31:0] write_data,
@@ -31,6 +32,7 @@ module bank_arbiter (
   logic [1:0] granted_engine;
   logic       addr_clk;
   logic       data_clk;
+  logic       turn_clk;
 
   assign request = {read_valid, write_valid};
 
@@ -95,16 +97,29 @@ module bank_arbiter (
     bank_wdata <= write_data;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_turn_gate (
+    .clk         (clk),
+    .enable      (any_grant || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (turn_clk)
+  );
+
+  always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= 3'd0;
-      bank_enable <= 1'b0;
-      bank_write <= 1'b0;
-      bank_engine <= 2'd0;
     end else begin
       if (any_grant) begin
         turn <= (granted_index == 3'd4) ? 3'd0 : granted_index + 3'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_enable <= 1'b0;
+      bank_write <= 1'b0;
+      bank_engine <= 2'd0;
+    end else begin
       bank_enable <= any_grant;
       bank_write <= write_grant;
       bank_engine <= granted_engine;

@@ -22,6 +22,8 @@ module bank_fabric (
   output logic [127:0] hit_data
 );
 
+  logic         gates_open;
+
   logic [3:0]   head_valid;
   logic [11:0]  head_bank;
   logic [31:0]  head_addr;
@@ -32,12 +34,25 @@ module bank_fabric (
   logic [15:0]  return_engine;
   logic [255:0] return_data;
 
+  // Reset hold
+  // The gated control registers take their reset on a clock edge in a
+  // simulation that starts with the reset already low, so their gates are
+  // held open while the reset is asserted and on the first edge after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_open <= 1'b1;
+    end else begin
+      gates_open <= 1'b0;
+    end
+  end
+
   // Request queues
   for (genvar e = 0; e < 4; e++) begin : g_engine
     request_queue u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
       .test_mode  (test_mode),
+      .gates_open (gates_open),
       .push       (req_valid[e]),
       .push_bank  (req_bank[3*e +: 3]),
       .push_addr  (req_addr[8*e +: 8]),
@@ -65,6 +80,7 @@ module bank_fabric (
       .clk         (clk),
       .rst_n       (rst_n),
       .test_mode   (test_mode),
+      .gates_open  (gates_open),
       .write_valid (wq_valid[bank]),
       .write_addr  (wq_addr[8*bank +: 8]),
       .write_data  (wq_data[32*bank +: 32]),

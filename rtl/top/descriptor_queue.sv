@@ -7,12 +7,14 @@ module descriptor_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        skid_valid,
   input  logic [47:0] skid_data,
   input  logic [2:0]  skid_count,
   output logic        skid_pop,
   output logic        head_valid,
   output logic [47:0] head_descriptor,
+  output logic        head_load,
   input  logic        head_pop
 );
 
@@ -25,6 +27,7 @@ module descriptor_queue (
   logic        do_read;
   logic        do_write;
   logic        do_bypass;
+  logic        address_clk;
 
   logic        port_enable_q;
   logic        port_write_q;
@@ -43,7 +46,6 @@ module descriptor_queue (
 
   logic [47:0] head_q;
   logic        head_valid_q;
-  logic        head_load;
   logic        head_clk;
 
   // Port choice
@@ -54,19 +56,33 @@ module descriptor_queue (
   assign do_write = skid_valid && !do_read && !do_bypass && !sram_full;
   assign skid_pop = do_write || do_bypass;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Fill count and addresses
+  clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (do_read || do_write || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       stored_q <= 7'd0;
       write_address_q <= 6'd0;
       read_address_q <= 6'd0;
+    end else begin
+      stored_q <= stored_q + {6'd0, do_write} - {6'd0, do_read};
+      write_address_q <= write_address_q + {5'd0, do_write};
+      read_address_q <= read_address_q + {5'd0, do_read};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       port_enable_q <= 1'b0;
       port_write_q <= 1'b0;
       port_address_q <= 6'd0;
       landing_q <= 1'b0;
     end else begin
-      stored_q <= stored_q + {6'd0, do_write} - {6'd0, do_read};
-      write_address_q <= write_address_q + {5'd0, do_write};
-      read_address_q <= read_address_q + {5'd0, do_read};
       port_enable_q <= do_read || do_write;
       port_write_q <= do_write;
       port_address_q <= do_write ? write_address_q : read_address_q;

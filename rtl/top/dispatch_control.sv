@@ -7,6 +7,7 @@ module dispatch_control (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         gates_open,
   input  logic         verdict_valid,
   input  logic         verdict_dispatch,
   input  logic         verdict_direct,
@@ -69,6 +70,9 @@ module dispatch_control (
   logic [3:0]  send;
   logic        event_ended;
   logic        release_now;
+  logic        count_clk;
+  logic        hits_clk;
+  logic        release_clk;
 
   logic [3:0]  roi_valid_q;
   logic [6:0]  roi_seq_q;
@@ -141,14 +145,10 @@ module dispatch_control (
     if (!rst_n) begin
       credit_q <= 4'd0;
       drained_q <= 4'd0;
-      seq_q <= 7'd0;
-      records_open_q <= 8'd0;
       direct_credit_q <= 1'b1;
       last_engine_q <= 2'd3;
       last_seen_q <= 1'b0;
-      hits_open_q <= 12'd0;
       release_pending_q <= 1'b0;
-      released_number_q <= 8'd0;
       release_q <= 1'b0;
       events_inc_q <= 1'b0;
       protocol_errors_inc_q <= 1'b0;
@@ -157,8 +157,6 @@ module dispatch_control (
     end else begin
       credit_q <= (credit_q & ~send) | roi_credit_q;
       drained_q <= hold_q & credit_q & roi_idle_q;
-      seq_q <= seq_q + {6'd0, head_pop};
-      records_open_q <= records_open_q + {7'd0, head_pop} - {7'd0, record_done};
       direct_credit_q <= (direct_credit_q && !take_direct) || direct_done;
 
       if (take_dispatch) begin
@@ -171,14 +169,11 @@ module dispatch_control (
         last_seen_q <= 1'b1;
       end
 
-      hits_open_q <= take_dispatch ? hits_after_dispatch : hits_after_return;
-
       // The writer clears its seal on the edge after the release pulse, and
       // our copy follows an edge later. Until it does, the old seal must not
       // reach the judge again.
       if (release_now) begin
         release_pending_q <= 1'b1;
-        released_number_q <= sealed_number;
       end else if (!sealed || (sealed_number != released_number_q)) begin
         release_pending_q <= 1'b0;
       end
@@ -193,6 +188,58 @@ module dispatch_control (
       record_overrun : assert (records_open_q <= 8'd128);
       hits_underflow : assert (hits_open_q >= {9'd0, hits_back});
       direct_overrun : assert (!(direct_credit_q && direct_done));
+    end
+  end
+
+  // Sequence and open records
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (head_pop || record_done || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seq_q <= 7'd0;
+      records_open_q <= 8'd0;
+    end else begin
+      seq_q <= seq_q + {6'd0, head_pop};
+      records_open_q <= records_open_q + {7'd0, head_pop} - {7'd0, record_done};
+    end
+  end
+
+  // Hits in flight
+  clock_gate u_hits_gate (
+    .clk         (clk),
+    .enable      (take_dispatch || (hits_back != 3'd0) || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (hits_clk)
+  );
+
+  always_ff @(posedge hits_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hits_open_q <= 12'd0;
+    end else begin
+      hits_open_q <= take_dispatch ? hits_after_dispatch : hits_after_return;
+    end
+  end
+
+  // Released event number
+  clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_now || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_number_q <= 8'd0;
+    end else begin
+      if (release_now) begin
+        released_number_q <= sealed_number;
+      end
     end
   end
 

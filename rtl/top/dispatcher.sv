@@ -33,6 +33,8 @@ module dispatcher (
   output logic         stale_descriptors_inc
 );
 
+  logic        gates_open;
+
   logic        skid_valid;
   logic [47:0] skid_data;
   logic [2:0]  skid_count;
@@ -40,6 +42,7 @@ module dispatcher (
 
   logic        head_valid;
   logic [47:0] head_descriptor;
+  logic        head_load;
   logic        head_pop;
   logic        flush;
 
@@ -52,6 +55,18 @@ module dispatcher (
   logic        verdict_newer;
   logic [8:0]  verdict_count;
   logic [3:0]  verdict_status;
+
+  // Reset hold
+  // The gated control registers take their reset on a clock edge in a
+  // simulation that starts with the reset already low, so their gates are
+  // held open while the reset is asserted and on the first edge after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_open <= 1'b1;
+    end else begin
+      gates_open <= 1'b0;
+    end
+  end
 
   roi_input u_input (
     .clk             (clk),
@@ -72,18 +87,22 @@ module dispatcher (
     .clk             (clk),
     .rst_n           (rst_n),
     .test_mode       (test_mode),
+    .gates_open      (gates_open),
     .skid_valid      (skid_valid),
     .skid_data       (skid_data),
     .skid_count      (skid_count),
     .skid_pop        (skid_pop),
     .head_valid      (head_valid),
     .head_descriptor (head_descriptor),
+    .head_load       (head_load),
     .head_pop        (head_pop)
   );
 
   head_judge u_judge (
     .clk              (clk),
     .rst_n            (rst_n),
+    .test_mode        (test_mode),
+    .gates_open       (gates_open),
     .event_sealed     (event_sealed),
     .event_number     (event_number),
     .committed_count  (committed_count),
@@ -93,6 +112,7 @@ module dispatcher (
     .head_bank        (head_descriptor[30:28]),
     .head_start       (head_descriptor[27:20]),
     .head_count       (head_descriptor[19:12]),
+    .head_load        (head_load),
     .flush            (flush),
     .sealed           (sealed),
     .sealed_number    (sealed_number),
@@ -109,6 +129,7 @@ module dispatcher (
     .clk                   (clk),
     .rst_n                 (rst_n),
     .test_mode             (test_mode),
+    .gates_open            (gates_open),
     .verdict_valid         (verdict_valid),
     .verdict_dispatch      (verdict_dispatch),
     .verdict_direct        (verdict_direct),

@@ -5,6 +5,8 @@
 module head_judge (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        event_sealed,
   input  logic [7:0]  event_number,
   input  logic [71:0] committed_count,
@@ -14,6 +16,7 @@ module head_judge (
   input  logic [2:0]  head_bank,
   input  logic [7:0]  head_start,
   input  logic [7:0]  head_count,
+  input  logic        head_load,
   input  logic        flush,
   output logic        sealed,
   output logic [7:0]  sealed_number,
@@ -30,6 +33,10 @@ module head_judge (
   logic [7:0]  number_q;
   logic [71:0] committed_q;
   logic [7:0]  overflow_q;
+  logic        copy_changed;
+  logic        copy_clk;
+  logic        copy_moved_q;
+  logic        head_moved_q;
 
   logic [7:0]  distance;
   logic [8:0]  committed;
@@ -43,6 +50,10 @@ module head_judge (
   logic [8:0]  end_room_q;
   logic [7:0]  count_q;
   logic        overflow_bit_q;
+  logic        first_load;
+  logic        first_clk;
+  logic        first_loaded_q;
+  logic        second_clk;
 
   logic [8:0]  wide_count;
   logic        fits_commit;
@@ -53,7 +64,19 @@ module head_judge (
   logic [8:0]  clipped_count;
 
   // Sealed event, copied beside the judge
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The writer's event state changes a few times per event, so the copy
+  // takes an edge only when it differs from its source.
+  assign copy_changed = (event_sealed != sealed_q) || (event_number != number_q)
+                        || (committed_count != committed_q) || (bank_overflow != overflow_q);
+
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (copy_changed || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge rst_n) begin
     if (!rst_n) begin
       sealed_q <= 1'b0;
       number_q <= 8'd0;
@@ -71,13 +94,37 @@ module head_judge (
   assign sealed_number = number_q;
 
   // Stage 1: event order and room in the bank
+  // Its inputs are the copy and the head register, so it needs an edge only
+  // after one of them has loaded. Stage 2 follows stage 1 an edge later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_valid_q <= 1'b0;
+      copy_moved_q <= 1'b0;
+      head_moved_q <= 1'b0;
+      first_loaded_q <= 1'b0;
+    end else begin
+      first_valid_q <= head_valid && !flush;
+      copy_moved_q <= copy_changed;
+      head_moved_q <= head_load;
+      first_loaded_q <= first_load;
+    end
+  end
+
+  assign first_load = copy_moved_q || head_moved_q || gates_open;
+
+  clock_gate u_first_gate (
+    .clk         (clk),
+    .enable      (first_load),
+    .test_enable (test_mode),
+    .gated_clk   (first_clk)
+  );
+
   assign distance = number_q - head_event;
   assign committed = committed_q[9*head_bank +: 9];
   assign commit_span = {1'b0, committed} - {2'd0, head_start};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge first_clk or negedge rst_n) begin
     if (!rst_n) begin
-      first_valid_q <= 1'b0;
       first_sealed_q <= 1'b0;
       first_same_q <= 1'b0;
       first_older_q <= 1'b0;
@@ -86,7 +133,6 @@ module head_judge (
       count_q <= 8'd0;
       overflow_bit_q <= 1'b0;
     end else begin
-      first_valid_q <= head_valid && !flush;
       first_sealed_q <= sealed_q;
       first_same_q <= (distance == 8'd0);
       first_older_q <= (distance != 8'd0) && (distance <= 8'd128);
@@ -118,6 +164,20 @@ module head_judge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       verdict_valid <= 1'b0;
+    end else begin
+      verdict_valid <= first_valid_q && !flush;
+    end
+  end
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (first_loaded_q || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk or negedge rst_n) begin
+    if (!rst_n) begin
       verdict_dispatch <= 1'b0;
       verdict_direct <= 1'b0;
       verdict_stale <= 1'b0;
@@ -125,7 +185,6 @@ module head_judge (
       verdict_count <= 9'd0;
       verdict_status <= 4'd0;
     end else begin
-      verdict_valid <= first_valid_q && !flush;
       verdict_dispatch <= first_sealed_q && first_same_q && !empty;
       verdict_direct <= first_sealed_q && first_same_q && empty;
       verdict_stale <= first_sealed_q && first_older_q;

@@ -9,6 +9,7 @@ module hit_bank_sort (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         gates_open,
   input  logic         in_a_valid,
   input  logic [30:0]  in_a_data,
   input  logic         in_b_valid,
@@ -33,6 +34,7 @@ module hit_bank_sort (
   logic        pair_clk;
 
   logic [8:0]  write_pointer [8];
+  logic        pointer_clk;
 
   logic        in_push;
   logic [2:0]  a_bank;
@@ -93,6 +95,13 @@ module hit_bank_sort (
   assign in_ready = pair_empty | accept;
 
   // Bank pointers and drops
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (restart || accept || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic full;
     logic last;
@@ -108,7 +117,7 @@ module hit_bank_sort (
     assign push_a[bank] = accept & a_store[bank];
     assign push_b[bank] = accept & b_store[bank];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer[bank] <= 9'd0;
         bank_overflow[bank] <= 1'b0;

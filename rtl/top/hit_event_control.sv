@@ -9,6 +9,8 @@
 module hit_event_control (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        a_valid,
   input  logic        a_end,
   input  logic [7:0]  a_number_in,
@@ -36,6 +38,8 @@ module hit_event_control (
   logic       b_marked;
   logic [7:0] a_number;
   logic [7:0] b_number;
+  logic       a_marker_clk;
+  logic       b_marker_clk;
 
   logic a_hit;
   logic b_hit;
@@ -98,10 +102,6 @@ module hit_event_control (
     if (!rst_n) begin
       aligned <= 1'b0;
       sealed <= 1'b0;
-      a_marked <= 1'b0;
-      b_marked <= 1'b0;
-      a_number <= 8'd0;
-      b_number <= 8'd0;
     end else begin
       if (align_now) begin
         aligned <= 1'b1;
@@ -115,22 +115,52 @@ module hit_event_control (
         sealed <= 1'b0;
       end
 
+      word_after_marker : assert (!(a_valid && a_marked) && !(b_valid && b_marked));
+      release_without_seal : assert (!(event_release && !sealed));
+    end
+  end
+
+
+  // Marker registers
+  clock_gate u_a_marker_gate (
+    .clk         (clk),
+    .enable      (a_marker || a_reopen || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (a_marker_clk)
+  );
+
+  always_ff @(posedge a_marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      a_marked <= 1'b0;
+      a_number <= 8'd0;
+    end else begin
       if (a_marker) begin
         a_marked <= 1'b1;
         a_number <= a_number_in;
       end else if (a_reopen) begin
         a_marked <= 1'b0;
       end
+    end
+  end
 
+  clock_gate u_b_marker_gate (
+    .clk         (clk),
+    .enable      (b_marker || b_reopen || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (b_marker_clk)
+  );
+
+  always_ff @(posedge b_marker_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      b_marked <= 1'b0;
+      b_number <= 8'd0;
+    end else begin
       if (b_marker) begin
         b_marked <= 1'b1;
         b_number <= b_number_in;
       end else if (b_reopen) begin
         b_marked <= 1'b0;
       end
-
-      word_after_marker : assert (!(a_valid && a_marked) && !(b_valid && b_marked));
-      release_without_seal : assert (!(event_release && !sealed));
     end
   end
 

@@ -21,6 +21,7 @@ module hit_stream_buffer (
   logic [1:0]  slot_clk;
 
   logic        push;
+  logic [31:0] slot_data;
   logic        closed_next;
   logic [1:0]  count_next;
 
@@ -28,6 +29,11 @@ module hit_stream_buffer (
   assign push = in_valid & ready_q;
 
   // Slot registers
+  // The port data may toggle while valid is low, and each toggle on a slot
+  // flop's data pin costs power even with its clock stopped, so the slots
+  // see 0 between transfers.
+  assign slot_data = in_data & {32{in_valid}};
+
   for (genvar i = 0; i < 2; i++) begin : g_slot
     clock_gate u_slot_gate (
       .clk         (clk),
@@ -39,7 +45,7 @@ module hit_stream_buffer (
     logic [31:0] value;
 
     always_ff @(posedge slot_clk[i]) begin
-      value <= in_data;
+      value <= slot_data;
     end
 
     assign slot[i] = value;

@@ -8,6 +8,7 @@ module hit_write_queue (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        push_a,
   input  logic        push_b,
   input  logic [27:0] push_a_data,
@@ -31,6 +32,7 @@ module hit_write_queue (
 
   logic        b_pointer;
   logic [1:0]  count_next;
+  logic        pointer_clk;
 
   assign b_pointer = write_pointer ^ push_a;
 
@@ -67,9 +69,18 @@ module hit_write_queue (
   assign room_two = empty;
 
   // Pointers and committed count
+  // The grant comes late in the cycle from the arbiter, so the gate opens
+  // whenever the queue holds a hit, which every grant needs.
   assign count_next = count + {1'b0, push_a} + {1'b0, push_b} - {1'b0, grant};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (restart || push_a || push_b || !empty || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
       read_pointer <= 1'b0;
@@ -84,10 +95,13 @@ module hit_write_queue (
       end else begin
         committed <= committed + {8'd0, grant};
       end
-      grant_when_empty : assert (!(grant && empty));
-      queue_overflow : assert ({1'b0, count} + {2'd0, push_a} + {2'd0, push_b} - {2'd0, grant} <= 3'd2);
-      restart_with_writes : assert (!(restart && !empty));
     end
   end
+
+  // The pointer clock stops while the queue is idle, so these sample clk
+  grant_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(grant && empty));
+  queue_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    {1'b0, count} + {2'd0, push_a} + {2'd0, push_b} - {2'd0, grant} <= 3'd2);
+  restart_with_writes : assert property (@(posedge clk) disable iff (!rst_n) !(restart && !empty));
 
 endmodule

@@ -30,6 +30,8 @@ module hit_writer (
   output logic         marker_mismatch_inc
 );
 
+  logic        gates_open;
+
   logic        a_valid;
   logic [31:0] a_data;
   logic        a_pop;
@@ -53,6 +55,18 @@ module hit_writer (
   logic [7:0]  push_b;
   logic [27:0] push_a_data;
   logic [27:0] push_b_data;
+
+  // Reset hold
+  // The gated control registers take their reset on a clock edge in a
+  // simulation that starts with the reset already low, so their gates are
+  // held open while the reset is asserted and on the first edge after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_open <= 1'b1;
+    end else begin
+      gates_open <= 1'b0;
+    end
+  end
 
   // West-edge input buffers
   hit_stream_buffer u_buffer_a (
@@ -87,6 +101,8 @@ module hit_writer (
   hit_event_control u_event (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .test_mode           (test_mode),
+    .gates_open          (gates_open),
     .a_valid             (a_valid),
     .a_end               (a_data[31]),
     .a_number_in         (a_data[7:0]),
@@ -115,6 +131,7 @@ module hit_writer (
     .clk              (clk),
     .rst_n            (rst_n),
     .test_mode        (test_mode),
+    .gates_open       (gates_open),
     .in_a_valid       (pair_a_valid),
     .in_a_data        (a_data[30:0]),
     .in_b_valid       (pair_b_valid),
@@ -140,6 +157,7 @@ module hit_writer (
       .clk         (clk),
       .rst_n       (rst_n),
       .test_mode   (test_mode),
+      .gates_open  (gates_open),
       .push_a      (push_a[bank]),
       .push_b      (push_b[bank]),
       .push_a_data (push_a_data),

@@ -50,6 +50,9 @@ module record_merger (
   logic         output_room;
   logic         read_now;
   logic         write_now;
+  logic         gates_open;
+  logic         lap_clk;
+  logic         position_clk;
 
   logic         port_enable_q;
   logic         port_write_q;
@@ -120,6 +123,18 @@ module record_merger (
     assign finish[s] = write_now && owner_beat_q && (owner_q == s);
   end
 
+  // Reset hold
+  // The gated control registers take their reset on a clock edge in a
+  // simulation that starts with the reset already low, so their gates are
+  // held open while the reset is asserted and on the first edge after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gates_open <= 1'b1;
+    end else begin
+      gates_open <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_q <= 5'd0;
@@ -129,11 +144,7 @@ module record_merger (
       owner_q <= 3'd4;
       owner_beat_q <= 1'b0;
       owner_seq_q <= 7'd0;
-      lap_q <= {128{1'b1}};
-      out_seq_q <= 7'd0;
-      out_lap_q <= 1'b0;
       head_ready_q <= 1'b0;
-      out_beat_q <= 1'b0;
     end else begin
       pending_q <= (pending_q & ~finish) | {direct_valid, res_valid};
       res_credit_q <= finish[3:0];
@@ -151,12 +162,48 @@ module record_merger (
         owner_beat_q <= !owner_beat_q;
       end
 
+      head_ready_q <= (lap_q[out_seq_q] == out_lap_q) && !(read_now && out_beat_q);
+
+      pending_overrun : assert ((pending_q & {direct_valid, res_valid}) == 5'd0);
+      present_overrun : assert (!(write_now && owner_beat_q && (lap_q[owner_seq_q] == owner_lap)));
+    end
+  end
+
+  assign res_credit = res_credit_q;
+  assign direct_done = direct_done_q;
+
+  // Lap bits
+  clock_gate u_lap_gate (
+    .clk         (clk),
+    .enable      ((write_now && owner_beat_q) || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (lap_clk)
+  );
+
+  always_ff @(posedge lap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lap_q <= {128{1'b1}};
+    end else begin
       if (write_now && owner_beat_q) begin
         lap_q[owner_seq_q] <= owner_lap;
       end
+    end
+  end
 
-      head_ready_q <= (lap_q[out_seq_q] == out_lap_q) && !(read_now && out_beat_q);
+  // Output position
+  clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (read_now || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (position_clk)
+  );
 
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_seq_q <= 7'd0;
+      out_lap_q <= 1'b0;
+      out_beat_q <= 1'b0;
+    end else begin
       if (read_now) begin
         out_beat_q <= !out_beat_q;
       end
@@ -167,14 +214,8 @@ module record_merger (
           out_lap_q <= !out_lap_q;
         end
       end
-
-      pending_overrun : assert ((pending_q & {direct_valid, res_valid}) == 5'd0);
-      present_overrun : assert (!(write_now && owner_beat_q && (lap_q[owner_seq_q] == owner_lap)));
     end
   end
-
-  assign res_credit = res_credit_q;
-  assign direct_done = direct_done_q;
 
   // SRAM port
   always_ff @(posedge clk or negedge rst_n) begin

@@ -35,6 +35,8 @@ module record_output (
   logic        out_last_q;
   logic        out_load;
   logic        out_clk;
+  logic        out_data_load;
+  logic        out_data_clk;
 
   // Transfers seen one edge late
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,7 +96,20 @@ module record_output (
     end
   end
 
-  always_ff @(posedge out_clk) begin
+  // With rec_out_ready high the port register would reload the idle capture
+  // register in almost every cycle. Its data takes an edge only when a beat
+  // is waiting or the capture register differs from it.
+  assign out_data_load = out_load && (spare_valid_q || capture_valid
+                                      || (capture_data != out_data_q) || (capture_last != out_last_q));
+
+  clock_gate u_out_data_gate (
+    .clk         (clk),
+    .enable      (out_data_load),
+    .test_enable (test_mode),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
     out_data_q <= spare_valid_q ? spare_data_q : capture_data;
     out_last_q <= spare_valid_q ? spare_last_q : capture_last;
   end

@@ -3,6 +3,7 @@ module request_queue (
   input  logic       clk,
   input  logic       rst_n,
   input  logic       test_mode,
+  input  logic       gates_open,
   input  logic       push,
   input  logic [2:0] push_bank,
   input  logic [7:0] push_addr,
@@ -17,6 +18,7 @@ module request_queue (
   logic [3:0]  count;
   logic [10:0] entry [8];
   logic [7:0]  entry_clk;
+  logic        pointer_clk;
 
   // Entry registers
   for (genvar i = 0; i < 8; i++) begin : g_entry
@@ -42,7 +44,16 @@ module request_queue (
   assign head_addr = entry[read_pointer][7:0];
 
   // Pointers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The pop comes late in the cycle from the arbiters, so the gate opens
+  // whenever the queue holds a request, which every pop needs.
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (push || head_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 3'd0;
       read_pointer <= 3'd0;
@@ -51,10 +62,11 @@ module request_queue (
       write_pointer <= write_pointer + {2'd0, push};
       read_pointer <= read_pointer + {2'd0, pop};
       count <= count + {3'd0, push} - {3'd0, pop};
-      // The engine holds one credit per entry, so it never sends into a full queue
-      push_when_full : assert (!(push && count == 4'd8));
-      pop_when_empty : assert (!(pop && count == 4'd0));
     end
   end
+
+  // The engine holds one credit per entry, so it never sends into a full queue
+  push_when_full : assert property (@(posedge clk) disable iff (!rst_n) !(push && count == 4'd8));
+  pop_when_empty : assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == 4'd0));
 
 endmodule

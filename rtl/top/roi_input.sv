@@ -23,6 +23,7 @@ module roi_input (
   logic        in_valid_q;
   logic        in_ready_seen_q;
   logic [47:0] in_data_q;
+  logic        in_data_load;
   logic        in_data_clk;
   logic        accepted;
 
@@ -36,15 +37,21 @@ module roi_input (
   logic [2:0]  count_q;
 
   // Port registers
+  // The sources may change roi_in_data while valid is low. We load the data
+  // register only on a transfer, and hold its input at 0 otherwise, because
+  // the skid entries read it only after a transfer and every toggle on a
+  // flop's data pin costs power even with its clock stopped.
+  assign in_data_load = ready_q && roi_in_valid;
+
   clock_gate u_in_data_gate (
     .clk         (clk),
-    .enable      (ready_q),
+    .enable      (in_data_load),
     .test_enable (test_mode),
     .gated_clk   (in_data_clk)
   );
 
   always_ff @(posedge in_data_clk) begin
-    in_data_q <= roi_in_data;
+    in_data_q <= roi_in_data & {48{roi_in_valid}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
