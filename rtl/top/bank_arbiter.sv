@@ -97,9 +97,12 @@ module bank_arbiter (
     bank_wdata <= write_data;
   end
 
+  // Turn and read tag
+  // The tag is not 0 only after a read grant, so it can change only in a
+  // grant cycle or the cycle after one.
   clock_gate u_turn_gate (
     .clk         (clk),
-    .enable      (any_grant || gates_open),
+    .enable      (any_grant || bank_enable || gates_open),
     .test_enable (test_mode),
     .gated_clk   (turn_clk)
   );
@@ -107,10 +110,12 @@ module bank_arbiter (
   always_ff @(posedge turn_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn <= 3'd0;
+      bank_engine <= 2'd0;
     end else begin
       if (any_grant) begin
         turn <= (granted_index == 3'd4) ? 3'd0 : granted_index + 3'd1;
       end
+      bank_engine <= granted_engine;
     end
   end
 
@@ -118,11 +123,9 @@ module bank_arbiter (
     if (!rst_n) begin
       bank_enable <= 1'b0;
       bank_write <= 1'b0;
-      bank_engine <= 2'd0;
     end else begin
       bank_enable <= any_grant;
       bank_write <= write_grant;
-      bank_engine <= granted_engine;
     end
   end
 

@@ -99,6 +99,7 @@ module bank_fabric (
       .clk           (clk),
       .rst_n         (rst_n),
       .test_mode     (test_mode),
+      .gates_open    (gates_open),
       .bank_enable   (bank_enable),
       .bank_write    (bank_write),
       .bank_addr     (bank_addr),

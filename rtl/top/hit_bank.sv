@@ -3,6 +3,7 @@ module hit_bank (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        gates_open,
   input  logic        bank_enable,
   input  logic        bank_write,
   input  logic [7:0]  bank_addr,
@@ -17,6 +18,7 @@ module hit_bank (
   logic        read_sampled;
   logic [1:0]  engine_sampled;
   logic        data_clk;
+  logic        tag_clk;
 
   sram_256x32 u_sram (
     .clk    (clk),
@@ -31,13 +33,28 @@ module hit_bank (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_sampled <= 1'b0;
-      engine_sampled <= 2'd0;
       return_valid <= 1'b0;
-      return_engine <= 2'd0;
     end else begin
       read_sampled <= bank_enable & !bank_write;
-      engine_sampled <= bank_engine;
       return_valid <= read_sampled;
+    end
+  end
+
+  // The engine tags are not 0 only behind a read, so they change only while
+  // an access is on its way through.
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (bank_enable || read_sampled || return_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_sampled <= 2'd0;
+      return_engine <= 2'd0;
+    end else begin
+      engine_sampled <= bank_engine;
       return_engine <= engine_sampled;
     end
   end

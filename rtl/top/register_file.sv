@@ -90,6 +90,8 @@ module register_file (
   logic [31:0] table_data_high;
   logic        table_low_clk;
   logic        table_high_clk;
+  logic        gates_open;
+  logic        control_clk;
   logic [63:0] table_data_next;
   logic [15:0] events_count;
   logic [15:0] descriptors_count;
@@ -219,8 +221,27 @@ module register_file (
   assign cfg_addr  = table_entry;
   assign cfg_wdata = {table_data_high, table_data_low};
 
-  // Control and table address
+  // Reset hold
+  // The control registers take their reset on a clock edge in a simulation
+  // that starts with the reset already low, so their gate is held open while
+  // the reset is asserted and on the first edge after it.
   always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gates_open <= 1'b1;
+    end else begin
+      gates_open <= 1'b0;
+    end
+  end
+
+  // Control and table address
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (register_write || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       engine_hold  <= 4'd0;
       table_engine <= 2'd0;
