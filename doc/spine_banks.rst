@@ -154,7 +154,7 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - Opens the clock gates of the buffer, pair and queue registers
+     - Opens every clock gate of the unit
    * - ``hit_a_*``, ``hit_b_*``
      - in, out, in
      - 1, 1, 32
@@ -314,6 +314,17 @@ Registers that load together sit behind one clock gate each: every buffer,
 queue and request entry, the pair register, the granted address and the
 granted write data of each bank, each read data register and each crossbar
 output word. ``test_mode`` opens all of them.
+
+The control registers that hold their value in most cycles have gates too:
+the bank pointers and overflow flags, each write queue's pointers and
+committed count, the marker registers, each request queue's pointers, and
+each arbiter's turn and read tag with the bank's return tags. A queue's gate
+opens whenever the queue holds an entry, because its grant comes late in the
+cycle. The stream slots see the port data through an AND with valid, because
+the sources may change the data between transfers and each toggle on a flop's
+data pin costs power even with its clock stopped. As in the dispatcher, a
+reset hold register keeps these gates open in reset and on the first edge
+after it.
 
 A trial synthesis of the two units joined as in the top, at the slow corner
 with a 7.30 ns clock, gave the figures below. The hit streams had their

@@ -51,9 +51,10 @@ A descriptor passes these registers on its way to an engine.
    * - Register
      - Contents
    * - Port registers
-     - ``roi_in_valid`` and ``roi_in_data`` as they are at the pins, with no
-       logic in front. The data registers are clocked only while
-       ``roi_in_ready`` is high. ``roi_in_ready`` itself is a register.
+     - ``roi_in_valid`` as it is at the pin, and ``roi_in_data`` through one
+       AND with it, so the data registers see 0 between transfers. The data
+       registers are clocked only on a transfer. ``roi_in_ready`` itself is
+       a register.
    * - Skid
      - Four entries, written from the port registers when they hold a
        transfer
@@ -352,8 +353,25 @@ Clock gating and reset
 Wide register groups that share an enable are clocked through
 ``clock_gate``: the port data, the skid entries, the SRAM write data, the
 capture and head registers, the shared assignment registers, the direct
-record registers, and the spare and port registers of the output. The control
-registers are not gated.
+record registers, and the spare and port registers of the output.
+
+Control registers that hold their value in most cycles are gated as well,
+each with its own load condition as the enable: the merger's lap bits and
+output position, the sequence and open-record counts, the hits in flight, the
+released event number, and the descriptor queue's fill count and addresses.
+The judge's copy of the sealed event takes an edge only when it differs from
+the writer's outputs. Stage 1 of the judge loads on the edge after the copy
+or the head register has loaded, and stage 2 an edge after stage 1. The
+output's port data loads only when a beat is waiting or the capture register
+differs from it, because ``rec_out_ready`` keeps the port register's own gate
+open in almost every cycle. The valid bits, credits and one-cycle pulses stay
+on the free clock.
+
+The gated registers that have a reset follow the engine's scheme. A reset
+hold register in each unit keeps their gates open while the reset is
+asserted and on the first edge after it, because a simulation that starts
+with the reset already low gives the asynchronous reset no edge, and the
+registers then take their reset on a clock edge.
 
 The core reset clears every pointer, count, credit and valid bit, the copy of
 the sealed event and the lap bits (to 1, with the output in lap 0). The SRAM
