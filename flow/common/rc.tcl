@@ -1,4 +1,82 @@
-# Wire estimates from the technology LEF
-# Signals mostly run on Metal2 and Metal3, the clock on Metal4 and Metal5.
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Wire values for estimates, and extracted parasitics for each corner
+# The technology LEF gives the metals only an edge capacitance, so estimates taken from it put
+# a wire's load at about half of what extraction finds, and the repairs before routing read the
+# worst paths 0.5 ns early. Capacitance now comes from the platform's fitted values and
+# resistance from the LEF, whose via values sign-off uses too.
+# Sign-off extracts with the same rules as the flow and then reads capacitance 12% over nominal
+# at slow and 12% under at fast. Estimates and extracted parasitics are scaled the same way.
+set rc_capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Layer and wire values of one corner. A stage that read a single corner with read_views gives
+# no options, and the values become the session's own.
+proc set_corner_rc {corner {options {}}} {
+  global platform_dir rc_capacitance_scale
+  set scale [dict get $rc_capacitance_scale $corner]
+  set file [open $platform_dir/setRC.tcl]
+  set fitted [regexp -all -inline -line {^set_layer_rc -layer (\S+) .*-capacitance (\S+)} [read $file]]
+  close $file
+  if {[llength $fitted] < 15} {
+    utl::error FLW 8 "fewer than five fitted layers in $platform_dir/setRC.tcl"
+  }
+  set tech [ord::get_db_tech]
+  foreach {line name capacitance} $fitted {
+    set layer [$tech findLayer $name]
+    set resistance [expr {[$layer getResistance] / [ord::dbu_to_microns [$layer getWidth]] / 1000.0}]
+    set_layer_rc -layer $name -resistance $resistance -capacitance [expr {$capacitance * $scale}] {*}$options
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      set_layer_rc -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}] {*}$options
+    }
+  }
+
+  # Signals mostly run on Metal2 and Metal3, the clock on Metal4 and Metal5.
+  set_wire_rc -signal -layers {Metal2 Metal3} {*}$options
+  set_wire_rc -clock -layers {Metal4 Metal5} {*}$options
+}
+
+if {[array exists ::corner_libraries]} {
+  foreach corner [array names ::corner_libraries] {
+    set_corner_rc $corner [list -corner $corner]
+  }
+} else {
+  set_corner_rc slow
+}
+
+# Extracted parasitics for each scene, from one nominal SPEF
+# A copy with the corner's capacitance unit goes beside the file. A scene of another mode, such
+# as shift_fast, gets no parasitics from its corner's file and reads the copy itself.
+proc read_corner_spef {spef scenes} {
+  global rc_capacitance_scale
+  foreach scene $scenes {
+    if {![regexp {(slow|typ|fast)$} $scene corner]} {
+      utl::error FLW 11 "scene $scene names no corner"
+    }
+    set corner_spef [file rootname $spef]_$corner.spef
+    if {![info exists written($corner)]} {
+      write_corner_spef $spef $corner_spef [dict get $rc_capacitance_scale $corner]
+      set written($corner) 1
+    }
+    read_spef -corner $scene $corner_spef
+  }
+}
+
+proc write_corner_spef {spef corner_spef scale} {
+  set in [open $spef]
+  set out [open $corner_spef w]
+  while {[gets $in line] >= 0} {
+    if {[string match {\*C_UNIT *} $line]} {
+      break
+    }
+    puts $out $line
+  }
+  if {![regexp {^\*C_UNIT\s+1\s+PF\s*$} $line]} {
+    close $in
+    close $out
+    utl::error FLW 9 "$spef gives no capacitance unit of 1 PF ('$line')"
+  }
+  puts $out "*C_UNIT $scale PF"
+  fcopy $in $out
+  close $in
+  close $out
+}

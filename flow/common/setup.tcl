@@ -267,3 +267,15 @@ proc report_corner_slack {report_file corners} {
   }
   close $out
 }
+
+# Setup slack of every endpoint at one scene, worst first, with the startpoint of its worst path
+proc report_endpoint_slack {report_file scene} {
+  set out [open $report_file w]
+  puts $out "# scene $scene: endpoint, setup slack in ns, startpoint"
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -sort_by_slack] {
+    puts $out [format "%s\t%.4f\t%s" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] [get_full_name [get_property $path startpoint]]]
+  }
+  close $out
+}

@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 read_constraints $::env(CONSTRAINTS) func
 read_mode_constraints shift $::env(SHIFT_CONSTRAINTS) $repair_corners func
 set scenes [concat $repair_corners [lmap corner $repair_corners { string cat shift_ $corner }]]
+source flow/common/rc.tcl
 set reports $layout_dir/reports
 
 # Rules on the final wires, fill included
@@ -23,13 +24,14 @@ set antenna_nets [check_antennas -report_file $reports/final_antennas.rpt]
 # Timing
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $layout_dir/10_fill.spef
-read_spef $layout_dir/10_fill.spef
+read_corner_spef $layout_dir/10_fill.spef $scenes
 report_corner_slack $reports/final_slack.rpt $scenes
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > $reports/final_paths.rpt
 report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded \
   -fields {fanout capacitance slew} -digits 3 > $reports/final_hold_paths.rpt
 report_unit_slack $reports/final_units.rpt 500
+report_endpoint_slack $reports/final_endpoints_slow.rpt slow
 report_clock_skew > $reports/final_skew.rpt
 report_clock_skew -hold >> $reports/final_skew.rpt
 report_clock_latency >> $reports/final_skew.rpt

@@ -66,7 +66,7 @@ repair_on_extracted_routes $route_setup_margin $hold_margin $extraction $route_l
 source flow/roif_top/sram_inputs.tcl
 extract_parasitics {*}$extraction
 write_spef $layout_dir/11_detail_route.spef
-read_spef $layout_dir/11_detail_route.spef
+read_corner_spef $layout_dir/11_detail_route.spef $scenes
 global_route -start_incremental
 set added [repair_sram_inputs]
 detailed_placement
@@ -87,7 +87,7 @@ if {![regexp {check_drc: (\d+) violations} $drc_text -> violations]} {
 set antennas [check_antennas -report_file $reports/route_antennas.rpt]
 extract_parasitics {*}$extraction
 write_spef $layout_dir/11_detail_route.spef
-read_spef $layout_dir/11_detail_route.spef
+read_corner_spef $layout_dir/11_detail_route.spef $scenes
 report_corner_slack $reports/route_slack.rpt $scenes
 set out [open $reports/route_summary.rpt w]
 puts $out "router_violations $violations"
