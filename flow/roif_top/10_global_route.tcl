@@ -16,6 +16,7 @@ source flow/roif_top/test_ports.tcl
 read_mode_constraints shift $::env(SHIFT_CONSTRAINTS) $shift_corners func
 set scenes [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
 source flow/common/rc.tcl
+use_fitted_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $layout_dir/reports

@@ -16,6 +16,7 @@ source flow/roif_top/test_ports.tcl
 read_mode_constraints shift $::env(SHIFT_CONSTRAINTS) $shift_corners func
 set scenes [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
 source flow/common/rc.tcl
+use_fitted_rc
 set reports $layout_dir/reports
 set extraction [list -ext_model_file $platform_dir/rcx_patterns.rules]
 

@@ -8,6 +8,7 @@ read_corner_views $repair_corners [dict create slow [list $engine_dir/road_engin
   fast [list $engine_dir/road_engine_fast.lib]]
 source flow/common/dont_use.tcl
 source flow/common/rc.tcl
+use_fitted_rc
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Constraints behind the tree
