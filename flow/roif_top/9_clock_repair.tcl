@@ -25,6 +25,26 @@ estimate_parasitics -placement
 set reports $layout_dir/reports
 report_corner_slack $reports/cts_slack_before_repair.rpt $scenes
 
+# Placement buffers
+# Timing-driven placement buffers its nets early, on a placement still spread out, and some
+# 7,700 of those buffers, over a third of the cells, no longer pay once the cells have
+# settled. They are taken out, and the repairs below put back those that slew, load and slack
+# need. A buffer on a port's net stays, since sign-off wants one at every port that switches,
+# and the scan inputs that run straight on to the engines have no other. Names are listed,
+# because remove_buffers without any strips every buffer, the clock tree's too.
+set placement_buffers {}
+foreach cell [get_cells -quiet rebuffer*] {
+  set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell]]
+  if {[llength [get_ports -quiet -of_objects $nets]] == 0} {
+    lappend placement_buffers [get_full_name $cell]
+  }
+}
+if {[llength $placement_buffers]} {
+  remove_buffers {*}$placement_buffers
+}
+estimate_parasitics -placement
+repair_design
+
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin -skip_pin_swap
 source flow/roif_top/sram_inputs.tcl
 repair_sram_inputs
