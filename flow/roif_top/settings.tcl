@@ -102,7 +102,9 @@ set clock_delay_buffer sg13g2_buf_1
 set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05
-set hold_margin 0.10
+# The final report reads hold at fast within 0.01 ns of sign-off. The repairs keep the 0.05 ns
+# held at sign-off and 0.03 ns for the routes' own changes after the last hold repair.
+set hold_margin 0.08
 
 # SRAM inputs, against their limit of 0.595 ns at slow with room for the routes' wires
 set sram_input_slew 0.40
@@ -117,12 +119,14 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
 # Detailed route, the longest step, on twice the threads of the others
-# Sign-off's parasitics at slow read the merger's output paths 0.65 ns later than the flow's
-# own extraction, where weak gates drive long wires, so the repair on the routes aims at
-# route_setup_margin and keeps route_limit_margin percent of the slew and load limits in hand.
+# The repair on the routes extracts for itself at nominal capacitance, which sign-off reads 12%
+# higher at slow. On the worst 1,000 endpoints of release 1.0 that made sign-off up to 0.30 ns
+# later than the flow's nominal figure, most where a gate of 1x drives a long wire with edges
+# near 2 ns. The repair aims at the 0.15 ns held at sign-off plus that gap, and keeps 12% of
+# the load and slew limits in hand for the loads that grow by 12%.
 set route_threads 8
-set route_setup_margin 0.7
-set route_limit_margin 15
+set route_setup_margin 0.45
+set route_limit_margin 12
 
 # Fill
 # Plain fill only, because the decap cells break the Metal1 spacing rule (M1.b).
