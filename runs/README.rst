@@ -140,3 +140,15 @@ commands, the report lines and what was not run.
      - 464 tracks over the router's reserve (top)
      - 0
      - 10,242 and 12,869 cells at synthesis; 76,491 placed over both levels
+   * - Top with the corrected extraction reading, rebuilt placement buffers
+       and new repair margins (Extraction correlation and the top's repair
+       margins)
+     - 378970c
+     - both levels to GDS; top sign-off slack, electrical, clocks and power
+       only
+     - +0.576
+     - 0
+     - +0.107 (fast)
+     - 439 tracks over the router's reserve, none short
+     - 0
+     - 20,852 placed cells at the top, against 25,935
