@@ -18,8 +18,8 @@ then times the slow corner with the capacitance scaled to 1.12 times nominal
 and the fast corner with 0.88 (the ``*C_UNIT`` of its SPEF files), one corner
 a session. The flow read its nominal SPEF once, for both corners. Read with
 sign-off's slow SPEF in the flow's own session, the worst 1,000 sign-off
-endpoints came within 0.03 ns, so the corner scaling is the whole of the
-final gap.
+endpoints came within 0.03 ns (two scan outputs read 0.2 ns late), so the
+corner scaling is the whole of the final gap.
 
 Before routing the gap was far larger. ``flow/common/rc.tcl`` took wire
 values from the technology LEF, which gives the metals an edge capacitance

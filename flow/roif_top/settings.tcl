@@ -121,8 +121,8 @@ set antenna_margin 10
 # Detailed route, the longest step, on twice the threads of the others
 # The repair on the routes extracts for itself at nominal capacitance, which sign-off reads 12%
 # higher at slow. On the worst 1,000 endpoints of release 1.0 that made sign-off up to 0.30 ns
-# later than the flow's nominal figure, most where a gate of 1x drives a long wire with edges
-# near 2 ns. The repair aims at the 0.15 ns held at sign-off plus that gap, and keeps 12% of
+# later than the flow's nominal figure, the most on the merger's outputs, where gates of 1x
+# drive long wires with edges near 2 ns. The repair aims at the 0.15 ns held at sign-off plus that gap, and keeps 12% of
 # the load and slew limits in hand for the loads that grow by 12%.
 set route_threads 8
 set route_setup_margin 0.45
