@@ -48,7 +48,7 @@ proc read_corner_spef {spef scenes} {
   global rc_capacitance_scale
   foreach scene $scenes {
     if {![regexp {(slow|typ|fast)$} $scene corner]} {
-      utl::error FLW 11 "scene $scene names no corner"
+      utl::error FLW 12 "scene $scene names no corner"
     }
     set corner_spef [file rootname $spef]_$corner.spef
     if {![info exists written($corner)]} {
