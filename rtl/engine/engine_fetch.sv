@@ -59,6 +59,9 @@ module engine_fetch (
   logic        issue_last;
   logic        fetch_free;
   logic        fetch_start;
+  logic        fetch_clk;
+  logic        credit_clk;
+  logic        request_clk;
 
   logic [1:0]  assigned;
   logic [1:0]  full;
@@ -121,7 +124,14 @@ module engine_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_fetch_gate (
+    .clk         (clk),
+    .enable      (fetch_start || issue || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_target <= 1'b0;
@@ -141,7 +151,14 @@ module engine_fetch (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      (issue || req_credit_q || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk or negedge rst_n) begin
     if (!rst_n) begin
       credits <= 4'd8;
     end else begin
@@ -153,14 +170,25 @@ module engine_fetch (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= 1'b0;
-      req_bank  <= '0;
-      req_addr  <= '0;
     end else begin
       req_valid <= issue;
-      if (issue) begin
-        req_bank <= fetch_bank;
-        req_addr <= fetch_addr;
-      end
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (issue || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_bank <= '0;
+      req_addr <= '0;
+    end else if (issue) begin
+      req_bank <= fetch_bank;
+      req_addr <= fetch_addr;
     end
   end
 
@@ -233,7 +261,16 @@ module engine_fetch (
   end
 
   for (genvar b = 0; b < 2; b++) begin : g_pending
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic pending_clk;
+
+    clock_gate u_pending_gate (
+      .clk         (clk),
+      .enable      (claim[b] || (hit_valid_q && return_buffer == b[0]) || gates_open),
+      .test_enable (test_mode),
+      .gated_clk   (pending_clk)
+    );
+
+    always_ff @(posedge pending_clk or negedge rst_n) begin
       if (!rst_n) begin
         pending[b] <= '0;
       end else if (claim[b]) begin

@@ -41,6 +41,7 @@ module engine_lookup #(
   logic             window_last;
   logic [2:0]       window_layer;
   logic [12:0]      window_z;
+  logic             window_clk;
 
   logic             entry_valid;
   logic [6:0]       first_road;
@@ -51,6 +52,7 @@ module engine_lookup #(
   logic [ROADS-1:0] road_mask;
   logic [7:0]       layer_select;
   logic             mask_clk;
+  logic             bin_clk;
 
   // Pattern table
   sram_256x64 u_table (
@@ -88,15 +90,29 @@ module engine_lookup #(
     end
   end
 
+  // Window register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_valid  <= 1'b0;
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= unpack_valid;
+    end
+  end
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (unpack_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_buffer <= 1'b0;
       window_last   <= 1'b0;
       window_layer  <= '0;
       window_z      <= '0;
     end else begin
-      window_valid  <= unpack_valid;
       window_buffer <= unpack_buffer;
       window_last   <= unpack_last;
       window_layer  <= unpack_layer;
@@ -142,7 +158,16 @@ module engine_lookup #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The bin fields are zero in every cycle without a bin request, so besides
+  // each request they also load on the cycle after one to return to zero.
+  clock_gate u_bin_gate (
+    .clk         (clk),
+    .enable      (window_valid || (|bin_enable) || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (bin_clk)
+  );
+
+  always_ff @(posedge bin_clk or negedge rst_n) begin
     if (!rst_n) begin
       bin_enable <= '0;
       bin_layers <= '0;

@@ -40,6 +40,7 @@ module engine_scorer #(
   logic        next_buffer;
   logic        pass_go;
   logic [4:0]  group_index;
+  logic        pass_clk;
 
   logic        read_valid;
   logic        read_first;
@@ -60,7 +61,14 @@ module engine_scorer #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (pass_go || score_active || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       score_active <= 1'b0;
       score_buffer <= 1'b0;

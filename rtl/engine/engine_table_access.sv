@@ -2,6 +2,8 @@
 module engine_table_access (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        gates_open,
 
   input  logic        cfg_valid_q,
   input  logic        cfg_write_q,
@@ -21,6 +23,7 @@ module engine_table_access (
   logic entry_valid;
   logic entry_refused;
   logic entry_read;
+  logic rdata_clk;
 
   // An idle engine has no request out, so no hit can compete for the table
   assign table_go = cfg_valid_q && engine_idle;
@@ -49,11 +52,27 @@ module engine_table_access (
     if (!rst_n) begin
       cfg_done    <= 1'b0;
       cfg_refused <= 1'b0;
-      cfg_rdata   <= '0;
     end else begin
       cfg_done    <= entry_valid;
       cfg_refused <= entry_valid && entry_refused;
-      cfg_rdata   <= (entry_valid && entry_read && !entry_refused) ? table_entry : 64'd0;
+    end
+  end
+
+  // Read data
+  // The read data is zero outside a read response, so besides each response it
+  // also loads on the cycle after one (cfg_done) to return to zero.
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (entry_valid || cfg_done || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_rdata <= '0;
+    end else begin
+      cfg_rdata <= (entry_valid && entry_read && !entry_refused) ? table_entry : 64'd0;
     end
   end
 

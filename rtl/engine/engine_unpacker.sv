@@ -2,6 +2,8 @@
 module engine_unpacker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
+  input  logic        gates_open,
 
   input  logic        hit_valid_q,
   input  logic [19:0] hit_fields_q,
@@ -21,6 +23,7 @@ module engine_unpacker (
   logic [4:0]  coarse;
   logic [11:0] z;
   logic [12:0] z_offset;
+  logic        unpack_clk;
 
   // Fields
   assign layer  = hit_fields_q[19:17];
@@ -36,13 +39,27 @@ module engine_unpacker (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      unpack_valid  <= 1'b0;
+      unpack_valid <= 1'b0;
+    end else begin
+      unpack_valid <= hit_valid_q;
+    end
+  end
+
+  // Unpacked hit
+  clock_gate u_unpack_gate (
+    .clk         (clk),
+    .enable      (hit_valid_q || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (unpack_clk)
+  );
+
+  always_ff @(posedge unpack_clk or negedge rst_n) begin
+    if (!rst_n) begin
       unpack_buffer <= 1'b0;
       unpack_last   <= 1'b0;
       unpack_layer  <= '0;
       unpack_z      <= '0;
     end else begin
-      unpack_valid  <= hit_valid_q;
       unpack_buffer <= hit_buffer;
       unpack_last   <= hit_valid_q && hit_last;
       unpack_layer  <= layer;

@@ -67,6 +67,9 @@ module road_engine #(
   logic                cfg_write_q;
   logic [7:0]          cfg_addr_q;
   logic [63:0]         cfg_wdata_q;
+  logic                roi_clk;
+  logic                hit_clk;
+  logic                cfg_clk;
 
   logic                engine_idle;
   logic                hit_buffer;
@@ -133,37 +136,79 @@ module road_engine #(
   end
 
   // Port input registers
-  // Only the hit fields that road finding uses are captured (layer, coarse
-  // and z). The end-of-event bit, bank and fine coordinate are left open.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       roi_valid_q      <= 1'b0;
+      req_credit_q     <= 1'b0;
+      hit_valid_q      <= 1'b0;
+      res_credit_q     <= 1'b0;
+      cfg_valid_q      <= 1'b0;
+    end else begin
+      roi_valid_q      <= roi_valid;
+      req_credit_q     <= req_credit;
+      hit_valid_q      <= hit_valid;
+      res_credit_q     <= res_credit;
+      cfg_valid_q      <= cfg_valid;
+    end
+  end
+
+  // Port payload registers
+  // A payload is used only while its captured valid is high, so each one
+  // loads only with its valid. Only the hit fields that road finding uses are captured
+  // (layer, coarse and z). The end-of-event bit, bank and fine coordinate are
+  // left open.
+  clock_gate u_roi_gate (
+    .clk         (clk),
+    .enable      (roi_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (roi_clk)
+  );
+
+  always_ff @(posedge roi_clk or negedge rst_n) begin
+    if (!rst_n) begin
       roi_seq_q        <= '0;
       roi_descriptor_q <= '0;
       roi_count_q      <= '0;
       roi_status_q     <= '0;
-      req_credit_q     <= 1'b0;
-      hit_valid_q      <= 1'b0;
-      hit_fields_q     <= '0;
-      res_credit_q     <= 1'b0;
-      cfg_valid_q      <= 1'b0;
-      cfg_write_q      <= 1'b0;
-      cfg_addr_q       <= '0;
-      cfg_wdata_q      <= '0;
     end else begin
-      roi_valid_q      <= roi_valid;
       roi_seq_q        <= roi_seq;
       roi_descriptor_q <= roi_descriptor;
       roi_count_q      <= roi_count;
       roi_status_q     <= roi_status;
-      req_credit_q     <= req_credit;
-      hit_valid_q      <= hit_valid;
-      hit_fields_q     <= hit_data[27:8];
-      res_credit_q     <= res_credit;
-      cfg_valid_q      <= cfg_valid;
-      cfg_write_q      <= cfg_write;
-      cfg_addr_q       <= cfg_addr;
-      cfg_wdata_q      <= cfg_wdata;
+    end
+  end
+
+  clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (hit_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_fields_q <= '0;
+    end else begin
+      hit_fields_q <= hit_data[27:8];
+    end
+  end
+
+  clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (cfg_valid || gates_open),
+    .test_enable (test_mode),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_write_q <= 1'b0;
+      cfg_addr_q  <= '0;
+      cfg_wdata_q <= '0;
+    end else begin
+      cfg_write_q <= cfg_write;
+      cfg_addr_q  <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
     end
   end
 
@@ -205,6 +250,8 @@ module road_engine #(
   engine_unpacker u_unpacker (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
+    .gates_open    (gates_open),
     .hit_valid_q   (hit_valid_q),
     .hit_fields_q  (hit_fields_q),
     .hit_buffer    (hit_buffer),
@@ -332,6 +379,8 @@ module road_engine #(
   engine_table_access u_table_access (
     .clk         (clk),
     .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .gates_open  (gates_open),
     .cfg_valid_q (cfg_valid_q),
     .cfg_write_q (cfg_write_q),
     .engine_idle (engine_idle),
