@@ -193,27 +193,54 @@ Registers
    * - Registers
      - Bits
      - Loaded when (clock gate enable)
-   * - Input port registers
-     - 166
+   * - Input port valids and credits
+     - 5
      - Every cycle
+   * - RoI payload (``roi_seq`` to ``roi_status``)
+     - 68
+     - ``roi_valid`` at the pin
+   * - Hit fields
+     - 20
+     - ``hit_valid`` at the pin
+   * - ``cfg_`` payload (``cfg_write`` to ``cfg_wdata``)
+     - 73
+     - ``cfg_valid`` at the pin
    * - Input slot
      - 68
      - ``roi_valid`` captured
    * - RoI context, per buffer
      - 2 x 59
      - The buffer is claimed
-   * - Fetch counters, credits, pending hits
-     - 44
-     - Every cycle (enables are muxes)
+   * - Fetch counters
+     - 22
+     - A fetch starts or a request issues
+   * - Request credits
+     - 4
+     - A request issues or a credit comes back
+   * - Request bank and address
+     - 11
+     - A request issues
+   * - Pending hits, per buffer
+     - 2 x 9
+     - The buffer is claimed or a hit comes back for it
+   * - Unpacked hit, window stage
+     - 2 x 18
+     - A hit in the stage before
    * - Table entry
      - 64
      - A table read in the cycle before
    * - Road mask
      - ``ROADS``
      - A hit in the window stage
+   * - Bin request fields (enable, layers, done)
+     - 20
+     - A hit in the window stage, or a bin request in the cycle before
    * - Histogram, per buffer
      - 2 x 8 x ``ROADS``
      - A bin request or a pass on that buffer
+   * - Pass control (state, buffers, group)
+     - 32
+     - A pass starts or is active
    * - Group read, counts, ranked and running list
      - 32 + 3 x 76
      - A pass, or its pipeline, is active
@@ -223,11 +250,22 @@ Registers
    * - Finished record, result port
      - 2 x 135
      - A pass ends, the result port is free or its credit is back
-   * - ``cfg_`` response
-     - 66
+   * - ``cfg_done``, ``cfg_refused``
+     - 2
      - Every cycle
+   * - ``cfg_rdata``
+     - 64
+     - A response, or a response in the cycle before
 
 Every clock gate is also open while the reset hold register is set.
+
+A payload register loads only with its valid, so between valids it keeps the
+last payload instead of following the pins. Nothing reads it then. The bin
+request fields and ``cfg_rdata`` must read zero between requests and
+responses, so their gates also open on the cycle after one, which clears
+them. A register whose load condition was already an ``if`` keeps it inside
+the gated block, and in test mode, where every gate is open, it behaves as
+before.
 
 Latency
 -------
