@@ -42,6 +42,20 @@ foreach cell [get_cells -quiet rebuffer*] {
 if {[llength $placement_buffers]} {
   remove_buffers {*}$placement_buffers
 }
+
+# Port buffers
+# Setup repair takes out a buffer between a port and a critical gate (the RoI data ANDed with
+# its valid), and sign-off wants one there, so the buffers on port nets are kept from here on.
+set port_buffers {}
+foreach cell [get_cells -quiet {rebuffer* input* output*}] {
+  set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell]]
+  if {[llength [get_ports -quiet -of_objects $nets]]} {
+    lappend port_buffers $cell
+  }
+}
+if {[llength $port_buffers]} {
+  set_dont_touch $port_buffers
+}
 estimate_parasitics -placement
 repair_design
 
