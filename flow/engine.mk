@@ -30,7 +30,7 @@ $(ENGINE_FINAL_REPORT): $(ENGINE_FINAL).odb flow/$(ENGINE)/11_final_report.tcl
 	$(call layout_stage,$(ENGINE),11_final_report,$(engine_env))
 
 # Views of one corner a session: slow (with the LEF), typical, fast
-$(ENGINE_LEF) $(ENGINE_LIB_SLOW) &: $(ENGINE_FINAL).odb flow/$(ENGINE)/12_abstract.tcl
+$(ENGINE_LEF) $(ENGINE_LIB_SLOW) &: $(ENGINE_FINAL).odb flow/$(ENGINE)/12_abstract.tcl flow/common/corner_spef.tcl
 	$(call layout_stage,$(ENGINE),12_abstract,$(engine_env) CORNER=slow ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR),12_abstract_slow)
 $(ENGINE_LIB_TYP): $(ENGINE_LIB_SLOW)
 	$(call layout_stage,$(ENGINE),12_abstract,$(engine_env) CORNER=typ ABSTRACT_DIR=$(ENGINE_ABSTRACT_DIR),12_abstract_typ)

@@ -11,7 +11,7 @@
 ENGINE_LAYOUT := $(BUILD)/$(ENGINE)/layout
 TOP_LAYOUT := $(BUILD)/$(TOP)/layout
 # The shared scripts that the stages source; pictures, netlists and views have their own
-COMMON_LAYOUT := $(addprefix flow/common/,setup.tcl tracks.tcl rc.tcl dont_use.tcl scan_swap.tcl \
+COMMON_LAYOUT := $(addprefix flow/common/,setup.tcl tracks.tcl rc.tcl corner_spef.tcl dont_use.tcl scan_swap.tcl \
                    scan_stitch.tcl)
 ENGINE_LIB_TYP := $(ENGINE_ABSTRACT_DIR)/$(ENGINE)_typ.lib
 

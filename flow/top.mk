@@ -75,11 +75,11 @@ $(TOP_FLAT)/$(ENGINE).v $(TOP_FLAT)/$(ENGINE).spef &: $(BUILD)/$(ENGINE)/layout/
 	  $(PNR) flow/common/flat_views.tcl > $(TOP_FLAT)/$(ENGINE)_views.log 2>&1 || { tail -20 $(TOP_FLAT)/$(ENGINE)_views.log; exit 1; }
 
 # The project's own clock and flat-timing figures; each exits 1 on a miss and 2 when it cannot run
-clock-metrics-top: $(TOP_FLAT_VIEWS) scripts/clock_metrics.tcl scripts/flat_design.tcl
+clock-metrics-top: $(TOP_FLAT_VIEWS) scripts/clock_metrics.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
 	@$(flat_env) $(PNR) scripts/clock_metrics.tcl > $(TOP_FLAT)/clock_metrics.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|CANNOT|case:|engines|  |     )" $(TOP_FLAT)/clock_metrics.log; exit $$status
 
-flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.tcl
+flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
 	@$(flat_env) $(PNR) scripts/flat_timing.tcl > $(TOP_FLAT)/flat_timing.log 2>&1; status=$$?; \
 	sed -n '/^corner/,$$p' $(TOP_FLAT)/flat_timing.log | grep -v "^wrote "; \
 	grep -E "^(CANNOT|case:)" $(TOP_FLAT)/flat_timing.log; exit $$status

@@ -28,7 +28,7 @@ define handoff_corner
 endef
 
 # Engine: its own constraints and clock
-$(HANDOFF)/$(ENGINE)/$(ENGINE)_slow.sdc: $(ENGINE_FINAL).odb $(ENGINE_SDC_FUNC) flow/common/handoff.tcl
+$(HANDOFF)/$(ENGINE)/$(ENGINE)_slow.sdc: $(ENGINE_FINAL).odb $(ENGINE_SDC_FUNC) flow/common/handoff.tcl flow/common/corner_spef.tcl
 	$(call handoff_corner,$(ENGINE),$<,$(ENGINE_SDC_FUNC),clk,slow,)
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_typ.sdc: $(HANDOFF)/$(ENGINE)/$(ENGINE)_slow.sdc
 	$(call handoff_corner,$(ENGINE),$(ENGINE_FINAL).odb,$(ENGINE_SDC_FUNC),clk,typ,)
@@ -40,7 +40,7 @@ $(HANDOFF)/$(ENGINE)/$(ENGINE).gds: $(ENGINE_GDS)
 
 # Top: both clocks, with the engine's timing view of the same corner, and the trunk's taps
 TOP_HANDOFF_SCRIPT := flow/$(TOP)/handoff_taps.tcl
-$(HANDOFF)/$(TOP)/$(TOP)_slow.sdc: $(TOP_FINAL).odb $(TOP_SDC_FUNC) flow/common/handoff.tcl $(TOP_HANDOFF_SCRIPT) \
+$(HANDOFF)/$(TOP)/$(TOP)_slow.sdc: $(TOP_FINAL).odb $(TOP_SDC_FUNC) flow/common/handoff.tcl flow/common/corner_spef.tcl $(TOP_HANDOFF_SCRIPT) \
                                    $(TOP_SCRIPTS_CLOCK) $(ENGINE_LIB_SLOW)
 	$(call handoff_corner,$(TOP),$<,$(TOP_SDC_FUNC),clk ring_clk,slow,$(ENGINE_LIB_SLOW),$(TOP_HANDOFF_SCRIPT))
 $(HANDOFF)/$(TOP)/$(TOP)_typ.sdc: $(HANDOFF)/$(TOP)/$(TOP)_slow.sdc $(ENGINE_LIB_TYP)

@@ -37,10 +37,19 @@ if {[llength $engines] != 4} {
 # Parasitics
 # A net that neither file covers would be timed without wires, so the count of nets left
 # without parasitics stops the run.
+# Each corner reads a copy of the nominal files with sign-off's capacitance scale.
+source flow/common/corner_spef.tcl
 utl::teeStringBegin
-read_spef $::env(TOP_SPEF)
-foreach engine $engines {
-  read_spef -path $engine $::env(ENGINE_SPEF)
+foreach corner $corners {
+  set scale [dict get $rc_capacitance_scale $corner]
+  set top_spef $::env(FLAT_DIR)/roif_top_$corner.spef
+  set engine_spef $::env(FLAT_DIR)/road_engine_$corner.spef
+  write_corner_spef $::env(TOP_SPEF) $top_spef $scale
+  write_corner_spef $::env(ENGINE_SPEF) $engine_spef $scale
+  read_spef -corner $corner $top_spef
+  foreach engine $engines {
+    read_spef -corner $corner -path $engine $engine_spef
+  }
 }
 set messages [utl::teeStringEnd]
 if {[regexp -nocase {error} $messages]} {

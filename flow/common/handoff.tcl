@@ -30,9 +30,15 @@ read_views $corner $block_views
 set ::sdc_drivers 0
 set ::clock_tree_built 1
 read_constraints $sdc_file
+
+# Parasitics of the corner, scaled from the rules' nominal values as sign-off scales them
+source flow/common/corner_spef.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set nominal_spef $out_dir/${level}_${corner}_nominal.spef
+write_spef $nominal_spef
 set spef $out_dir/${level}_$corner.spef
-write_spef $spef
+write_corner_spef $nominal_spef $spef [dict get $rc_capacitance_scale $corner]
+file delete $nominal_spef
 read_spef $spef
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out_dir/${level}_$corner.lib

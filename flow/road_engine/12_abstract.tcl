@@ -17,8 +17,15 @@ set ::scan_ports_free 1
 set ::sdc_drivers 0
 set ::clock_tree_built 1
 read_constraints $::env(CONSTRAINTS)
+
+# Parasitics of the corner
+# The rules give nominal values, and sign-off reads capacitance 12% over them at slow and 12%
+# under at fast, so the view is timed on a copy scaled alike.
+source flow/common/corner_spef.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $abstract_dir/road_engine_$corner.spef
+write_spef $abstract_dir/road_engine_${corner}_nominal.spef
+write_corner_spef $abstract_dir/road_engine_${corner}_nominal.spef $abstract_dir/road_engine_$corner.spef \
+  [dict get $rc_capacitance_scale $corner]
 read_spef $abstract_dir/road_engine_$corner.spef
 
 write_timing_model -library_name road_engine_$corner -cell_name road_engine \
