@@ -12,8 +12,13 @@ if {$::env(INSTANCES) ne ""} {
   foreach instance $::env(INSTANCES) {
     lappend cut $top/c:$instance
   }
-  if {$::env(RESET_HOLD) eq "1"} {
-    lappend cut $top/w:gates_open %ci1
+  foreach gate $::env(GATES) {
+    select -assert-count 1 $top/c:$gate
+    lappend cut $top/c:$gate %ci2
+  }
+  foreach register $::env(REGISTERS) {
+    select -assert-count 1 $top/w:$register
+    lappend cut $top/w:$register %ci1
   }
   submod -name $name {*}$cut
   hierarchy -top $name

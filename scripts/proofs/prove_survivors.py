@@ -19,16 +19,18 @@ CLOCK_GATE_MODEL = "tests/models/sg13g2_slgcp_1.v"
 TABLE_MODEL = "scripts/proofs/sram_256x64.sv"
 
 # Units
-# An engine unit is cut out of road_engine with its instances and, where reset_hold is
-# set, the register that holds every clock gate open through reset (gates_open). Every
-# input of the cut becomes an input that both designs share, and every signal that
-# leaves the cut is compared. Open model inputs (free) are shared the same way. Probes
-# are inner signals that the lemmas read, and they are not compared.
+# An engine unit is cut out of road_engine with its instances, the clock gates of
+# road_engine itself that it names together with the logic of their enables, and the
+# registers of road_engine that it names, such as the reset hold that keeps every clock
+# gate open through reset (gates_open). Every input of the cut becomes an input that both
+# designs share, and every signal that leaves the cut is compared. Open model inputs
+# (free) are shared the same way. Probes are inner signals that the lemmas read, and
+# they are not compared.
 UNITS = {
     "scoring": {
         "top": "road_engine",
         "instances": ["u_scorer", "u_best_four", "u_packer"],
-        "reset_hold": True,
+        "registers": ["gates_open"],
         "probes": {
             "u_scorer.read_valid": "probe_read_valid",
             "u_scorer.read_first": "probe_read_first",
@@ -50,19 +52,37 @@ UNITS = {
     "pass_start": {
         "top": "road_engine",
         "instances": ["u_scorer", "u_best_four"],
-        "reset_hold": False,
     },
     "lookup": {
         "top": "road_engine",
         "instances": ["u_lookup"],
-        "reset_hold": True,
+        "registers": ["gates_open"],
         "free": {"u_lookup.u_table.read_word": "table_read_word"},
     },
     "binning": {
         "top": "road_engine",
         "instances": ["u_lookup", "u_histogram"],
-        "reset_hold": True,
+        "registers": ["gates_open"],
         "free": {"u_lookup.u_table.read_word": "table_read_word"},
+        "probes": {
+            "u_lookup.bin_enable": "probe_bin_enable",
+            "u_lookup.bin_layers": "probe_bin_layers",
+            "u_lookup.bin_mask": "probe_bin_mask",
+        },
+    },
+    # The RoI port's valid and sequence registers stay with the fetch unit, which alone
+    # reads them
+    "fetch": {
+        "top": "road_engine",
+        "instances": ["u_fetch"],
+        "gates": ["u_roi_gate"],
+        "registers": ["gates_open", "roi_valid_q", "roi_seq_q"],
+        "probes": {
+            "roi_valid_q": "probe_roi_valid",
+            "roi_seq_q": "probe_roi_seq",
+            "u_fetch.slot_full": "probe_slot_full",
+            "u_fetch.slot_seq": "probe_slot_seq",
+        },
     },
     "arbiter": {
         "top": "bank_arbiter",
@@ -78,7 +98,19 @@ def same(*ports):
                              ", ".join(f"gate_{port}" for port in ports))
 
 
+def equal_while(condition, *ports):
+    return f"!({condition}) || {same(*ports)}"
+
+
+def zero_unless(field, condition):
+    return f"!(|{field}) || ({condition})"
+
+
 # Lemmas
+# A lemma is asserted beside the outputs, never assumed. The search proves all the
+# assertions of a case together from the reset state, so each lemma is proved by the
+# same induction that may use it, and a lemma that fails leaves the case undecided.
+#
 # Facts of the scoring unit that hold in every state reached from reset. They are
 # proved together with the outputs, which lets the search take them as its induction
 # hypothesis. A pass moves one group per cycle through the read, candidate and sorted
@@ -98,6 +130,32 @@ PASS_LEMMAS = [
     same("probe_finished_record", "probe_finished_seq"),
 ]
 
+# Lemmas of the binning and fetch units
+# Where a clock gate holds a register, the mutant may load a value that the original
+# never does, and the reader ignores the register until its valid is set. Each lemma
+# says either that a field of the original is zero without its valid, or that both
+# designs hold the same field while a valid or the reset hold is set.
+#
+# The histogram ORs a mask into a buffer only together with that buffer's layer
+# bits, and a buffer's layer bits are zero unless its bin_enable is set. The
+# mutant's mask, loaded in idle cycles, is equal again whenever a bin_enable is set,
+# because both masks load with every bin request.
+BIN_LEMMAS = [zero_unless(f"gold_probe_bin_layers[{8 * b + 7}:{8 * b}]", f"gold_probe_bin_enable[{b}]")
+              for b in range(2)]
+BIN_LEMMAS += [equal_while("|gold_probe_bin_enable", "probe_bin_mask")]
+
+# The RoI sequence register without its reset differs only from a reset to the first
+# edge after it, when the reset hold loads it. The input slot takes the old value on
+# that edge and keeps it until the next RoI fills the slot. The contexts load the slot
+# only on a claim, which needs a full slot, or on the reset hold's edge, when both
+# slots still hold the reset's zero. No RoI is captured while the reset hold is high.
+ROI_LEMMAS = [
+    equal_while("!gold_gates_open", "probe_roi_seq"),
+    "!gold_gates_open || !gold_probe_roi_valid",
+    equal_while("gold_probe_slot_full", "probe_slot_seq"),
+    equal_while("gold_gates_open", "probe_slot_seq"),
+]
+
 # Cases
 # Each case is a patch in tests/cases/survivors, the unit it is proved in, the inputs
 # held at a constant, whether ROADS applies and the lemmas.
@@ -108,8 +166,12 @@ CASES = {
                                "lemmas": PASS_LEMMAS},
     "lookup_read_issued": {"unit": "lookup", "held": {}, "roads": True},
     "scorer_read_first": {"unit": "pass_start", "held": {}, "roads": True},
-    "lookup_mask_gates_open": {"unit": "binning", "held": {}, "roads": True},
+    "lookup_mask_gates_open": {"unit": "binning", "held": {}, "roads": True,
+                               "lemmas": BIN_LEMMAS},
     "arbiter_wrap_index": {"unit": "arbiter", "held": {}, "roads": False},
+    "engine_roi_seq": {"unit": "fetch", "held": {"test_mode": 0}, "roads": False,
+                       "lemmas": ROI_LEMMAS},
+    "fetch_bank_issue": {"unit": "fetch", "held": {"test_mode": 0}, "roads": False},
     "lookup_read_issued_low": {"unit": "lookup", "held": {}, "roads": True},
 }
 
@@ -157,7 +219,8 @@ def extract(unit, rtl_root, roads, side, work, timeout):
                        PARAMETERS=f"-G ROADS={roads}" if roads else "",
                        FILES=" ".join(models + [str(rtl_root / name) for name in unit_files(unit)]),
                        INSTANCES=" ".join(unit.get("instances", [])),
-                       RESET_HOLD="1" if unit.get("reset_hold") else "0",
+                       GATES=" ".join(unit.get("gates", [])),
+                       REGISTERS=" ".join(unit.get("registers", [])),
                        FREE=" ".join(f"{wire} {port}" for wire, port in unit.get("free", {}).items()),
                        PROBES=" ".join(f"{wire} {port}" for wire, port in unit.get("probes", {}).items()))
     status = run(["yosys", "-q", "-l", str(work / f"extract_{side}.log"), "-c", str(SCRIPTS / "extract.tcl")],
