@@ -336,8 +336,24 @@ their timing views give. Insertion delay to any flip-flop or SRAM is at most
 cell area. Hold on engine-to-spine paths rests on this tap matching, with SRAM
 clock pins and flip-flops at different depths below the taps.
 
+The balance delay is built from chains of ``sg13g2_buf_1``, each of which
+drives a single pin a few microns away. A group behind a clock gate gets its
+chain after the gate, so the chain only switches while the gate is open, and
+the gate's own clock comes earlier, which its enable can afford. Inside the
+engine the tree builder aims at a clock slew of 0.15 ns at the registers,
+which gives smaller leaf buffers than its own aim and keeps the slew within
+sign-off's limit at every corner.
+
 Power
 -----
+
+On the sustained workload most registers hold their value in most cycles, and
+an ungated flip-flop draws about 6 uW at typical from its clock pin alone. So
+both levels put every register group that loads on a few percent of cycles
+behind a clock gate, with its own load condition as the enable, and hold the
+RoI and hit data at 0 between transfers, so that idle data inputs don't
+toggle. The filler's power on the workload (sign-off's power check, typical)
+is at most 36.7 mW.
 
 Static IR drop is shared between the levels: 1.5% inside an engine and 1.5%
 in the top, so that the two add to no more than 3% per rail. DC
