@@ -17,6 +17,7 @@ CASES_DIR = ROOT / "tests/cases/survivors"
 SCRIPTS = ROOT / "scripts/proofs"
 CLOCK_GATE_MODEL = "tests/models/sg13g2_slgcp_1.v"
 TABLE_MODEL = "scripts/proofs/sram_256x64.sv"
+QUEUE_MODEL = "scripts/proofs/sram_64x64.sv"
 
 # Units
 # An engine unit is cut out of road_engine with its instances, the clock gates of
@@ -83,6 +84,17 @@ UNITS = {
             "u_fetch.slot_full": "probe_slot_full",
             "u_fetch.slot_seq": "probe_slot_seq",
         },
+    },
+    # The judge's verdicts are read by the dispatch control alone. The reset hold of the
+    # dispatcher opens the judge's gates on the first edge after a reset.
+    "dispatch": {
+        "top": "dispatcher",
+        "files": ["rtl/common/clock_gate.sv", "rtl/top/roi_input.sv", "rtl/top/descriptor_queue.sv",
+                  "rtl/top/head_judge.sv", "rtl/top/dispatch_control.sv", "rtl/top/dispatcher.sv"],
+        "models": [QUEUE_MODEL],
+        "instances": ["u_judge", "u_control"],
+        "registers": ["gates_open"],
+        "probes": {"u_judge.verdict_newer": "probe_verdict_newer"},
     },
     "arbiter": {
         "top": "bank_arbiter",
@@ -156,6 +168,11 @@ ROI_LEMMAS = [
     equal_while("gold_gates_open", "probe_slot_seq"),
 ]
 
+# The judge's verdict register without its reset keeps its old value from a reset to the
+# first edge after it, when the reset hold opens the stage-2 gate and both designs load
+# the reset's zero from stage 1
+VERDICT_LEMMAS = [equal_while("!gold_gates_open", "probe_verdict_newer")]
+
 # Cases
 # Each case is a patch in tests/cases/survivors, the unit it is proved in, the inputs
 # held at a constant, whether ROADS applies and the lemmas.
@@ -172,6 +189,8 @@ CASES = {
     "engine_roi_seq": {"unit": "fetch", "held": {"test_mode": 0}, "roads": False,
                        "lemmas": ROI_LEMMAS},
     "fetch_bank_issue": {"unit": "fetch", "held": {"test_mode": 0}, "roads": False},
+    "judge_verdict_newer_reset": {"unit": "dispatch", "held": {}, "roads": False,
+                                  "lemmas": VERDICT_LEMMAS},
     "lookup_read_issued_low": {"unit": "lookup", "held": {}, "roads": True},
 }
 
@@ -214,7 +233,7 @@ def copy_design(work, files, patch):
 
 
 def extract(unit, rtl_root, roads, side, work, timeout):
-    models = [CLOCK_GATE_MODEL] + ([TABLE_MODEL] if unit["top"] == "road_engine" else [])
+    models = [CLOCK_GATE_MODEL] + ([TABLE_MODEL] if unit["top"] == "road_engine" else []) + unit.get("models", [])
     environment = dict(os.environ, NAME=side, TOP=unit["top"], OUT=str(work / side),
                        PARAMETERS=f"-G ROADS={roads}" if roads else "",
                        FILES=" ".join(models + [str(rtl_root / name) for name in unit_files(unit)]),
