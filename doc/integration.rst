@@ -7,11 +7,10 @@ opening). Each filler is placed whole from the views below. The ports, their
 formats and their rules are given in Leafhopper-ROIF interface, and the
 outline, clocking and budgets in the specification.
 
-Unless a line says otherwise, the figures below come from ``make all`` at
-commit f9091df followed by ``make handoff-top``. That build rebuilt the
-layout of the top's whole sign-off (Sign-off of both levels at full size, in
-the run records) bit for bit: its routed DEF and merged GDS have the digests
-that the sign-off recorded. Positions are in the block's own frame, with the
+Unless a line says otherwise, the figures below come from the release run
+of release 1.1, ``make release`` on a clean clone of commit 3dbc17c (Power
+reduction for release 1.1, in the run records), whose sign-off recorded the
+digests of the routed DEF and merged GDS that the views are written from. Positions are in the block's own frame, with the
 origin at the lower-left corner of the outline in R0.
 
 Views
@@ -45,8 +44,9 @@ router session per corner. Those of the filler are in
        the engine's view of the same corner and without the input drivers
      - slow, typ, fast
    * - ``roif_top_CORNER.spef``
-     - Parasitics of the top's own nets from the flow's extraction
-     - slow, typ, fast, one set of rules
+     - Parasitics of the top's own nets from the flow's extraction, with the
+       corner's capacitance scale
+     - slow, typ, fast
    * - ``roif_top_CORNER.sdc``
      - Integration constraints of the functional mode, with the port budgets
        counted from the virtual clocks ``clk_io`` and ``ring_clk_io``
@@ -66,10 +66,10 @@ flat timing run of the die, the engine's own netlist, parasitics and timing
 views are in ``build/handoff/road_engine/``.
 
 Two of these views are narrower than their names. The platform's extraction
-rules hold one set of values, so the three SPEF files are one extraction and
-none of them is a maximum or minimum RC corner, where sign-off extracts its
-own slow and fast parasitics. The Liberty files model the ports only. The
-hand-off holds no shift-mode constraints.
+rules hold one set of values, so the three SPEF files are one extraction with
+its capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off scales
+its own, and none of them is a separately extracted RC corner. The Liberty
+files model the ports only. The hand-off holds no shift-mode constraints.
 
 Outline and pins
 ----------------
@@ -155,9 +155,9 @@ TopMetal2 and at these heights. If the die's TopMetal2 straps have the same
 below one of the die's ``VSS`` straps, and one in MX or R180 with its lower
 edge 11.34 um below one.
 
-The block's static drop of 0.138% on ``VDD`` and 0.107% on ``VSS`` at the
-typical corner and the workload's 40.8 mW (Sign-off of both levels at full
-size) was taken with every strap held ideal along its whole length. The specification's 3% per rail covers the two levels
+The block's static drop of 0.114% on ``VDD`` and 0.071% on ``VSS`` at the
+typical corner and the workload's 20.5 mW (release run of release 1.1) was
+taken with every strap held ideal along its whole length. The specification's 3% per rail covers the two levels
 (Leafhopper-ROIF specification, Power), so the drop of the die's grid up to
 these straps is outside it.
 
@@ -237,7 +237,7 @@ block's clock pin. For example, if the die's tree brings ``clk`` to the
 filler's pin at 2.0 ns at slow, the registers that drive the hit streams must
 be clocked at 2.0 ns plus the slow arrival of ``roif_top`` (Leafhopper-ROIF
 interface, Port timing, where the arrivals of the sign-off layout are
-given). ``make all`` at f9091df wrote the same arrivals into the
+given). The release run of release 1.1 wrote the same arrivals into the
 ``.arrival`` files.
 
 The budgets of the data ports are in Leafhopper-ROIF specification, Port
@@ -302,8 +302,8 @@ Scan
 
 The block has 21 chains, each from ``scan_in[n]`` to ``scan_out[n]`` and
 each on one clock (Leafhopper-ROIF interface, Scan). The lengths are those of
-the layout's stitch reports in ``make all`` at f9091df, and the gate-level
-shift of Sign-off of both levels at full size found the same:
+the layout's stitch reports in the release run of release 1.1, and its
+gate-level shift found the same:
 
 .. list-table::
    :header-rows: 1
@@ -324,11 +324,11 @@ shift of Sign-off of both levels at full size found the same:
    * - 16, 17, 18
      - spine
      - ``clk``
-     - 909 each
+     - 911 each
    * - 19
      - spine
      - ``clk``
-     - 910
+     - 912
    * - 20
      - ring node
      - ``ring_clk``
@@ -340,9 +340,9 @@ flip-flop of its chain, so ``scan_out`` toggles in functional mode too.
 What was checked
 ----------------
 
-Both levels passed their whole sign-off, and ``make signoff`` repeated both
-passes on a clean checkout (Sign-off of both levels at full size). The checks
-that bear on integration:
+Both levels passed their whole sign-off in the recording runs of release
+1.1, and the release run repeated them on a clean clone (Power reduction for
+release 1.1). The checks that bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ that bear on integration:
        are the kit's black boxes and were not checked inside. At the top the
        engine was a black box too, accepted on its own passing run.
    * - LVS
-     - 82,571 instances, 25,731 nets and 252 ports compared at the top,
+     - 78,280 instances, 22,367 nets and 252 ports compared at the top,
        clean. The SRAMs and the engine were compared at their pins, and the
        engine's inside in its own run.
    * - Antennas
@@ -367,8 +367,8 @@ that bear on integration:
      - As given under Supply.
    * - Electromigration
      - The supply currents of the fast corner (1.32 V, the highest power:
-       7.18 mW an engine, 50.3 mW the filler) against the technology LEF's
-       limits, worst ratio 0.150 in an engine and 0.310 in the top. The kit
+       3.82 mW an engine, 25.6 mW the filler) against the technology LEF's
+       limits, worst ratio 0.108 in an engine and 0.275 in the top. The kit
        rates the limits at 105 C and gives no derating to 125 C, so the
        margin above 105 C is not known.
 
@@ -390,9 +390,10 @@ Not run, or left out of the views:
   of the die's neighbours against the Liberty views or the integration
   constraints was made here.
 * The flat timing and clock figures across both levels use the flow's
-  extraction, as the SPEF files do, and were not repeated on sign-off's
-  parasitics.
-* The release run of version 1.0 (``make release`` on a clean clone of
-  commit 15960e6) rebuilt both levels to the same GDS, byte for byte, and
-  passed the sign-off with its release bars at both. The kit's density and
-  extra rules are not part of that run.
+  extraction with each corner's capacitance scale, as the SPEF files do, and
+  were not repeated on sign-off's parasitics.
+* The release run of version 1.1 (``make release`` on a clean clone of
+  commit 3dbc17c) rebuilt both levels to the layouts of the recording runs.
+  Every check passed except the engine's mutant bar at a release (25 of 30
+  drawn mutants caught by the main bench, against 26), and the top's levels
+  check, which reads the engine's verdict. The kit's density and extra rules are not part of that run.

@@ -703,8 +703,9 @@ registers, not from the clock pin. Chip integration must clock the
 neighbouring logic with that arrival as its latency, at every corner. The
 hand-off constraints of each routed level (``make handoff``) state it as the
 source latency of a virtual clock ``clk_io`` or ``ring_clk_io``, against
-which every port budget counts. On the layouts of the sign-off of both levels
-at full size (Runs, Sign-off of both levels at full size) the arrivals are:
+which every port budget counts. On the layouts of release 1.1 (Runs, Power
+reduction for release 1.1), with each corner's capacitance read as sign-off
+reads it, the arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -715,17 +716,17 @@ at full size (Runs, Sign-off of both levels at full size) the arrivals are:
      - Typical
      - Fast
    * - ``roif_top``, ``clk``
-     - 1.919 ns
-     - 1.236 ns
-     - 0.848 ns
+     - 2.163 ns
+     - 1.344 ns
+     - 0.886 ns
    * - ``roif_top``, ``ring_clk``
-     - 0.663 ns
-     - 0.432 ns
-     - 0.300 ns
+     - 0.656 ns
+     - 0.419 ns
+     - 0.284 ns
    * - ``road_engine``, ``clk``
-     - 1.175 ns
-     - 0.758 ns
-     - 0.510 ns
+     - 1.119 ns
+     - 0.697 ns
+     - 0.457 ns
 
 They are measured with the input drivers of the constraints on the clock
 port. A new layout changes them, so integration takes them from the hand-off

@@ -143,7 +143,7 @@ commands, the report lines and what was not run.
    * - Top with the corrected extraction reading, rebuilt placement buffers
        and new repair margins (Extraction correlation and the top's repair
        margins)
-     - 378970c
+     - 41e0556
      - both levels to GDS; top sign-off slack, electrical, clocks and power
        only
      - +0.576
@@ -152,3 +152,60 @@ commands, the report lines and what was not run.
      - 439 tracks over the router's reserve, none short
      - 0
      - 20,852 placed cells at the top, against 25,935
+   * - Engine with the clock gates of release 1.1, partial sign-off
+       (Power reduction for release 1.1)
+     - 3187431
+     - engine to GDS; power, slack, electrical, clocks, equivalence and
+       mutants without the release bars
+     - +0.799
+     - 0
+     - +0.095
+     - 0
+     -
+     - 3.307 mW on the workload, against 5.814
+   * - Top with the clock gates of release 1.1, partial sign-off (Power
+       reduction for release 1.1)
+     - 56a2af0 to 0b4d6ad
+     - both levels to GDS; power, slack, electrical, clocks, equivalence,
+       crossings and mutants without the release bars
+     - +0.329
+     - 0
+     - +0.125 (fast)
+     -
+     -
+     - top's own cells 10.77 mW, against 17.58; electrical failed on 8
+       slew pins of the merger, before the repair margins changed
+   * - Top placement density 0.62, trial (Power reduction for release 1.1)
+     - 0fb095a with the density changed
+     - top routed, flow reports, floorplan check
+     - +0.492 (flow)
+     - 0
+     - +0.130 (fast, flow)
+     - 230 over the reserve after rerouting
+     - 0
+     - 22,499 placed at the top, north arm 27% filled; density kept at
+       0.55
+   * - Release 1.1 layouts, whole sign-off of both levels, recorded (Power
+       reduction for release 1.1)
+     - 0fb095a layouts, recorded at 919b949
+     - both levels to GDS, whole sign-offs SIGNOFF PASS, figures written to
+       the record, project checks
+     - +0.548, +0.497
+     - 0
+     - +0.106, +0.103
+     - 340 tracks over the adjusted capacity on 332 edges, none short (top)
+     - 0
+     - 10,271 and 13,316 cells at synthesis; 73,852 placed over both
+       levels; 20.548 mW
+   * - Release 1.1, ``make release`` on a clean clone (Power reduction for
+       release 1.1)
+     - 3dbc17c
+     - both levels to GDS, both whole sign-offs with the release bars
+       (record matched; SIGNOFF FAIL on the engine's mutant bar, 83.3%
+       against 85%, and on the top's levels check), project checks
+     - +0.548, +0.497
+     - 0
+     - +0.106, +0.103
+     - as the row above
+     - 0
+     - as the row above
