@@ -110,11 +110,12 @@ Open, and stated where they apply:
   (83.3%, against 85%), so the engine's release run fails on that bar alone.
   The clock gate of the RoI port payload made a new survivor, `roi_seq_q`
   without its reset, which is equal in function and proved so by
-  `make prove-survivors` with `test_mode` low. Two more are engine port
-  registers that only the engine bench catches, and at a release only the
-  main bench counts. The bench is locked, so no better test could be added,
-  and the design was not changed to remove a survivor (tests notes, Mutant
-  survivors and open weaknesses).
+  `make prove-survivors` with `test_mode` low. The other four misses are
+  those of release 1.0: two scoring-path survivors, also proved, and two in
+  the result packer that only the engine bench catches, while a release
+  counts the main bench alone. The bench is locked, so no better test could
+  be added, and the design was not changed to remove a survivor (tests
+  notes, Mutant survivors and open weaknesses).
 * Electromigration limits are rated at 105 C and the kit gives no derating
   to the slow corner's 125 C.
 * The skew over flops and SRAM clock pins is 0.678 ns against 0.7. The
