@@ -76,13 +76,17 @@ $(TOP_FLAT)/$(ENGINE).v $(TOP_FLAT)/$(ENGINE).spef &: $(BUILD)/$(ENGINE)/layout/
 
 # The project's own clock and flat-timing figures; each exits 1 on a miss and 2 when it cannot run
 clock-metrics-top: $(TOP_FLAT_VIEWS) scripts/clock_metrics.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
-	@$(flat_env) $(PNR) scripts/clock_metrics.tcl > $(TOP_FLAT)/clock_metrics.log 2>&1; status=$$?; \
+	@$(flat_env) FLAT_CORNER=slow $(PNR) scripts/clock_metrics.tcl > $(TOP_FLAT)/clock_metrics.log 2>&1; status=$$?; \
 	grep -E "^(PASS|FAIL|CANNOT|case:|engines|  |     )" $(TOP_FLAT)/clock_metrics.log; exit $$status
 
+# Each corner is timed in a session of its own, as at sign-off; the worse exit code stands.
 flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
-	@$(flat_env) $(PNR) scripts/flat_timing.tcl > $(TOP_FLAT)/flat_timing.log 2>&1; status=$$?; \
-	sed -n '/^corner/,$$p' $(TOP_FLAT)/flat_timing.log | grep -v "^wrote "; \
-	grep -E "^(CANNOT|case:)" $(TOP_FLAT)/flat_timing.log; exit $$status
+	@worst=0; for corner in slow fast; do \
+	  $(flat_env) FLAT_CORNER=$$corner $(PNR) scripts/flat_timing.tcl > $(TOP_FLAT)/flat_timing_$$corner.log 2>&1; \
+	  status=$$?; [ $$status -gt $$worst ] && worst=$$status; \
+	  sed -n '/^corner/,$$p' $(TOP_FLAT)/flat_timing_$$corner.log | grep -v "^wrote "; \
+	  grep -E "^(CANNOT|case:|\[INFO FLT-0002\])" $(TOP_FLAT)/flat_timing_$$corner.log; \
+	done; exit $$worst
 
 # Sign-off of the routed top
 # The levels check needs the engine's whole run to have passed first, and only one whole run

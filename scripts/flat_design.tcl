@@ -20,9 +20,15 @@ foreach name {TOP_NETLIST TOP_SPEF ENGINE_NETLIST ENGINE_SPEF CONSTRAINTS} {
 set ::env(LAYOUT_DIR) $::env(FLAT_DIR)
 source flow/common/setup.tcl
 
+# One corner a session, as at sign-off: with two loaded, the constraints' reference register
+# is chosen for both at once.
+if {![info exists ::env(FLAT_CORNER)] || $::env(FLAT_CORNER) ni {slow fast}} {
+  fail_to_run "FLAT_CORNER is not slow or fast"
+}
+set corners [list $::env(FLAT_CORNER)]
+
 # Netlists
 # The engine is linked from its own netlist, so no timing view of it is read.
-set corners {slow fast}
 read_corner_views $corners
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
@@ -57,8 +63,49 @@ if {[regexp -nocase {error} $messages]} {
 }
 
 # Constraints
+# Port budgets count from the mean clock arrival at the level's own registers. At the top's
+# sign-off the engines are timing views, so that mean leaves out their 11,600 registers, which
+# the flat design would count in. The copy read here takes its reference register from the
+# top's own registers alone, the one nearest their mean at the loaded corner.
 set ::clock_tree_built 1
-read_constraints $::env(CONSTRAINTS)
+source /opt/signoff/sdc.tcl
+proc at_mean_arrival {clock_name} {
+  set_propagated_clock [all_clocks]
+  set pins {}
+  foreach pin [all_registers -clock $clock_name -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_engine*/* $name]} continue
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late > 1e10} {
+      fail_to_run "no clock arrival at $name"
+    }
+    lappend pins [list $late $name]
+  }
+  if {[llength $pins] == 0} {
+    fail_to_run "no register of $clock_name outside the engines"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $pins { lindex $item 0 }]] / [llength $pins]}]
+  set ranked [lsort -real -index 0 [lmap item $pins {
+    list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]
+  }]]
+  set reference [lindex $ranked 0 1]
+  puts [format "reference: %s, mean of %d top registers %.3f ns, nearest %s" $clock_name \
+    [llength $pins] $mean $reference]
+  list -clock $clock_name -reference_pin [get_pins $reference]
+}
+set constraints_copy $::env(FLAT_DIR)/constraints_[lindex $corners 0].sdc
+set in [open $::env(CONSTRAINTS)]
+set text [read $in]
+close $in
+set sourced [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text "" text]
+if {$sourced != 1} {
+  fail_to_run "$::env(CONSTRAINTS) does not source sign-off's SDC helper once"
+}
+set out [open $constraints_copy w]
+puts -nonewline $out $text
+close $out
+read_constraints $constraints_copy
 
 # Every driver with a load must have its parasitics. A macro output that the design leaves
 # open (the descriptor queue's unused upper bits) has no wire, which is right.

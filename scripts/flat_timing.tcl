@@ -22,7 +22,7 @@ proc side_of {pin} {
 set failed 0
 set summary {}
 set boundary {}
-foreach scene {slow fast} {
+foreach scene $corners {
   foreach {check side} {setup max hold min} {
     set worst [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack]
     if {[llength $worst] == 0} {
@@ -62,7 +62,8 @@ foreach scene {slow fast} {
   }
 }
 
-set out [open $reports/flat_timing.rpt w]
+set corner [lindex $corners 0]
+set out [open $reports/flat_timing_$corner.rpt w]
 foreach channel [list stdout $out] {
   puts $channel [format "%-6s %-6s %10s %12s %8s" corner check "WNS ns" "TNS ns" failing]
   foreach line $summary {
@@ -83,9 +84,9 @@ foreach channel [list stdout $out] {
   }
 }
 close $out
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
-  -digits 3 > $reports/flat_setup_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded \
-  -digits 3 > $reports/flat_hold_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/flat_setup_paths_$corner.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded \
+  -digits 3 > $reports/flat_hold_paths_$corner.rpt
 puts [expr {$failed ? "FLAT TIMING FAIL" : "FLAT TIMING PASS"}]
 exit $failed

@@ -2,7 +2,7 @@
 # hold window of the spine's paths into it
 foreach pin [get_pins -of_objects [get_nets u_engine0/clk] -filter "direction == input"] {
   if {[string match u_engine0/* [get_full_name $pin]]} {
-    foreach scene {slow fast} {
+    foreach scene $corners {
       set_assigned_delay -net -scene $scene -from [get_pins clock_tap_engine0/X] -to $pin 1.0
     }
   }
