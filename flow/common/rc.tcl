@@ -10,8 +10,10 @@ set_wire_rc -clock -layers {Metal4 Metal5}
 # earlier than sign-off did. The repairs behind the tree take capacitance from the platform's
 # fitted values instead, and resistance from the LEF, whose via values sign-off uses too.
 # Sign-off extracts with the flow's rules and then reads capacitance 12% over nominal at slow
-# and 12% under at fast, so each corner's values are scaled alike. The clock keeps the LEF's
-# values, on which the trees were balanced.
+# and 12% under at fast, so each corner's values are scaled alike. The top's clock takes the
+# same values from its tree on: on the LEF's, its trees below the taps came out 0.29 ns later
+# than the engines' registers once extracted (release 1.1, at slow), so the balance of the
+# groups against the engines held only at placement. The engine's own tree keeps the LEF's.
 source flow/common/corner_spef.tcl
 
 proc use_fitted_rc {} {
@@ -38,5 +40,6 @@ proc use_fitted_rc {} {
       }
     }
     set_wire_rc -signal -layers {Metal2 Metal3} -corner $corner
+    set_wire_rc -clock -layers {Metal4 Metal5} -corner $corner
   }
 }

@@ -38,7 +38,9 @@ set tree_nets [concat [lmap name $feeds { string cat $name _net }] $gated_nets [
 utl::info FLW 84 "trees on [llength $feeds] feeds of the spine's taps, [llength $gated_nets] clock gates\
   and $ring_net"
 
-# The builder's own bound on skew, where it has one, comes from the tool hook.
+# The trees are built and balanced on the fitted wire values, which extraction bears out (see
+# rc.tcl). The builder's own bound on skew, where it has one, comes from the tool hook.
+use_fitted_rc
 estimate_parasitics -placement
 set clock_tree_options {}
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
@@ -155,11 +157,40 @@ proc add_delay {pin count name} {
   }
 }
 
+# The chain buffer next to the pin: the one that a gate's output drives, or the one that
+# drives an input pin
+proc nearest_delay {pin} {
+  lassign [split $pin /] cell_name pin_name
+  set iterm [[[ord::get_db_block] findInst $cell_name] findITerm $pin_name]
+  set net [$iterm getNet]
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} continue
+    set inst [$other getInst]
+    if {![string match clock_delay* [$inst getName]]} continue
+    if {($pin_name eq "GCLK") == [$other isInputSignal]} {
+      return [$inst getName]
+    }
+  }
+  return ""
+}
+
+proc remove_delay {pin count} {
+  for {set i 0} {$i < $count} {incr i} {
+    set name [nearest_delay $pin]
+    if {$name eq ""} {
+      return $i
+    }
+    remove_buffers $name
+  }
+  return $count
+}
+
 # Balance
 # All groups are brought up to the latest of them and the engines' registers, the SRAMs to
-# sram_clock_advance ahead of that, since delay can only be added. Each round adds buffers
-# where a group is short by more than half a buffer; the first takes a buffer for 0.2 ns,
-# which is more than one gives, and the later ones add one at a time.
+# sram_clock_advance ahead of that. Each round sets every group's chain to the count nearest
+# its aim, adding buffers or taking out those added before, by the delay that one buffer of
+# the chain gives there: clock_delay_step at first, then as measured on the group. No group
+# then ends more than half a buffer from its aim, on either side.
 set protected [concat [get_nets {clock_centre_net clock_spine_net clock_leg_west_net clock_leg_east_net \
   clock_branch_west_net clock_branch_east_net}] \
   [get_cells [concat [dict keys $groups] $engine_taps]]]
@@ -186,18 +217,32 @@ for {set round 0} {$round < 12} {incr round} {
     lassign $group root net advance
     set late [expr {$name eq "engines" ? [engines_arrival] : [group_arrival $group]}]
     set short [expr {$target - $advance - $late}]
-    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : 0.2}]
-    if {$short < $step / 2} continue
-    set count [expr {$round == 0 ? max(1, int($short / $step)) : 1}]
-    if {$name eq "engines"} {
-      foreach tap $engine_taps {
-        add_delay $tap/A $count clock_delay_engines
+    set step [expr {[dict exists $steps $name] ? [dict get $steps $name] : $clock_delay_step}]
+    set change [expr {int(round($short / $step))}]
+    set held [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]
+    set change [expr {max($change, -$held)}]
+    if {$change == 0} continue
+    if {$change > 0} {
+      if {$name eq "engines"} {
+        foreach tap $engine_taps {
+          add_delay $tap/A $change clock_delay_engines
+        }
+      } else {
+        add_delay $root $change clock_delay
       }
     } else {
-      add_delay $root $count clock_delay
+      if {$name eq "engines"} {
+        foreach tap $engine_taps {
+          set taken [remove_delay $tap/A [expr {-$change}]]
+        }
+      } else {
+        set taken [remove_delay $root [expr {-$change}]]
+      }
+      set change [expr {-$taken}]
+      if {$change == 0} continue
     }
-    dict incr counts $name $count
-    dict set pending $name [list $late $count]
+    dict incr counts $name $change
+    dict set pending $name [list $late $change]
   }
   if {[dict size $pending] == 0} break
   detailed_placement

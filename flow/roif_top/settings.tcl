@@ -98,7 +98,10 @@ set clock_layers Metal4-Metal5
 # energy per edge, so a chain takes half the power for its delay. A delay cell would take
 # less again, but it is 10% faster at fast than the engines' buffers and counts as a hold
 # buffer.
+# The balance starts from clock_delay_step for one buffer of a chain at slow, and then goes by
+# what each group's chain measures.
 set clock_delay_buffer sg13g2_buf_1
+set clock_delay_step 0.09
 set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05
