@@ -443,7 +443,9 @@ delays the credit by a fixed number of cycles (1-hit RoIs, seed 1), which is
 not kept. The merger of the top answers after 4 edges when its SRAM port is
 free, and after at most 10 in the top-level testbench runs that were counted
 (Dispatcher and record merger, section Sources and writes), so at 96 roads it
-does not slow an engine. At 48 roads its 4 edges would turn 12 cycles per
+does not slow an engine in those runs. Its round robin bounds the answer at 16
+edges, one over the 15 that a pass can wait, which can cost one cycle when all
+five sources finish on one edge. At 48 roads its 4 edges would turn 12 cycles per
 1-hit RoI into 12.5.
 
 The measurements below were made with a dispatcher that answers on the next

@@ -257,7 +257,13 @@ samples ``res_valid``, and it may load its next record into the port register
 on the edge after that. The longest answer in the top-level testbench's
 ``workload``, ``stall`` and ``fresh`` (seed 1) runs, counted by a probe in a
 scratch copy of the bench, was 10 edges. At 96 roads an engine can wait 15
-edges without slowing down (Road engine, section Throughput).
+edges without slowing down (Road engine, section Throughput). The round robin
+bounds the answer at 16 edges: a record that becomes pending on the same edge
+as the other four sources, last in turn, waits for four owners of three
+cycles each. A second probe, 60 rounds in which the four engines and the
+direct path finished records together (release 1.2), counted 15 edges at
+most. At the bound a scoring pass can start one cycle late, and a finished
+record still never waits for its credit, which would take 22 edges.
 
 Order
 ~~~~~
