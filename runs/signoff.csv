@@ -15,16 +15,16 @@ road_engine,timed_endpoints,18322
 road_engine,wire_length_um,724470
 roif_top,bench_fresh_interval_cycles,48.15
 roif_top,bench_roi_interval_cycles,16.21
-roif_top,cell_area_um2,419845
+roif_top,cell_area_um2,412569
 roif_top,core_area_um2,4.17922e+06
 roif_top,die_area_um2,4.21413e+06
 roif_top,excepted_endpoints,348
 roif_top,exceptions,12
-roif_top,hold_slack_ns,0.103159
+roif_top,hold_slack_ns,0.075278
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,20.5481
-roif_top,setup_slack_ns,0.496688
+roif_top,power_mw,20.628
+roif_top,setup_slack_ns,0.535785
 roif_top,synth_cells,13316
 roif_top,timed_endpoints,20514
-roif_top,wire_length_um,2.51338e+06
+roif_top,wire_length_um,2.50464e+06
