@@ -339,7 +339,10 @@ clock pins and flip-flops at different depths below the taps.
 The balance delay is built from chains of ``sg13g2_buf_1``, each of which
 drives a single pin a few microns away. A group behind a clock gate gets its
 chain after the gate, so the chain only switches while the gate is open, and
-the gate's own clock comes earlier, which its enable can afford. Inside the
+the gate's own clock comes earlier, which its enable can afford. The top's
+trees are built and balanced on the platform's fitted wire capacitance, which
+extraction bears out, and each chain takes the buffer count nearest its aim,
+so a group ends within half a buffer of it on either side. Inside the
 engine the tree builder aims at a clock slew of 0.15 ns at the registers,
 which gives smaller leaf buffers than its own aim and keeps the slew within
 sign-off's limit at every corner.
