@@ -8,8 +8,8 @@ formats and their rules are given in Leafhopper-ROIF interface, and the
 outline, clocking and budgets in the specification.
 
 Unless a line says otherwise, the figures below come from the release run
-of release 1.1, ``make release`` on a clean clone of commit 3dbc17c (Power
-reduction for release 1.1, in the run records), whose sign-off recorded the
+of release 1.2, ``make release`` on a clean clone of commit 22aaa71 (Release
+1.2, in the run records), whose sign-off recorded the
 digests of the routed DEF and merged GDS that the views are written from. Positions are in the block's own frame, with the
 origin at the lower-left corner of the outline in R0.
 
@@ -155,8 +155,8 @@ TopMetal2 and at these heights. If the die's TopMetal2 straps have the same
 below one of the die's ``VSS`` straps, and one in MX or R180 with its lower
 edge 11.34 um below one.
 
-The block's static drop of 0.114% on ``VDD`` and 0.071% on ``VSS`` at the
-typical corner and the workload's 20.5 mW (release run of release 1.1) was
+The block's static drop of 0.115% on ``VDD`` and 0.070% on ``VSS`` at the
+typical corner and the workload's 20.6 mW (release run of release 1.2) was
 taken with every strap held ideal along its whole length. The specification's 3% per rail covers the two levels
 (Leafhopper-ROIF specification, Power), so the drop of the die's grid up to
 these straps is outside it.
@@ -237,7 +237,7 @@ block's clock pin. For example, if the die's tree brings ``clk`` to the
 filler's pin at 2.0 ns at slow, the registers that drive the hit streams must
 be clocked at 2.0 ns plus the slow arrival of ``roif_top`` (Leafhopper-ROIF
 interface, Port timing, where the arrivals of the sign-off layout are
-given). The release run of release 1.1 wrote the same arrivals into the
+given). The release run of release 1.2 wrote the same arrivals into the
 ``.arrival`` files.
 
 The budgets of the data ports are in Leafhopper-ROIF specification, Port
@@ -302,7 +302,7 @@ Scan
 
 The block has 21 chains, each from ``scan_in[n]`` to ``scan_out[n]`` and
 each on one clock (Leafhopper-ROIF interface, Scan). The lengths are those of
-the layout's stitch reports in the release run of release 1.1, and its
+the layout's stitch reports in the release run of release 1.2, and its
 gate-level shift found the same:
 
 .. list-table::
@@ -341,8 +341,8 @@ What was checked
 ----------------
 
 Both levels passed their whole sign-off in the recording runs of release
-1.1, and the release run repeated them on a clean clone (Power reduction for
-release 1.1). The checks that bear on integration:
+1.2, and the release run repeated them on a clean clone (Release 1.2). The
+checks that bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -355,7 +355,7 @@ release 1.1). The checks that bear on integration:
        are the kit's black boxes and were not checked inside. At the top the
        engine was a black box too, accepted on its own passing run.
    * - LVS
-     - 78,280 instances, 22,367 nets and 252 ports compared at the top,
+     - 77,305 instances, 21,168 nets and 252 ports compared at the top,
        clean. The SRAMs and the engine were compared at their pins, and the
        engine's inside in its own run.
    * - Antennas
@@ -367,8 +367,8 @@ release 1.1). The checks that bear on integration:
      - As given under Supply.
    * - Electromigration
      - The supply currents of the fast corner (1.32 V, the highest power:
-       3.82 mW an engine, 25.6 mW the filler) against the technology LEF's
-       limits, worst ratio 0.108 in an engine and 0.275 in the top. The kit
+       3.82 mW an engine, 25.7 mW the filler) against the technology LEF's
+       limits, worst ratio 0.108 in an engine and 0.233 in the top. The kit
        rates the limits at 105 C and gives no derating to 125 C, so the
        margin above 105 C is not known.
 
@@ -392,8 +392,8 @@ Not run, or left out of the views:
 * The flat timing and clock figures across both levels use the flow's
   extraction with each corner's capacitance scale, as the SPEF files do, and
   were not repeated on sign-off's parasitics.
-* The release run of version 1.1 (``make release`` on a clean clone of
-  commit 3dbc17c) rebuilt both levels to the layouts of the recording runs.
+* The release run of version 1.2 (``make release`` on a clean clone of
+  commit 22aaa71) rebuilt both levels to the layouts of the recording runs.
   Every check passed except the engine's mutant bar at a release (25 of 30
   drawn mutants caught by the main bench, against 26), and the top's levels
   check, which reads the engine's verdict. The kit's density and extra rules are not part of that run.

@@ -703,9 +703,9 @@ registers, not from the clock pin. Chip integration must clock the
 neighbouring logic with that arrival as its latency, at every corner. The
 hand-off constraints of each routed level (``make handoff``) state it as the
 source latency of a virtual clock ``clk_io`` or ``ring_clk_io``, against
-which every port budget counts. On the layouts of release 1.1 (Runs, Power
-reduction for release 1.1), with each corner's capacitance read as sign-off
-reads it, the arrivals are:
+which every port budget counts. On the layouts of release 1.2 (Runs,
+Release 1.2), with each corner's capacitance read as sign-off reads it, the
+arrivals are:
 
 .. list-table::
    :header-rows: 1
@@ -716,13 +716,13 @@ reads it, the arrivals are:
      - Typical
      - Fast
    * - ``roif_top``, ``clk``
-     - 2.163 ns
-     - 1.344 ns
-     - 0.886 ns
+     - 2.052 ns
+     - 1.282 ns
+     - 0.850 ns
    * - ``roif_top``, ``ring_clk``
-     - 0.656 ns
-     - 0.419 ns
-     - 0.284 ns
+     - 0.650 ns
+     - 0.417 ns
+     - 0.286 ns
    * - ``road_engine``, ``clk``
      - 1.119 ns
      - 0.697 ns

@@ -209,3 +209,55 @@ commands, the report lines and what was not run.
      - as the row above
      - 0
      - as the row above
+   * - Top clock on fitted wire values, trial (Release 1.2)
+     - 93c3537 with the clock estimates and the route hook changed
+     - top routed, flow reports, clock figures, flat timing
+     - +0.429 (flow)
+     - 0
+     - +0.118 (fast, flow)
+     -
+     - 0
+     - skew 0.530 ns, against 0.678; route-stage hold buffers 3, against
+       812
+   * - Late clock gates taken from their feed, two trials (Release 1.2)
+     - 0868981's balance with the gates moved
+     - clock tree, stopped there
+     -
+     -
+     -
+     -
+     -
+     - groups up to 2.028 ns and 1.984 ns, against 1.979: not kept
+   * - Pending row for the engine's mutant bar, probe (Release 1.2)
+     - scratch clone of 93c3537 with a row in ``signoff/pending``
+     - engine mutants without the release bars
+     -
+     -
+     -
+     -
+     -
+     - FAIL: ``nothing fails under the pending row road_engine:mutants:
+       remove the row``
+   * - Release 1.2 layouts, whole sign-off of both levels, recorded
+       (Release 1.2)
+     - c3ae0d2 layouts, recorded at 22aaa71
+     - both levels to GDS, whole sign-offs SIGNOFF PASS, figures written to
+       the record, project checks
+     - +0.548, +0.536
+     - 0
+     - +0.106, +0.075
+     - 255 tracks over the adjusted capacity on 249 edges, none short (top)
+     - 0
+     - 10,271 and 13,316 cells at synthesis; 72,654 placed over both
+       levels; 20.628 mW; skew 0.485 ns
+   * - Release 1.2, ``make release`` on a clean clone (Release 1.2)
+     - 22aaa71
+     - both levels to GDS, both whole sign-offs with the release bars
+       (record matched; SIGNOFF FAIL on the engine's mutant bar, 83.3%
+       against 85%, and on the top's levels check), project checks
+     - +0.548, +0.536
+     - 0
+     - +0.106, +0.075
+     - as the row above
+     - 0
+     - as the row above; the top's final DEF equal to it
