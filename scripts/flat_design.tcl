@@ -100,7 +100,7 @@ set text [read $in]
 close $in
 set sourced [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $text "" text]
 if {$sourced != 1} {
-  fail_to_run "$::env(CONSTRAINTS) does not source sign-off's SDC helper once"
+  fail_to_run "$::env(CONSTRAINTS) does not source sign-off's SDC procedures once"
 }
 set out [open $constraints_copy w]
 puts -nonewline $out $text
