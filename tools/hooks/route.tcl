@@ -7,7 +7,7 @@ proc keep_nets_on_layers {layers nets} {
 
 # One round of timing repair on extracted routes, with the incremental router
 # By default its hold repair also pads ends that meet the hold margin narrowly: in release 1.1
-# it found 9 ends under the margin, all scan inputs in shift mode, and put in 812 buffers.
+# it found 9 ends under the margin and put in 812 buffers.
 # -hold_missed_only leaves ends that meet the margin as they are.
 proc repair_on_extracted_routes {setup_margin hold_margin extraction limit_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -extract_args $extraction \
