@@ -13,8 +13,8 @@ clock and hold work, the correlation tables, the held figures of 1.1 against
 
 The runs:
 
-* Trials on the 1.1 netlist, each a copy of the build with one change,
-  top from the clock tree on (``make route-top clock-metrics-top
+* Trials on the 1.1 netlist, each a copy of the build with the flow
+  changes it names, top from the clock tree on (``make route-top clock-metrics-top
   flat-timing-top THREADS=4``): "clock on fitted wire values", "nearest
   count" (the first plus the new balance; this is the layout that was kept)
   and two "late gate" trials.
@@ -45,9 +45,10 @@ At a release only the main bench counts. In the 1.1 release run it caught
        ``engine_roi_seq``)
    * - 11, 18
      - ``sorted_valid`` and ``candidate_valid`` stuck at 1
-     - Equal at the scoring units' outputs (proved). Sign-off's own proof
-       cuts the table SRAM out and finds them different on the first cycle,
-       so more time for it would not change them
+     - Equal at the scoring units' outputs (proved). Sign-off's own proof,
+       which cuts instances such as the table SRAM out, finds them
+       different in the first frame, so more time for it would not change
+       them
    * - 16
      - ``res_seq`` never reset (packer)
      - Not visible: the merger reads ``res_seq`` only after ``res_valid``,
@@ -151,7 +152,7 @@ one first:
      - 2.053
      - 2.091
      - 1.863
-   * - SRAM clock pins
+   * - SRAM clock pins (10 top, 4 engine)
      - 14
      - 1.788
      -
@@ -246,9 +247,8 @@ Hold repair on the routes
 -------------------------
 
 The 1.1 route stage's log: the repair on extracted routes found 9 ends
-under the hold margin of 0.08 ns, all scan data inputs in shift mode at
-fast (worst +0.067 ns), and put in 812 buffers and resized 61 cells, ending
-at +0.121 ns. The router's hold repair pads ends that meet the margin
+under the hold margin of 0.08 ns (worst +0.067 ns, at a scan data input),
+and put in 812 buffers and resized 61 cells, ending at +0.121 ns. The router's hold repair pads ends that meet the margin
 narrowly as well as those that miss it. The hook that calls it
 (``tools/hooks/route.tcl``) now passes its option that leaves ends meeting
 the margin alone.
@@ -274,8 +274,9 @@ the margin alone.
      - 2,040 cells, 1.06%
 
 Hold at fast in the top's final report is +0.081 ns, and sign-off reads
-+0.075 ns (recording run), above the +0.05 ns held at sign-off. The tree
-stage repairs more now because its clock estimate is the extracted one.
++0.075 ns (recording run), above the +0.05 ns held at sign-off. The repair
+after the tree put in more buffers than in 1.1 (763 against 640), on the
+new clock estimate.
 
 Flat hold
 ---------
@@ -395,8 +396,8 @@ Sign-off's power at typical, 20.628 mW (20.548 in 1.1), by
      - 8.300
      - 8.380
 
-The tree built on the fitted wire values has larger buffers, which costs
-0.12 mW. The script reads 16.995 mW at slow and 25.505 mW at fast.
+The clock tree built on the fitted wire values draws 0.12 mW more, and the
+chains and the buffers behind the tree 0.04 mW less. The script reads 16.995 mW at slow and 25.505 mW at fast.
 
 Held figures
 ------------
