@@ -453,7 +453,7 @@ Held figures
    * - Fetch latency
      - 7 cycles
      - 6
-     - 6 (RTL unchanged)
+     - 6 (fetch latency test, CI on a clean clone of 04d4167)
    * - Outline goals, engine / top
      - 596,100 / 4,214,200 um2
      - 596,030 / 4,214,125
