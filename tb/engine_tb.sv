@@ -175,6 +175,14 @@ module road_engine_tb;
   logic [31:0] hit_at [longint];
   int          grant_percent;
 
+  // Data inputs keep their last value while their valid is low, as the top's
+  // registers do, instead of taking noise
+  bit          hold_idle_inputs;
+
+  // Descriptors that the top's shared RoI bus carries to the other engines,
+  // driven with roi_valid low in the workload run
+  logic [67:0] bus_at [longint];
+
   // Merger stand-in
   int          records_seen;
   int          record_credits_sampled;
@@ -453,9 +461,13 @@ module road_engine_tb;
     if ($isunknown({roi_credit, roi_idle, req_valid, res_valid, cfg_done, cfg_refused})) begin
       fail("unknown value on a control output after reset");
     end
+    // In functional mode scan_out is 0 in the RTL, while the netlists carry chain data
+    // on it. The build that also runs on the netlists defines SCAN_OUT_FREE.
+`ifndef SCAN_OUT_FREE
     if (scan_out !== 4'b0000) begin
       fail($sformatf("scan_out %b in functional mode", scan_out));
     end
+`endif
 
     // RoI credits
     if (k == first_credit_edge && roi_credit !== 1'b1) begin
@@ -588,6 +600,23 @@ module road_engine_tb;
     end
   endfunction
 
+  // The next three descriptors of the top's workload, which go to engines 1 to
+  // 3 about 16 cycles apart
+  function automatic void schedule_bus(longint k, logic [47:0] descriptor);
+    for (int other = 1; other < 4; other++) begin
+      int number;
+      int offset;
+      int spare;
+      logic [47:0] shown;
+      number = int'(descriptor[39:32]) + other;
+      offset = standard_offset();
+      spare = random.below(4);
+      shown = {8'h20, 8'(number), number == 127, 3'(number % 8), 8'd0, 8'd64, 10'(offset),
+               2'(spare)};
+      bus_at[k + 16 * other] = {7'(number), shown, 9'd64, 4'd0};
+    end
+  endfunction
+
   // Inputs for edge k + 1
   function automatic void drive_inputs(longint k);
     // Spine: the head of the request queue is granted in this cycle
@@ -606,7 +635,7 @@ module road_engine_tb;
     if (hit_at.exists(k)) begin
       hit_data = hit_at[k];
       hit_at.delete(k);
-    end else begin
+    end else if (!hold_idle_inputs) begin
       hit_data = noise.next();
     end
 
@@ -616,9 +645,11 @@ module road_engine_tb;
 
     // Table loader
     cfg_valid = 1'b0;
-    cfg_write = noise.chance(50);
-    cfg_addr = 8'(noise.next());
-    cfg_wdata = {noise.next(), noise.next()};
+    if (!hold_idle_inputs) begin
+      cfg_write = noise.chance(50);
+      cfg_addr = 8'(noise.next());
+      cfg_wdata = {noise.next(), noise.next()};
+    end
     if (!cfg_busy && cfg_requests.size() > 0 &&
         (!cfg_requests[0].with_roi || (dispatch_credit > 0 && roi_queue.size() > 0))) begin
       cfg_request_t request;
@@ -637,10 +668,16 @@ module road_engine_tb;
     // Dispatcher: an RoI only against a credit, and none while a table
     // access is on its way unless the run asks for both together
     roi_valid = 1'b0;
-    roi_seq = 7'(noise.next());
-    roi_descriptor = {noise.next(), noise.next()};
-    roi_count = 9'(noise.next());
-    roi_status = 4'(noise.next());
+    if (bus_at.exists(k)) begin
+      {roi_seq, roi_descriptor, roi_count, roi_status} = bus_at[k];
+      bus_at.delete(k);
+    end
+    if (!hold_idle_inputs) begin
+      roi_seq = 7'(noise.next());
+      roi_descriptor = {noise.next(), noise.next()};
+      roi_count = 9'(noise.next());
+      roi_status = 4'(noise.next());
+    end
     if (dispatch_credit > 0 && roi_queue.size() > 0 &&
         (!cfg_busy || roi_with_cfg)) begin
       if (roi_with_cfg) begin
@@ -661,6 +698,9 @@ module road_engine_tb;
         roi_was_driven = 1;
         dispatch_credit--;
         dispatch_wait = -1;
+        if (hold_idle_inputs) begin
+          schedule_bus(k, roi_driven.descriptor);
+        end
       end else begin
         dispatch_wait--;
       end
@@ -714,6 +754,8 @@ module road_engine_tb;
         rst_n = 1'b1;
         after_release(edge_count);
         drive_inputs(edge_count);
+      end else if (hold_idle_inputs) begin
+        drive_idle();
       end else begin
         drive_reset_junk(reset_edges_left == 1);
       end
@@ -1103,6 +1145,9 @@ module road_engine_tb;
       spent = credit_edges[first + 19] - credit_edges[first];
       $display("RoIs of %0d hits: %0.2f cycles each (steady state %0.1f, limit %0d), spacings%s",
                sizes[i], real'(spent) / 19.0, steady, limit, spacings);
+      if (sizes[i] == 64) begin
+        $display("FIGURE occupancy_cycles %0.2f", real'(spent) / 19.0);
+      end
       if (spent > 19 * limit || real'(spent) / 19.0 > steady) begin
         fail($sformatf("RoIs of %0d hits held the engine for %0.2f cycles each, steady state %0.1f, limit %0d",
                        sizes[i], real'(spent) / 19.0, steady, limit));
@@ -1310,9 +1355,134 @@ module road_engine_tb;
     wait_done(30000, "resets: final traffic");
   endtask
 
+  // Standard table and hits of the top-level testbench
+  // Twelve entries: coarse 0 on every layer and coarse 1 on layers 0 to 3.
+  // Entry 2 has an empty range and entry 7 is not valid.
+  function automatic logic [63:0] standard_entry(int layer, int coarse);
+    int index;
+    int first;
+    int last;
+    int z_low;
+    int z_high;
+    index = 2 * layer + coarse;
+    first = (index * 7) % 36;
+    last = first + 3 + (index % 9);
+    case (index % 4)
+      0: begin
+        z_low = 0;
+        z_high = 4095;
+      end
+      1: begin
+        z_low = 1000;
+        z_high = 3000;
+      end
+      2: begin
+        z_low = 0;
+        z_high = 2047;
+      end
+      default: begin
+        z_low = 2048;
+        z_high = 4095;
+      end
+    endcase
+    if (index == 2) begin
+      first = 30;
+      last = 20;
+    end
+    return table_entry(index != 7, first, last, z_low, z_high, 25'(index * 32'h0013_579B));
+  endfunction
+
+  function automatic bit standard_used(int layer, int coarse);
+    return coarse == 0 || (coarse == 1 && layer < 4);
+  endfunction
+
+  function automatic int standard_z();
+    case (random.below(10))
+      0: return random.below(4);
+      1: return 4095 - random.below(4);
+      2: return 1000 + random.range(-3, 3);
+      3: return 3000 + random.range(-3, 3);
+      4: return 2047 + random.range(-2, 3);
+      default: return random.below(4096);
+    endcase
+  endfunction
+
+  // Drawn one field at a time, as argument order differs between simulators
+  function automatic logic [31:0] standard_hit(int bank);
+    int layer;
+    int coarse;
+    int z;
+    layer = random.below(8);
+    coarse = (layer < 4) ? random.below(2) : 0;
+    z = standard_z();
+    return hit_word(bank, layer, coarse, z, random.below(256));
+  endfunction
+
+  function automatic int standard_offset();
+    case (random.below(5))
+      0: return random.range(-512, -400);
+      1: return random.range(400, 511);
+      2: return random.range(-512, 511);
+      default: return random.range(-20, 20);
+    endcase
+  endfunction
+
+  // Run workload
+  // One engine's share of the top's workload run, for the power figure. The
+  // top's engine idles through bring-up, table load and event writes, then
+  // takes 64-hit RoIs back to back with every grant at once and each record
+  // credit 4 edges after res_valid. The idle stretch brings the run to the
+  // top's 17350 edges, so that the rates and the power window match.
+  task automatic run_workload();
+    localparam int ROIS = 32;
+    localparam int RESET_EDGES = 83;
+    localparam int IDLE_EDGES = 15063;
+
+    // The top holds its engines in reset for 83 edges with the clock running,
+    // and every clock gate is open then
+    hold_idle_inputs = 1;
+    reset_running(RESET_EDGES, 1.0);
+    for (int layer = 0; layer < 8; layer++) begin
+      for (int coarse = 0; coarse < 2; coarse++) begin
+        if (standard_used(layer, coarse)) begin
+          cfg_write_entry({3'(layer), 5'(coarse)}, standard_entry(layer, coarse));
+        end
+      end
+    end
+    wait_cfg();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int address = 0; address < 64; address++) begin
+        bank_words[bank][address] = standard_hit(bank);
+      end
+    end
+    settings(100, 4, 4, 0, 0);
+    wait_edges(IDLE_EDGES);
+
+    // The top's engine 0 takes every fourth descriptor, and descriptor n reads
+    // from word 0 of bank n mod 8, so its RoIs alternate between banks 0 and 4
+    for (int i = 0; i < ROIS; i++) begin
+      roi_item_t roi;
+      int offset;
+      int spare;
+      offset = standard_offset();
+      spare = random.below(4);
+      roi.descriptor = {8'h20, 8'(4 * i), i == ROIS - 1, 3'((4 * i) % 8), 8'd0, 8'd64,
+                        10'(offset), 2'(spare)};
+      roi.seq = 7'(4 * i);
+      roi.count = 9'd64;
+      roi.status = 4'd0;
+      roi.gap = 0;
+      roi.record = '0;
+      roi.sample_edge = -1;
+      roi_queue.push_back(roi);
+    end
+    wait_done(5000, "workload: RoIs");
+  endtask
+
   // Run selection
   initial begin
     errors = 0;
+    hold_idle_inputs = 0;
     records_total = 0;
     cfg_total = 0;
     cfg_refusals = 0;
@@ -1374,11 +1544,15 @@ module road_engine_tb;
       "random": run_random();
       "windows": run_windows();
       "resets": run_resets();
+      "workload": run_workload();
       default: fail({"unknown test ", test_name});
     endcase
     wait_edges(50);
     if (!all_done()) begin
       fail("traffic left over at the end of the run");
+    end
+    if (test_name == "workload") begin
+      $display("workload: %0d RoIs of 64 hits in %0d edges", rois_total, edge_count);
     end
     finish_run();
   end
