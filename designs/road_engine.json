@@ -27,64 +27,25 @@
   "sync": false
  },
  "bench": {
-  "top": "roif_tb",
+  "top": "road_engine_tb",
   "files": [
-   "rtl/common/reset_sync.sv",
-   "rtl/common/sync_cell.sv",
-   "rtl/common/sram_256x32.sv",
-   "rtl/common/sram_64x64.sv",
-   "rtl/top/bank_arbiter.sv",
-   "rtl/top/bank_fabric.sv",
-   "rtl/top/crossing_reset.sv",
-   "rtl/top/descriptor_queue.sv",
-   "rtl/top/dispatch_control.sv",
-   "rtl/top/dispatcher.sv",
-   "rtl/top/event_counter.sv",
-   "rtl/top/head_judge.sv",
-   "rtl/top/hit_bank.sv",
-   "rtl/top/hit_bank_sort.sv",
-   "rtl/top/hit_event_control.sv",
-   "rtl/top/hit_stream_buffer.sv",
-   "rtl/top/hit_write_queue.sv",
-   "rtl/top/hit_writer.sv",
-   "rtl/top/mixed_clock_fifo.sv",
-   "rtl/top/mixed_clock_fifo_cell.sv",
-   "rtl/top/read_crossbar.sv",
-   "rtl/top/record_merger.sv",
-   "rtl/top/record_output.sv",
-   "rtl/top/register_file.sv",
-   "rtl/top/request_queue.sv",
-   "rtl/top/reset_control.sv",
-   "rtl/top/ring_frame_receiver.sv",
-   "rtl/top/ring_node.sv",
-   "rtl/top/ring_response_sender.sv",
-   "rtl/top/roi_input.sv",
-   "rtl/top/roif_top.sv",
-   "tb/roif_tb_pkg.sv",
-   "tb/roif_tb.sv"
+   "tb/engine_tb.sv"
   ],
-  "inc": [
-   "tb/roif_tb_harness.svh",
-   "tb/roif_tb_scenarios.svh"
+  "inc": [],
+  "defines": [
+   "SCAN_OUT_FREE"
   ],
-  "data": [
-   "tests/cases"
-  ],
-  "seconds": 25,
-  "instance": "dut.u_engine0",
+  "data": [],
+  "seconds": 20,
   "plusargs": [
    "+test=workload",
-   "+test=fresh +seed=1",
-   "+test=events",
-   "+test=numbering",
-   "+test=stall",
-   "+test=ring",
-   "+test=core_reset",
-   "+test=ring_reset",
-   "+test=vectors +cases=hand_small,clip_committed,road_window,numbering_position",
-   "+test=fresh +seed=2",
-   "+test=next_event",
-   "+test=same_bank"
+   "+test=table",
+   "+test=latency",
+   "+test=back_to_back",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=windows",
+   "+test=resets"
   ]
  },
  "spec": "doc/interface.rst",
@@ -100,7 +61,7 @@
   ]
  },
  "goal": {
-  "figure": "bench_roi_interval_cycles",
+  "figure": "bench_occupancy_cycles",
   "claimed": null
  },
  "lineage": {

@@ -17,13 +17,6 @@ sdc = ["constraints/road_engine_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
-# The top's SRAMs, which the engine's bench (the top-level testbench) instantiates
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
 # Engine port budgets (Leafhopper-ROIF interface, Engine port budgets)
 [[timing.port]]
 name = ["roi_*", "req_*", "hit_*", "res_*", "cfg_*"]
@@ -67,8 +60,8 @@ names = ["hit_data[0]", "hit_data[1]", "hit_data[2]", "hit_data[3]", "hit_data[4
          "hit_data[6]", "hit_data[7]", "hit_data[28]", "hit_data[29]", "hit_data[30]", "hit_data[31]"]
 reason = "the engine reads only the layer, coarse and z fields of a hit word; fine, bank and end of event are not used in road finding"
 
-# Bench of the engine alone, from its specified ports: every output checked in every
-# cycle, with resets in the middle of activity
+# The engine's testbench once more, built without SCAN_OUT_FREE, so that every run also
+# checks that scan_out is 0 in functional mode, as the RTL leaves it
 [[extra_bench]]
 top = "road_engine_tb"
 files = ["rtl/common/clock_gate.sv", "rtl/common/sram_256x64.sv",
@@ -76,5 +69,10 @@ files = ["rtl/common/clock_gate.sv", "rtl/common/sram_256x64.sv",
          "rtl/engine/engine_lookup.sv", "rtl/engine/engine_packer.sv", "rtl/engine/engine_scorer.sv",
          "rtl/engine/engine_table_access.sv", "rtl/engine/engine_unpacker.sv", "rtl/engine/road_engine.sv",
          "tb/engine_tb.sv"]
-plusargs = ["+test=table", "+test=latency", "+test=back_to_back", "+test=random +seed=1",
-            "+test=random +seed=2", "+test=windows", "+test=resets"]
+plusargs = ["+test=workload", "+test=table", "+test=latency", "+test=back_to_back",
+            "+test=random +seed=1", "+test=random +seed=2", "+test=windows", "+test=resets"]
+
+# The engine's power comes from its own workload run, whose traffic matches one engine's in
+# the top's workload run (tests/traffic/run.sh measures both)
+[power]
+workload = "test=workload"
