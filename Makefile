@@ -10,7 +10,8 @@ include tools/tools.mk
 
 # Every result from the committed files: both levels to GDS with their hand-off views
 # (flow/views.mk) and the layout pictures
-all: handoff layout-images
+# The engine's views come first, so that the top is synthesized against them as in a release
+all: abstract-engine handoff layout-images
 
 ENGINE := road_engine
 TOP := roif_top
@@ -156,6 +157,11 @@ ci-model:
 
 ci-latency:
 	bash tests/run_fetch_latency.sh
+
+# One engine's port traffic in the top's workload run beside the engine's own workload run
+.PHONY: traffic
+traffic:
+	bash tests/traffic/run.sh
 
 ci-bench:
 	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)
