@@ -568,3 +568,11 @@ Not run here are scan shift, a netlist simulation and the top-level
 testbench. The stand-in spine returns hits in order with a fixed latency after
 the grant, as the specification promises, and the test does not try a spine
 that breaks that promise.
+
+Sign-off uses a second engine bench, ``tb/engine_tb.sv``, written from the
+interface's engine ports (Leafhopper-ROIF tests, Directed and engine
+benches). It is the engine's own bench in sign-off, so the engine's netlist
+simulations, coverage, mutants and power come from it. Its workload run gives
+the engine the port traffic of one engine in the top's workload run, and its
+``back_to_back`` run prints the occupancy of 64-hit RoIs (64.00 cycles,
+against the specification's 88).
