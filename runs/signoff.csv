@@ -1,6 +1,5 @@
 name,figure,value
-road_engine,bench_fresh_interval_cycles,48.15
-road_engine,bench_roi_interval_cycles,16.21
+road_engine,bench_occupancy_cycles,64
 road_engine,cell_area_um2,271340
 road_engine,core_area_um2,582713
 road_engine,die_area_um2,596030
@@ -8,7 +7,7 @@ road_engine,excepted_endpoints,0
 road_engine,exceptions,4
 road_engine,hold_slack_ns,0.106413
 road_engine,period_ns,7.3
-road_engine,power_mw,3.06205
+road_engine,power_mw,3.07066
 road_engine,setup_slack_ns,0.547911
 road_engine,synth_cells,10271
 road_engine,timed_endpoints,18322
@@ -23,7 +22,7 @@ roif_top,exceptions,12
 roif_top,hold_slack_ns,0.075278
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,20.628
+roif_top,power_mw,20.6624
 roif_top,setup_slack_ns,0.535785
 roif_top,synth_cells,13316
 roif_top,timed_endpoints,20514
