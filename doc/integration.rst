@@ -8,9 +8,11 @@ formats and their rules are given in Leafhopper-ROIF interface, and the
 outline, clocking and budgets in the specification.
 
 Unless a line says otherwise, the figures below come from the release run
-of release 1.2, ``make release`` on a clean clone of commit 22aaa71 (Release
-1.2, in the run records), whose sign-off recorded the
-digests of the routed DEF and merged GDS that the views are written from. Positions are in the block's own frame, with the
+of release 1.3, ``make release`` on a clean clone of commit 2e8a0a0 (Release
+1.3, in the run records), whose sign-off recorded the
+digests of the routed DEF and merged GDS that the views are written from.
+Its final DEFs of both levels equal those of release 1.2 to the byte, so the
+layout and every view figure are those of release 1.2. Positions are in the block's own frame, with the
 origin at the lower-left corner of the outline in R0.
 
 Views
@@ -156,7 +158,7 @@ below one of the die's ``VSS`` straps, and one in MX or R180 with its lower
 edge 11.34 um below one.
 
 The block's static drop of 0.115% on ``VDD`` and 0.070% on ``VSS`` at the
-typical corner and the workload's 20.6 mW (release run of release 1.2) was
+typical corner and the workload's 20.66 mW (release run of release 1.3) was
 taken with every strap held ideal along its whole length. The specification's 3% per rail covers the two levels
 (Leafhopper-ROIF specification, Power), so the drop of the die's grid up to
 these straps is outside it.
@@ -237,7 +239,7 @@ block's clock pin. For example, if the die's tree brings ``clk`` to the
 filler's pin at 2.0 ns at slow, the registers that drive the hit streams must
 be clocked at 2.0 ns plus the slow arrival of ``roif_top`` (Leafhopper-ROIF
 interface, Port timing, where the arrivals of the sign-off layout are
-given). The release run of release 1.2 wrote the same arrivals into the
+given). The release run of release 1.3 wrote the same arrivals into the
 ``.arrival`` files.
 
 The budgets of the data ports are in Leafhopper-ROIF specification, Port
@@ -302,7 +304,7 @@ Scan
 
 The block has 21 chains, each from ``scan_in[n]`` to ``scan_out[n]`` and
 each on one clock (Leafhopper-ROIF interface, Scan). The lengths are those of
-the layout's stitch reports in the release run of release 1.2, and its
+the layout's stitch reports in the release run of release 1.3, and its
 gate-level shift found the same:
 
 .. list-table::
@@ -341,7 +343,8 @@ What was checked
 ----------------
 
 Both levels passed their whole sign-off in the recording runs of release
-1.2, and the release run repeated them on a clean clone (Release 1.2). The
+1.3, and its release run repeated them on a clean clone with the release
+bars (Release 1.3). The
 checks that bear on integration:
 
 .. list-table::
@@ -392,8 +395,7 @@ Not run, or left out of the views:
 * The flat timing and clock figures across both levels use the flow's
   extraction with each corner's capacitance scale, as the SPEF files do, and
   were not repeated on sign-off's parasitics.
-* The release run of version 1.2 (``make release`` on a clean clone of
-  commit 22aaa71) rebuilt both levels to the layouts of the recording runs.
-  Every check passed except the engine's mutant bar at a release (25 of 30
-  drawn mutants caught by the main bench, against 26), and the top's levels
-  check, which reads the engine's verdict. The kit's density and extra rules are not part of that run.
+* The release run of version 1.3 (``make release`` on a clean clone of
+  commit 2e8a0a0) rebuilt both levels to the layouts of release 1.2, and
+  both levels passed every sign-off check with the release bars, with every
+  project check passing. The kit's density and extra rules are not part of that run.

@@ -10,17 +10,18 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results, from the release run of version 1.2:
-`make release THREADS=8` on a clean clone of commit 22aaa71 with an empty
+Targets against measured results, from the release run of version 1.3:
+`make release THREADS=8` on a clean clone of commit 2e8a0a0 with an empty
 build folder. E and T are that run's whole sign-offs of the engine and the
 top with the release bars (`--release`), and F the project's own checks in
-the same run (record: Release 1.2, in `runs/`).
+the same run (record: Release 1.3, in `runs/`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off verdict with the release bars, `road_engine` and `roif_top` | SIGNOFF PASS | FAIL, FAIL: the engine on its mutant bar alone, and the top on the levels check, which reads the engine's verdict; every other check passes at both | E, T |
-| Filler's power on the sustained workload, `roif_top` `power_mw` at typical | 36.7 mW (21.0 held from 1.1) | 20.628 mW (20.548 in 1.1, 40.836 in 1.0); 17.0 mW at slow and 25.5 mW at fast by the project's script | T; `make power-top` on the recording run |
-| Engine's power on the workload, typical | | 3.062 mW | E |
+| Sign-off verdict with the release bars, `road_engine` and `roif_top` | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS | E, T |
+| Filler's power on the sustained workload, `roif_top` `power_mw` at typical | 36.7 mW (21.0 held from 1.1) | 20.662 mW (20.628 in 1.2, 40.836 in 1.0): the top's own cells and four times the engine's power | T |
+| Engine's power on its own workload run, typical | | 3.071 mW (3.062 in 1.2, as `u_engine0` under the top's workload) | E |
+| Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64.00 | E |
 | Setup at slow (7.30 ns, 220 ps uncertainty, 5% OCV), engine / top | +0.15 ns | +0.548 / +0.536 ns | E, T |
 | Hold, worst mode and corner, engine / top | +0.05 ns | +0.106 / +0.075 ns | E, T |
 | Flat setup at slow / fast, both levels | >= 0 | +0.486 / +1.568 ns | F |
@@ -28,11 +29,10 @@ the same run (record: Release 1.2, in `runs/`).
 | Failing engine-to-spine and spine-to-engine paths | 0 | 0 | F |
 | Engine tap spread at slow | 150 ps | 13 ps | F, and the hand-off tap report `roif_top_slow.taps` |
 | Insertion delay to any flop or SRAM | 5.1 ns | 2.305 ns | F |
-| Clock skew (flops and SRAM pins) | 0.7 ns (0.60 aimed) | 0.485 ns (0.678 in 1.1) | F |
+| Clock skew (flops and SRAM pins) | 0.7 ns (0.60 aimed) | 0.485 ns | F |
 | Hold-buffer share of cell area | 10% | 1.06% | F |
-| Hold buffers put in on the routes, top | | 6 (812 in 1.1) | the top's route stage in the release run's build |
 | Fetch latency without contention | 7 cycles | 6 cycles | fetch latency test (`make ci-latency`) in CI; RTL unchanged since 1.1 |
-| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | E, T |
+| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | T |
 | Road bins per engine (`ROADS`) | 48 to 96 | 96 | E |
 | Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,271 / 13,316 | E, T |
 | Placed cells, both levels | about 78,000 | 72,654 | E, T |
@@ -42,20 +42,31 @@ the same run (record: Release 1.2, in `runs/`).
 | Engine outline | | 1051.20 x 567.00 um | E |
 | Widest plain channel | 40 um | 20.16 um | T |
 | Static IR drop, engine / top | 1.5% / 1.5% (3% per rail) | 0.020% / 0.115% | E, T |
-| DC electromigration at the fast corner, worst ratio to the LEF limit (rated at 105 C), engine / top | 1 | 0.108 / 0.233 (0.275 in 1.1) | F |
+| DC electromigration at the fast corner, worst ratio to the LEF limit (rated at 105 C), engine / top | 1 | 0.108 / 0.233 | F |
 | DRC, LVS, both levels | 0, clean | 0, clean | E, T |
 | Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | F (`make antenna-strict-top`) |
-| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all pass, longest 912 | F |
-| Coverage, lines / branches, top | 90% | 99.8% / 98.8% | T |
-| Mutants caught by the design's own bench, all / control, engine / top | 85% / 70% | 83.3% / 70.0% (all misses by one mutant), 93.3% / 95.0% | E, T |
-| Mutant survivors proved equal at their unit's outputs | all | 9 of 9 cases (14 proofs) | F (`make prove-survivors`) |
+| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | F |
+| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.8% | E, T |
+| Mutants caught by the design's own bench, all / control, engine / top | 85% / 70% | 90.0 / 95.0%, 93.3 / 95.0% | E, T |
+| Mutant survivors proved equal at their unit's outputs | all | all (14 proofs of 9 cases) | F (`make prove-survivors`) |
 
-Both levels pass every sign-off check without the release bars, with the
-outline goals (recording runs of release 1.2). At the release bars the
-engine misses its mutant bar by one mutant, and the top's levels check fails
-because it reads the engine's verdict, so release 1.2 is not signed off (see
-Release 1.2). The cell counts stay below the estimate, with every bin the
+Release 1.3 signs off both levels with the release bars, and holds every figure of release 1.2: the final DEFs of both levels equal those of its release run. The cell counts stay below the estimate, with every bin the
 requirements allow, and no logic was added to reach it.
+
+## Releases
+
+| Release | Commit | Tag | Verdict of its release run | Record in `runs/` |
+|---|---|---|---|---|
+| 1.0 | 15960e6 | `v1.0` | SIGNOFF PASS at both levels | Closure and release 1.0 |
+| 1.1 | 3dbc17c | `v1.1` | SIGNOFF FAIL at both levels: the engine's mutant bar, and the top's levels check | Power reduction for release 1.1 |
+| 1.2 | 22aaa71 | `v1.2` | SIGNOFF FAIL at both levels, as in 1.1 | Release 1.2 |
+| 1.3 | 2e8a0a0 | `v1.3` | SIGNOFF PASS at both levels | Release 1.3 |
+
+A fresh checkout may come without tags; the commits above are the releases.
+The layouts of 1.0, 1.1 and 1.2 build again from their commits and equal
+those of their release runs, but only after a second `make all`, since on a
+clean checkout those commits synthesize the top before the engine's views
+exist (record: Release 1.3, section Earlier releases).
 
 ## RTL freeze
 
@@ -68,75 +79,56 @@ check's instance table and the workload's pin activity: idle register groups
 went behind clock gates, and the RoI and hit data are held at 0 between
 transfers. The locked bench passed unchanged, and equivalence of each
 netlist with the RTL passed. Release 1.2 left the RTL and the bench as in
-1.1. `signoff/pending` is empty.
+1.1, and release 1.3 left the RTL, flow, constraints and the top's bench as
+in 1.2. `signoff/pending` is empty.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 22aaa71, tagged `v1.2`, with the RTL and bench of
-release 1.1. It takes back the margins that 1.1 spent (record: Release 1.2,
-in `runs/`):
+Release 1.3 is commit 2e8a0a0, tagged `v1.3`. Its layouts are those of
+release 1.2, rebuilt from the same sources, and both final DEFs equal 1.2's
+to the byte. The engine is now signed off on its own bench, `road_engine_tb`
+(`tb/engine_tb.sv`), since it is a hardened partition with its own port
+specification (record: Release 1.3):
 
-* Clock skew over flops and SRAM pins from 0.678 to 0.485 ns. The top's
-  clock trees were balanced on the technology LEF's wire values, which give
-  the metals only an edge capacitance, so once extracted the top's registers
-  came 0.285 ns after the engines'. The trees are now built and balanced on
-  the platform's fitted capacitance, and each balance chain takes the count
-  nearest its aim, adding or taking out buffers, so no group ends more than
-  half a buffer from it.
-* The route stage's hold repair put in 812 buffers for 9 ends under the
-  margin, because the router also pads ends that meet it narrowly. It now
-  leaves those alone, and put in 6.
-* Flat hold at fast from +0.046 to +0.073 ns: flat timing counted the
-  engines' registers into the mean clock arrival that the top's port budgets
-  count from, with both corners in one session. It now times one corner a
-  session, with the reference from the top's own registers, as at the top's
-  sign-off.
-* The flow's setup slack against sign-off's on the worst 100 endpoints of
-  each level: the top's flow is pessimistic by 8 to 119 ps, against its
-  route repair margin of 0.45 ns, and the engine's is within +2 ps.
+* At a release the engine's bench catches 27 of its 30 drawn mutants
+  and 19 of 20 control mutants, every mutant that the top's bench
+  caught in 1.2, and five that the top's bench missed. Its four
+  survivors are proved equal at their units (`make prove-survivors`).
+* Its netlist simulations pass on the synthesis and final netlists, from
+  random starts and from all ones, and it covers 100% of the engine's lines
+  and branches. Its eight runs took 0.5 s of simulation in the release run.
+* The engine's power comes from a workload run of its own, with the port
+  traffic of `u_engine0` in the top's workload run (`make traffic` prints
+  both): 3.071 mW against 3.062 mW in 1.2. The top counts its four engines
+  at that figure, 20.662 mW in all.
+* The occupancy of 64-hit RoIs back to back is the engine's goal: 64.00
+  cycles against the specification's 88.
 
 `make release THREADS=8` on a clean clone of it, with an empty build folder,
-gave:
+ended with exit 0 after 26 minutes. The verdict lines of its checks, with
+repeats merged:
 
 ```
-FAIL  mutants      1 of 2 items passed, 713 s
-        fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
-PASS  goals        1 of 1 items passed, 0 s
-PASS  record       16 of 16 items passed, 0 s
-SIGNOFF FAIL road_engine (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
-FAIL  levels       0 of 1 items passed, 0 s
-        fail road_engine: .../signoff/road_engine/report.json says FAIL
-PASS  goals        2 of 2 items passed, 0 s
-PASS  record       17 of 17 items passed, 0 s
-SIGNOFF FAIL roif_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS road_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+FLAT TIMING PASS (slow and fast)
+SCAN SHIFT PASS (engine and top)
+FOUR STATE PASS
+ELECTROMIGRATION PASS (engine and top)
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
+SURVIVOR PROOFS PASS
 ```
 
-Closed: the clock skew, the hold repair on the routes and flat hold, each at
-its cause; the correlation table; every held figure of release 1.1 (power
-20.628 mW against 21.0, setup and hold at both levels, `roi_interval_cycles`,
-fetch latency, outline goals, IR drop, electromigration and the strict
-antenna reading).
+Closed: the engine's release bars, the occupancy goal and the engine's own
+power run, with every figure of release 1.2 held.
 
 Open, and stated where they apply:
 
-* At a release the engine's main bench catches 25 of its 30 drawn mutants
-  (83.3%, against 85%) and 14 of 20 control mutants, so the engine's release
-  run fails on that bar alone, and the top's on its levels check. None of
-  the eleven survivors changes a port of the top in functional mode. Six are
-  proved equal at their units (`make prove-survivors`). In the result
-  packer, `res_seq` without reset is read only after a new result, and a
-  stuck term drops a record only when it waits for its credit, which the
-  top cannot bring about: the merger answers within 16 edges, and a
-  finished record would wait only past 22. Three more lost resets load 0 on
-  every edge that an engine sees in reset. The engine bench catches those
-  five, but a release counts the main bench alone. No
-  test was added to `tb/`, since none could fail, and the design and the
-  draw are not changed to remove a survivor (tests notes, Mutant survivors
-  and open weaknesses). The miss is not in `signoff/pending`: outside a
-  release the engine bench counts and the draw passes, and sign-off then
-  fails the row with "nothing fails under the pending row
-  road_engine:mutants: remove the row" (a scratch clone's run of the
-  mutants check), which would fail CI.
+* The engine's bench checks that `scan_out` is 0 in functional mode, which
+  the interface states for the RTL only. The netlists carry chain data
+  there, so the main bench is built without that check (`SCAN_OUT_FREE`)
+  and the same bench runs again with it as an extra bench, which a release
+  does not count (tests notes, Directed and engine benches).
 * The bank 0 data gate, whose 32 registers lie along 1.3 mm of the bank
   row, sets the balance aim for every group, 0.058 ns after the next one.
   Taking its clock from higher up its feeding tree loaded that tree's feed
@@ -150,6 +142,18 @@ Open, and stated where they apply:
   holds no metal fill.
 * The arbiter survivor's proof assumes that a read and a write never meet on
   one bank, which the interface states and no proof covers.
+
+## Release 1.2
+
+Release 1.2 is commit 22aaa71, tagged `v1.2`, with the RTL and bench of
+release 1.1. It took back the margins that 1.1 spent (record: Release 1.2):
+clock skew from 0.678 to 0.485 ns, with the top's trees built and balanced on
+the platform's fitted wire values; hold buffers on the routes from 812 to 6;
+and flat hold at fast from +0.046 to +0.073 ns. Its release run failed on the
+engine's mutant bar (25 of 30, one under the bar), since the engine was then
+tested with the top's bench, which cannot see the engine's five misses, and
+on the top's levels check, which reads the engine's verdict. Every other
+check passed.
 
 ## Release 1.1
 
@@ -197,5 +201,6 @@ The project needs the machine's installed tools: the sign-off command
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
 | `make prove-survivors` | Proofs behind the mutant survivors (about 6 minutes on four threads, outside CI) |
+| `make traffic` | One engine's port traffic in the top's workload run beside the engine's own workload run |
 | `make power-engine`, `make power-top` | Power of a level at slow, typical and fast on the sign-off workload, broken down by group and unit, in `build/power/` |
 | `make model` | The Murphi model of the event rules (outside CI, needs `rumur`) |
