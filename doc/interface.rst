@@ -547,7 +547,8 @@ Registers
 ~~~~~~~~~
 
 Registers are 32 bits. Bits that a register does not use read as 0. All
-registers are in the core domain and are cleared by the core reset.
+registers are in the core domain and are cleared by the core reset. The ring
+reset leaves them and their counts unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -620,10 +621,28 @@ registers are in the core domain and are cleared by the core reset.
      - ``DISCARDED_WORDS``
      - R
      - Hit words discarded while aligning
+   * - ``0x18``
+     - ``CLIPPED_RECORDS``
+     - R
+     - Records sent on ``rec_out`` whose status has the clipped bit set.
+       Present from release 1.4; release 1.3 answers a read of ``0x18`` with
+       bad command, as for any unknown address.
 
 Counters are 16 bits wide, wrap at 65,535 and read in bits 15:0.
 ``DISCARDED_WORDS`` counts hit words only. Markers passed over while aligning
 are not counted.
+
+``RECORDS`` and ``CLIPPED_RECORDS`` count a record once, when its last beat
+(beat 1) is taken at ``rec_out``, however long ``rec_out_ready`` holds either
+beat back. ``CLIPPED_RECORDS`` reads the clipped bit from beat 0's status
+(bit 12 of beat 0). Both counters step on the second ``clk`` edge after the
+edge on which beat 1 is taken, and on the same edge as each other, so
+``CLIPPED_RECORDS`` never holds a record that ``RECORDS`` does not. The core
+takes a read's value on one ``clk`` edge while it carries out the command: a
+read whose value is taken on that second edge or earlier returns the count
+without the record, and a read taken later returns it with the record. A
+read whose command's first byte is sampled on ``ring_in`` after beat 1 was
+taken therefore returns the count with the record.
 
 Pattern table access
 ~~~~~~~~~~~~~~~~~~~~
