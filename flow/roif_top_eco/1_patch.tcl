@@ -189,9 +189,19 @@ utl::info FLW 206 "[llength $removed] cells removed: $removed"
 
 # First places
 # Each new cell starts at the mean of the kept pins on its nets, or of its placed new
-# neighbours. Wide nets (clock, resets, enables) say nothing about the place.
+# neighbours. Wide nets (clock, resets, enables) say nothing about the place. A clock gate
+# starts among the registers it clocks, since its enable may come from far away.
 proc cell_neighbours {inst placed} {
   set points {}
+  set gated [$inst findITerm GCLK]
+  if {$gated ne "NULL"} {
+    foreach other [[$gated getNet] getITerms] {
+      if {[$other getInst] ne $inst && [dict exists $placed [$other getInst]]} {
+        lappend points [dict get $placed [$other getInst]]
+      }
+    }
+    return $points
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 12} continue
@@ -311,7 +321,7 @@ proc gated_by {net} {
   return "too deep"
 }
 
-# The leaf for a new clock pin: its model's, or the nearest kept register's ungated leaf,
+# The leaf for a new clock pin: the reference cell's own ungated leaf,
 # or a leaf beside it under the same parent when that one is full
 proc clock_leaf {iterm reference} {
   global eco_max_fanout db block
@@ -346,34 +356,34 @@ proc clock_leaf {iterm reference} {
   return $new_leaf
 }
 
+# Kept registers and clock gates on ungated leaves
 set kept_registers {}
+set kept_gates {}
 foreach inst $start_cells {
-  if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
-    set net [[$inst findITerm CLK] getNet]
-    if {$net ne "NULL" && [gated_by $net] eq ""} {
-      lappend kept_registers $inst
-    }
+  if {[$inst findITerm CLK] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [gated_by $net] ne ""} continue
+  if {[$inst findITerm SCD] ne "NULL"} {
+    lappend kept_registers $inst
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    lappend kept_gates $inst
   }
 }
-set models {}
-foreach {new model} $eco_gate_models {
-  dict set models $new [find_inst $model]
-}
+
+# A new register or clock gate takes the leaf of the nearest kept one of its kind
 foreach iterm $root_clock_pins {
   set inst [$iterm getInst]
-  if {[dict exists $models [$inst getName]]} {
-    set reference [dict get $models [$inst getName]]
-  } else {
-    lassign [centre $inst] x y
-    set reference {}
-    set best {}
-    foreach other $kept_registers {
-      lassign [centre $other] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$best eq "" || $distance < $best} {
-        set best $distance
-        set reference $other
-      }
+  set kind [expr {[$inst findITerm GCLK] ne "NULL" ? $kept_gates : $kept_registers}]
+  lassign [centre $inst] x y
+  set reference {}
+  set best {}
+  foreach other $kind {
+    if {[signal_sinks [[$other findITerm CLK] getNet]] >= $eco_max_fanout} continue
+    lassign [centre $other] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+      set reference $other
     }
   }
   set leaf [clock_leaf $iterm $reference]
@@ -384,6 +394,7 @@ foreach iterm $root_clock_pins {
 # A new gate's tree, copied from its model gate
 set clock_copies 0
 foreach {new model} $eco_gate_models {
+  set trim [dict get $eco_gate_trim $new]
   set gate [find_inst $new]
   set gated [[$gate findITerm GCLK] getNet]
   set model_gate [find_inst $model]
@@ -405,6 +416,12 @@ foreach {new model} $eco_gate_models {
     foreach load [$model_net getITerms] {
       if {![$load isInputSignal]} continue
       set inst [$load getInst]
+      if {$trim > 0 && [is_buffer $inst] && [string match clock_delay* [$inst getName]]} {
+        set copy_of([[output_net $inst] getName]) $net
+        lappend queue [output_net $inst]
+        incr trim -1
+        continue
+      }
       if {[is_repeater $inst]} {
         set buffer [odb::dbInst_create $block [$inst getMaster] "${eco_prefix}clock_[incr clock_copies]"]
         set output [odb::dbNet_create $block "${eco_prefix}clock_net_$clock_copies"]
@@ -542,19 +559,25 @@ dict for {unit flops} $units {
   $link connect $from_net
   puts $chain_report "$unit: [llength $run] flops into chain $bit before [[$link getInst] getName], [format %.1f [ord::dbu_to_microns $distance]] um away"
 }
-foreach bit {16 17 18 19 20} {
-  set links [chain_links $bit]
-  set last_net [[[[lindex $links end] getInst] findITerm Q] getNet]
-  set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
-  if {$out_net ne $last_net && [scan_next $last_net] ne ""} {
-    utl::error FLW 214 "chain $bit does not reach scan_out\[$bit\]"
-  }
-  if {[llength $links] > $max_chain_length} {
-    utl::error FLW 215 "chain $bit holds [llength $links] flops, over $max_chain_length"
-  }
-  puts $chain_report "chain $bit length [llength $links]"
-}
 close $chain_report
+
+# Chain report in the stitch stage's form, for the scan shift check
+set report [open $reports/scan_chains.rpt w]
+dict for {clock bits} $scan_chains {
+  foreach bit $bits {
+    set links [chain_links $bit]
+    set last_net [[[[lindex $links end] getInst] findITerm Q] getNet]
+    set out_net [[$block findBTerm "scan_out\[$bit\]"] getNet]
+    if {$out_net ne $last_net && [scan_next $last_net] ne ""} {
+      utl::error FLW 214 "chain $bit does not reach scan_out\[$bit\]"
+    }
+    if {[llength $links] > $max_chain_length} {
+      utl::error FLW 215 "chain $bit holds [llength $links] flops, over $max_chain_length"
+    }
+    puts $report "chain $bit clock $clock length [llength $links] first [[[lindex $links 0] getInst] getName] last [[[lindex $links end] getInst] getName]"
+  }
+}
+close $report
 
 # Nets for the router: every net on a new cell and every net that a rewired pin left
 set touched {}

@@ -16,6 +16,13 @@ set eco_gate_models {
   u_ring.u_register_file.u_clipped_records.u_count_gate.u_cell
   u_ring.u_register_file.u_records.u_count_gate.u_cell
 }
+# Balance buffers of the model's chain left out of the copy, for each new gate
+# The new counter lies some 200 um south of the RECORDS counter, among the cells it reads and
+# feeds, and its gate is further from the gates' clock leaves. With the whole chain copied its
+# registers came 0.19 ns after the model's at slow; a balance buffer takes about 0.09 ns.
+set eco_gate_trim {
+  u_ring.u_register_file.u_clipped_records.u_count_gate.u_cell 2
+}
 # Liberty's fanout limit, which holds on every net the patch joins
 set eco_max_fanout 8
 
