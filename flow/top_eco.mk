@@ -100,3 +100,83 @@ test-eco-cells: $(TOP_FINAL).odb
 # The bench's new checks on the patched sources and on each wrong counter of tests/cases/eco
 test-eco-bench:
 	bash tests/eco/run_wrong_counters.sh
+
+# The project's checks of the top, on the ECO's database
+# They run the top's scripts on the ECO's views. The engine's flat views are the top's.
+.PHONY: clock-metrics-eco flat-timing-eco scan-shift-eco antenna-strict-eco four-state-eco \
+        em-run-eco electromigration-eco
+ECO_FLAT := $(BUILD)/$(ECO_LEVEL)/flat
+eco_flat_env = FLAT_DIR=$(ECO_FLAT) CONSTRAINTS=$(TOP_SDC_FUNC) CASE= \
+               TOP_NETLIST=$(ECO_FLAT)/$(TOP).v TOP_SPEF=$(ECO_FLAT)/$(TOP).spef \
+               ENGINE_NETLIST=$(TOP_FLAT)/$(ENGINE).v ENGINE_SPEF=$(TOP_FLAT)/$(ENGINE).spef
+ECO_FLAT_VIEWS := $(ECO_FLAT)/$(TOP).v $(ECO_FLAT)/$(TOP).spef $(TOP_FLAT)/$(ENGINE).v $(TOP_FLAT)/$(ENGINE).spef
+
+$(ECO_FLAT)/$(TOP).v $(ECO_FLAT)/$(TOP).spef &: $(ECO_FINAL).odb flow/common/flat_views.tcl
+	@mkdir -p $(ECO_FLAT)
+	LAYOUT_DIR=$(ECO_FLAT) DATABASE=$< NETLIST_OUT=$(ECO_FLAT)/$(TOP).v SPEF_OUT=$(ECO_FLAT)/$(TOP).spef \
+	  $(PNR) flow/common/flat_views.tcl > $(ECO_FLAT)/$(TOP)_views.log 2>&1 || { tail -20 $(ECO_FLAT)/$(TOP)_views.log; exit 1; }
+
+clock-metrics-eco: $(ECO_FLAT_VIEWS) scripts/clock_metrics.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
+	@$(eco_flat_env) FLAT_CORNER=slow $(PNR) scripts/clock_metrics.tcl > $(ECO_FLAT)/clock_metrics.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL|CANNOT|case:|engines|  |     )" $(ECO_FLAT)/clock_metrics.log; exit $$status
+
+flat-timing-eco: $(ECO_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
+	@worst=0; for corner in slow fast; do \
+	  $(eco_flat_env) FLAT_CORNER=$$corner $(PNR) scripts/flat_timing.tcl > $(ECO_FLAT)/flat_timing_$$corner.log 2>&1; \
+	  status=$$?; [ $$status -gt $$worst ] && worst=$$status; \
+	  sed -n '/^corner/,$$p' $(ECO_FLAT)/flat_timing_$$corner.log | grep -v "^wrote "; \
+	  grep -E "^(CANNOT|case:|\[INFO FLT-0002\])" $(ECO_FLAT)/flat_timing_$$corner.log; \
+	done; exit $$worst
+
+# Every chain shifted from the ports on the ECO's final netlist, as the patch stage's chain
+# report and the final DEF give the chains
+scan-shift-eco: $(ECO_FINAL).odb
+	@mkdir -p $(SCAN_SHIFT)
+	@rm -f $(SCAN_SHIFT)/$(ECO_LEVEL).v
+	DATABASE=$(ECO_FINAL).odb NETLIST=$(SCAN_SHIFT)/$(ECO_LEVEL).v $(PNR) scripts/scan_shift/write_netlist.tcl \
+	  > $(SCAN_SHIFT)/$(ECO_LEVEL)_netlist.log 2>&1 || { tail -5 $(SCAN_SHIFT)/$(ECO_LEVEL)_netlist.log; exit 2; }
+	$(scan_shift) --top $(TOP) --netlist $(SCAN_SHIFT)/$(ECO_LEVEL).v --def $(ECO_FINAL).def \
+	  --report $(ECO_LAYOUT)/reports/scan_chains.rpt $(foreach lef,$(call sram_lefs,$(TOP_SRAMS)),--lef $(lef)) \
+	  --block-netlist $(SCAN_ENGINE_NETLIST) --block-def $(SCAN_ENGINE_LAYOUT)/5_scan_stitch.def \
+	  --block-report $(SCAN_ENGINE_REPORT) --work $(SCAN_SHIFT)/$(ECO_LEVEL)
+
+antenna-strict-eco: $(ANTENNA_STRICT)/antenna_strict.drc $(ECO_GDS)
+	rm -f $(ANTENNA_STRICT)/$(ECO_LEVEL).lyrdb
+	klayout -b -r $< -rd input=$(abspath $(ECO_GDS)) -rd topcell=$(TOP) \
+	  -rd report=$(abspath $(ANTENNA_STRICT))/$(ECO_LEVEL).lyrdb -rd log=$(abspath $(ANTENNA_STRICT))/$(ECO_LEVEL)_deck.log \
+	  -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_STRICT)/$(ECO_LEVEL).log 2>&1
+	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/$(ECO_LEVEL).lyrdb --limit $(ANTENNA_STRICT_LIMIT)
+
+four-state-eco: $(ECO_STAMP)
+	DESIGN=designs/$(ECO_LEVEL).json sh scripts/four_state/run.sh $(FOUR_STATE)/eco "" \
+	  "$(call simulate,$(FOUR_STATE)/eco/files.f,four_state_tb,1)"
+
+EM_ECO_RUN = $(VERIFY)/em_$(EM_CORNER)_$(ECO_LEVEL)
+
+em-run-eco: em-run-engine
+	mkdir -p $(VERIFY)
+	engine_mw=$$(python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
+	  assert record["checks"]["power"]["status"] == "pass"; print(record["figures"]["power_mw"])' \
+	  $(EM_ENGINE_RUN)/report.json) || { echo "no power of $(ENGINE) at $(EM_CORNER) in $(EM_ENGINE_RUN)"; exit 2; }; \
+	printf 'include = "signoff/$(ECO_LEVEL).toml"\nname = "$(ECO_LEVEL)"\n\n[power]\ncorner = "$(EM_CORNER)"\nmacro_mw.$(ENGINE) = %s\n' \
+	  "$$engine_mw" > $(EM_ECO_RUN).toml
+	signoff run $(EM_ECO_RUN).toml --only power,ir --out $(EM_ECO_RUN) -j $(THREADS)
+
+electromigration-eco: em-run-eco
+	$(call electromigration,$(ECO_LEVEL),$(EM_ECO_RUN),$(call sram_lefs,$(TOP_SRAMS)) $(ENGINE_LEF))
+
+# Clock arrival at the new registers against the kept registers of their unit; the new
+# counter is held to the RECORDS counter, whose gated tree it copies
+ECO_NEIGHBOURS := u_ring.u_register_file.u_clipped_records u_ring.u_register_file.u_records
+.PHONY: clock-sinks-eco test-clock-sinks-eco
+clock-sinks-eco: $(ECO_FLAT_VIEWS) scripts/eco_clock_sinks.tcl
+	@$(eco_flat_env) FLAT_CORNER=slow NEW_REGISTERS=$(ECO_LAYOUT)/reports/eco_patch.rpt \
+	  NEIGHBOURS="$(ECO_NEIGHBOURS)" $(PNR) scripts/eco_clock_sinks.tcl > $(ECO_FLAT)/clock_sinks.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|CANNOT|  |     )" $(ECO_FLAT)/clock_sinks.log; exit $$status
+
+# The new registers held to the merger's own registers with no margin, which must fail
+test-clock-sinks-eco: $(ECO_FLAT_VIEWS) scripts/eco_clock_sinks.tcl
+	status=0; $(eco_flat_env) FLAT_CORNER=slow NEW_REGISTERS=$(ECO_LAYOUT)/reports/eco_patch.rpt \
+	  NEIGHBOURS="u_ring.u_register_file.u_clipped_records u_merger" SINK_MARGIN=0.0 \
+	  $(PNR) scripts/eco_clock_sinks.tcl > $(ECO_FLAT)/clock_sinks_test.log 2>&1 || status=$$?; \
+	  grep -E "^(PASS|FAIL|CANNOT)" $(ECO_FLAT)/clock_sinks_test.log | head -3; test $$status -eq 1

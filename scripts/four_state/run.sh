@@ -6,7 +6,7 @@ set -u
 work=$1
 patch_file=$2
 simulate=$3
-design=designs/roif_top.json
+design=${DESIGN:-designs/roif_top.json}
 kit=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 
 rm -rf "$work"
