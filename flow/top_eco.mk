@@ -56,6 +56,7 @@ $(ECO_PATCH): $(TOP_NETLIST) $(ECO_NETLIST) scripts/eco_patch.py
 # Layout stages on release 1.3's final top database
 ECO_LAYOUT := $(BUILD)/$(ECO_LEVEL)/layout
 ECO_START := $(TOP_FINAL).odb
+ECO_START_DEF := $(TOP_FINAL).def
 eco_env = LAYOUT_DIR=$(ECO_LAYOUT) START_DATABASE=$(ECO_START) PATCH_LIST=$(ECO_PATCH) \
           CONSTRAINTS=$(TOP_SDC_FUNC) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT) ENGINE_ABSTRACT=$(ENGINE_ABSTRACT_DIR)
 ECO_SCRIPTS := flow/$(TOP)/settings.tcl flow/$(ECO_LEVEL)/settings.tcl $(COMMON_LAYOUT)
@@ -90,12 +91,12 @@ $(ECO_GDS): $(ECO_FINAL).odb flow/common/merge_gds.py $(TOP_ENGINE_GDS) $(ENGINE
 ECO_CELLS_REPORT := $(ECO_LAYOUT)/reports/eco_cells.json
 
 eco-cells: $(ECO_FINAL).odb
-	python3 scripts/eco_cells.py $(TOP_FINAL).def $(ECO_FINAL).def --max-added 300 --max-removed 100 --max-moved 0 \
+	python3 scripts/eco_cells.py $(ECO_START_DEF) $(ECO_FINAL).def --max-added 300 --max-removed 100 --max-moved 0 \
 	  --json $(ECO_CELLS_REPORT)
 
 # The cell count on deliberately wrong DEFs made from release 1.3's final top
-test-eco-cells: $(TOP_FINAL).odb
-	bash tests/eco/test_eco_cells.sh $(TOP_FINAL).def
+test-eco-cells: $(ECO_START)
+	bash tests/eco/test_eco_cells.sh $(ECO_START_DEF)
 
 # The bench's new checks on the patched sources and on each wrong counter of tests/cases/eco
 test-eco-bench:
@@ -180,3 +181,26 @@ test-clock-sinks-eco: $(ECO_FLAT_VIEWS) scripts/eco_clock_sinks.tcl
 	  NEIGHBOURS="u_ring.u_register_file.u_clipped_records u_merger" SINK_MARGIN=0.0 \
 	  $(PNR) scripts/eco_clock_sinks.tcl > $(ECO_FLAT)/clock_sinks_test.log 2>&1 || status=$$?; \
 	  grep -E "^(PASS|FAIL|CANNOT)" $(ECO_FLAT)/clock_sinks_test.log | head -3; test $$status -eq 1
+
+# Sign-off of the ECO, after the engine's whole run, as the top's
+ECO_SIGNOFF := $(BUILD)/signoff/$(ECO_LEVEL)
+.PHONY: signoff-eco ci-eco early-eco
+signoff-eco: $(ECO_FINAL).odb $(ECO_LAYOUT)/13_final_report.rpt $(ECO_GDS) $(ECO_NETLIST) $(ECO_STAMP)
+	signoff run signoff/$(ECO_LEVEL).toml --out $(ECO_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+early-eco: $(ECO_NETLIST) $(ECO_STAMP)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) --early $(ECO_NETLIST) --out $(BUILD)/signoff-early-eco
+
+# Continuous integration of the ECO: its bench on the patched sources, the bench's new checks
+# against the wrong counters, and its constraints on the patched synthesized netlist
+ci-eco: $(ECO_STAMP) $(ECO_NETLIST)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) --only lock,design,bench --out $(CI)/bench-$(ECO_LEVEL)
+	bash tests/eco/run_wrong_counters.sh
+	signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS) --early $(ECO_NETLIST) --out $(CI)/early-$(ECO_LEVEL)
+
+# The ECO from the committed files, and its project checks
+.PHONY: eco eco-checks
+eco: route-eco gds-eco eco-cells
+
+eco-checks: eco-cells test-eco-cells clock-metrics-eco flat-timing-eco clock-sinks-eco test-clock-sinks-eco \
+            scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco
