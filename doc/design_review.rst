@@ -260,3 +260,76 @@ showed. None of them called for an RTL change.
      - minor
      - The documents now say the level's registers, as computed.
      - Leafhopper-ROIF interface, Port timing; hand-off constraints
+
+ECO 1 plan review
+-----------------
+
+The plan of ECO 1 (release 1.4, the ``CLIPPED_RECORDS`` counter on the routed
+top) was read against the requirements, the interface document, the register
+file and record output RTL, and the top's flow and sign-off configuration
+before the work started. Each fault was corrected in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Every free site of the final top holds fill, so each new cell removes
+       fill and a new round of fill makes it again. Sign-off's frozen check
+       counts fill in its cell figures, and goals of 300 added and 100
+       removed cells would fail for any patch.
+     - serious
+     - Only ``cells_moved`` at most 0 is a sign-off goal. Logic cells added
+       and removed are counted apart from fill by the project's own script,
+       against 300 and 100.
+     - Frozen check and goals of ``signoff/roif_top_eco.toml``;
+       ``make eco-cells`` (its failing cases in ``make test-eco-cells``)
+   * - E2
+     - TopMetal1 carries the top's signals and the H-tree's upper trunk in
+       the vertical arm beside the register file. The count pulse runs about
+       1 mm from the record output to the register file, and the router also
+       moves neighbours and trunks, so a held TopMetal1 fails.
+     - serious
+     - Only TopMetal2, the power grid, and its via are held. The trunk is
+       judged by the held tap spread, insertion delay and skew.
+     - Frozen check (layers); ``make clock-metrics-eco`` and
+       ``make clock-sinks-eco``
+   * - E3
+     - Chain 20 is the ring clock's. A core flop stitched into it makes a
+       shift hop from ``ring_clk`` to ``clk`` that misses hold by about
+       0.4 ns at fast, hidden by the shift constraints' false path between
+       the clocks and by a zero-delay shift simulation.
+     - serious
+     - New flops go only into the core clock's chains 16 to 19.
+     - ``eco_scan_chains`` in the ECO's settings and the patch stage's chain
+       report; ``make scan-shift-eco`` on the ECO's final netlist
+   * - E4
+     - With only beat 0 stalled, a count at beat 0 and one at beat 1 differ
+       by one or two core cycles, while a ring read takes about 175, so the
+       wrong counter survives. A count at beat 0 would also run ahead of
+       ``RECORDS``.
+     - serious
+     - The record counts at the same point as ``RECORDS``. The ``stall`` run
+       holds ``rec_out_ready`` low after beat 0 of a clipped record for
+       longer than a whole ring read and reads the counter during and after
+       the hold.
+     - ``make test-eco-bench``: the counter at beat 0 fails ``stall``
+   * - E5
+     - The top's bench has twelve runs, sign-off's limit, so a new run for
+       the counter makes thirteen and the design check fails in CI.
+     - serious
+     - The new reads go into the ``stall``, core reset and ring reset runs.
+     - Design and bench checks of ``signoff/roif_top_eco.toml`` in
+       ``make ci-eco``
+   * - E6
+     - An unknown address is answered with bad command, not with data 0, so
+       a text saying that release 1.3 reads 0 at ``0x18`` is wrong.
+     - minor
+     - The interface document says that release 1.3 answers bad command
+       there.
+     - Leafhopper-ROIF interface, Registers

@@ -200,7 +200,17 @@ ci-eco: $(ECO_STAMP) $(ECO_NETLIST)
 
 # The ECO from the committed files, and its project checks
 .PHONY: eco eco-checks
-eco: route-eco gds-eco eco-cells
+eco: route-eco gds-eco eco-cells layout-image-eco
 
 eco-checks: eco-cells test-eco-cells clock-metrics-eco flat-timing-eco clock-sinks-eco test-clock-sinks-eco \
             scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco
+
+# Picture of the placement near the register file, with the patch's cells highlighted, for
+# doc/images; the view draws highlights only in a session with the GUI, here off screen
+.PHONY: layout-image-eco
+layout-image-eco: $(ECO_FINAL).odb flow/$(ECO_LEVEL)/picture.tcl
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(ECO_FINAL).def IMAGE=doc/images/$(ECO_LEVEL)_register_file.png \
+	  IMAGE_RESOLUTION=0.4 BLOCK_LEFS=$(ENGINE_LEF) PATCH_REPORT=$(ECO_LAYOUT)/reports/eco_patch.rpt \
+	  openroad -gui -no_init -no_splash -exit -threads $(THREADS) flow/$(ECO_LEVEL)/picture.tcl \
+	  > $(ECO_LAYOUT)/logs/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
