@@ -27,3 +27,18 @@ roif_top,setup_slack_ns,0.535785
 roif_top,synth_cells,13316
 roif_top,timed_endpoints,20514
 roif_top,wire_length_um,2.50464e+06
+roif_top_eco,bench_fresh_interval_cycles,48.15
+roif_top_eco,bench_roi_interval_cycles,16.21
+roif_top_eco,cell_area_um2,414959
+roif_top_eco,core_area_um2,4.17922e+06
+roif_top_eco,die_area_um2,4.21413e+06
+roif_top_eco,excepted_endpoints,348
+roif_top_eco,exceptions,12
+roif_top_eco,hold_slack_ns,0.075294
+roif_top_eco,max_delays_ns,7.3
+roif_top_eco,period_ns,7.3
+roif_top_eco,power_mw,20.671
+roif_top_eco,setup_slack_ns,0.535851
+roif_top_eco,synth_cells,13419
+roif_top_eco,timed_endpoints,20630
+roif_top_eco,wire_length_um,2.51779e+06
