@@ -15,6 +15,21 @@ Its final DEFs of both levels equal those of release 1.2 to the byte, so the
 layout and every view figure are those of release 1.2. Positions are in the block's own frame, with the
 origin at the lower-left corner of the outline in R0.
 
+Release 1.4
+-----------
+
+Release 1.4 adds one register, ``CLIPPED_RECORDS`` at ``0x18`` of the
+register ring (Leafhopper-ROIF interface, Registers), made as ECO 1 on the
+routed top of release 1.3 (eco/README.rst). Release 1.3 answers a read of
+``0x18`` with bad command. The ECO added cells in free sites of the spine and
+moved no cell of release 1.3, so the outline, pins, pin order, supply grid on
+TopMetal2 and engine placements are those of release 1.3, which sign-off's
+frozen check confirms. The top's views below (``build/handoff/roif_top/``)
+come from the ECO's final database (``build/roif_top_eco/layout/12_fill``)
+and its merged GDS. The engine's views are release 1.3's, since the ECO
+leaves the engine as it was. Release 1.3's own top views can still be written
+with ``make handoff HANDOFF_RELEASE=1.3 HANDOFF=build/handoff-1.3``.
+
 Views
 -----
 
@@ -303,9 +318,11 @@ Scan
 ----
 
 The block has 21 chains, each from ``scan_in[n]`` to ``scan_out[n]`` and
-each on one clock (Leafhopper-ROIF interface, Scan). The lengths are those of
-the layout's stitch reports in the release run of release 1.3, and its
-gate-level shift found the same:
+each on one clock (Leafhopper-ROIF interface, Scan). ECO 1 put its 16 counter
+flops into chain 17 and the three record output flops into chain 19. The
+lengths are those of the chain report of the ECO's patch stage in the release
+run of release 1.4, and its gate-level shift of the ECO's final netlist found
+the same:
 
 .. list-table::
    :header-rows: 1
@@ -323,14 +340,18 @@ gate-level shift found the same:
      - engine e
      - ``clk``
      - 738
-   * - 16, 17, 18
+   * - 16, 18
      - spine
      - ``clk``
      - 911 each
+   * - 17
+     - spine
+     - ``clk``
+     - 927
    * - 19
      - spine
      - ``clk``
-     - 912
+     - 915
    * - 20
      - ring node
      - ``ring_clk``

@@ -26,20 +26,21 @@ $(ECO_STAMP): $(ECO_PATCHES) $(RTL_COMMON) $(RTL_ENGINE) $(RTL_TOP) $(wildcard m
 ECO_RTL_TOP := $(addprefix $(ECO_SRC)/,$(RTL_TOP))
 ECO_RTL_FILES := $(RTL_COMMON) $(RTL_ENGINE) $(ECO_RTL_TOP)
 
-# The patched RTL through the top's synthesis, with the engine's views of release 1.3
+# The patched RTL through the top's synthesis, with the engine's views once they are built,
+# as the top's own
 ECO_SYNTH_DIR := $(ECO_BUILD)/synth
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 synth-eco: $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(ECO_STAMP) $(TOP_SDC_FUNC) tools/synth.tcl tools/tools.mk $(ENGINE_LIB_SLOW) $(ENGINE_LEF)
+$(ECO_NETLIST): $(ECO_STAMP) $(TOP_SDC_FUNC) tools/synth.tcl tools/tools.mk $(wildcard $(ENGINE_LIB_SLOW) $(ENGINE_LEF))
 	@mkdir -p $(@D)
 	@rm -f $@
 	TOP=$(TOP) SYNTH_DIR=$(@D) THREADS=$(THREADS) \
 	STDCELL_LIB=$(STDCELL_LIB_SLOW) \
-	MACRO_LIBS="$(call sram_libs,$(TOP_SRAMS),slow_1p08V_125C) $(ENGINE_LIB_SLOW)" \
+	MACRO_LIBS="$(call sram_libs,$(TOP_SRAMS),slow_1p08V_125C) $(wildcard $(ENGINE_LIB_SLOW))" \
 	TECH_LEF=$(TECH_LEF) STDCELL_LEF=$(STDCELL_LEF) \
-	MACRO_LEFS="$(call sram_lefs,$(TOP_SRAMS)) $(ENGINE_LEF)" \
+	MACRO_LEFS="$(call sram_lefs,$(TOP_SRAMS)) $(wildcard $(ENGINE_LEF))" \
 	DONT_USE="$(SYNTH_DONT_USE)" PARAMETERS="" BLACKBOXES="$(ENGINE)" \
 	RTL_FILES="$(ECO_RTL_FILES)" SDC=$(TOP_SDC_FUNC) SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) \
 	$(call synthesize,$(@D))
@@ -203,7 +204,7 @@ ci-eco: $(ECO_STAMP) $(ECO_NETLIST)
 eco: route-eco gds-eco eco-cells layout-image-eco
 
 eco-checks: eco-cells test-eco-cells clock-metrics-eco flat-timing-eco clock-sinks-eco test-clock-sinks-eco \
-            scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco
+            scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco test-eco-bench
 
 # Picture of the placement near the register file, with the patch's cells highlighted, for
 # doc/images; the view draws highlights only in a session with the GUI, here off screen

@@ -192,12 +192,14 @@ The project needs the machine's installed tools: the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, fetch latency, bench, coverage and mutants on both levels, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of both levels, and the floorplan check |
-| `make` | Both levels to GDS with their hand-off views and the layout pictures |
+| `make ci` | The test command: model self-test, fetch latency, bench, coverage and mutants on both levels, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of both levels, the floorplan check, and for the ECO its lock, design and bench checks, the wrong-counter runner and its early sign-off on the patched synthesized netlist |
+| `make` | Both levels to GDS, the ECO of release 1.4 on the top, the hand-off views (the top's from the ECO) and the layout pictures |
+| `make eco` | ECO 1 on release 1.3's routed top: patched sources, synthesis, patch list, patch, route and fill stages, GDS, cell count and the picture near the register file (eco/README.rst) |
+| `make signoff-eco`, `make eco-checks` | The ECO's sign-off (`signoff/roif_top_eco.toml`) and the project's own checks on it |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
-| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty, SPEF and integration SDC for slow, typical and fast, with the top's clock taps at each corner |
-| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty, SPEF and integration SDC for slow, typical and fast, with the top's clock taps at each corner. The top's come from the ECO; `HANDOFF_RELEASE=1.3 HANDOFF=build/handoff-1.3` writes release 1.3's |
+| `make signoff` | Both levels and the ECO from a clean checkout to GDS, then the sign-off command on all three and the project's own scripts |
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
 | `make prove-survivors` | Proofs behind the mutant survivors (about 6 minutes on four threads, outside CI) |
