@@ -204,7 +204,8 @@ ci-eco: $(ECO_STAMP) $(ECO_NETLIST)
 eco: route-eco gds-eco eco-cells layout-image-eco
 
 eco-checks: eco-cells test-eco-cells clock-metrics-eco flat-timing-eco clock-sinks-eco test-clock-sinks-eco \
-            scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco test-eco-bench
+            scan-shift-eco four-state-eco electromigration-eco antenna-strict-eco test-eco-bench \
+            prove-survivors-eco
 
 # Picture of the placement near the register file, with the patch's cells highlighted, for
 # doc/images; the view draws highlights only in a session with the GUI, here off screen
@@ -215,3 +216,11 @@ layout-image-eco: $(ECO_FINAL).odb flow/$(ECO_LEVEL)/picture.tcl
 	  IMAGE_RESOLUTION=0.4 BLOCK_LEFS=$(ENGINE_LEF) PATCH_REPORT=$(ECO_LAYOUT)/reports/eco_patch.rpt \
 	  openroad -gui -no_init -no_splash -exit -threads $(THREADS) flow/$(ECO_LEVEL)/picture.tcl \
 	  > $(ECO_LAYOUT)/logs/picture.log 2>&1 || { tail -5 $(ECO_LAYOUT)/logs/picture.log; exit 1; }
+
+# Proofs behind the ECO's mutant survivors: in the ECO's draw, the arbiter's index bit (as in
+# release 1.3's draw of the top) and the reset hold of the lookup's bin gate
+.PHONY: prove-survivors-eco
+ECO_SURVIVORS := arbiter_wrap_index lookup_bin_gates_open
+
+prove-survivors-eco:
+	$(prove_survivors) $(ECO_SURVIVORS)

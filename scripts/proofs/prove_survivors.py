@@ -185,6 +185,8 @@ CASES = {
     "scorer_read_first": {"unit": "pass_start", "held": {}, "roads": True},
     "lookup_mask_gates_open": {"unit": "binning", "held": {}, "roads": True,
                                "lemmas": BIN_LEMMAS},
+    "lookup_bin_gates_open": {"unit": "binning", "held": {}, "roads": True,
+                              "lemmas": BIN_LEMMAS},
     "arbiter_wrap_index": {"unit": "arbiter", "held": {}, "roads": False},
     "engine_roi_seq": {"unit": "fetch", "held": {"test_mode": 0}, "roads": False,
                        "lemmas": ROI_LEMMAS},
