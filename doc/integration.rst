@@ -12,7 +12,10 @@ of release 1.3, ``make release`` on a clean clone of commit 2e8a0a0 (Release
 1.3, in the run records), whose sign-off recorded the
 digests of the routed DEF and merged GDS that the views are written from.
 Its final DEFs of both levels equal those of release 1.2 to the byte, so the
-layout and every view figure are those of release 1.2. Positions are in the block's own frame, with the
+layout and every view figure are those of release 1.2. Release 1.4 changed
+the top by ECO 1 without moving a start cell or a pin (section Release 1.4),
+and the figures that it changed are given with the release run of release 1.4
+(ECO 1 and release 1.4, in the run records). Positions are in the block's own frame, with the
 origin at the lower-left corner of the outline in R0.
 
 Release 1.4
@@ -365,8 +368,10 @@ What was checked
 
 Both levels passed their whole sign-off in the recording runs of release
 1.3, and its release run repeated them on a clean clone with the release
-bars (Release 1.3). The
-checks that bear on integration:
+bars (Release 1.3). In the release run of release 1.4 the engine, release
+1.3's top and the ECO's top passed their whole sign-offs with the release
+bars, and the project's checks passed on the ECO's top (ECO 1 and release
+1.4). The checks that bear on integration:
 
 .. list-table::
    :header-rows: 1
@@ -379,14 +384,16 @@ checks that bear on integration:
        are the kit's black boxes and were not checked inside. At the top the
        engine was a black box too, accepted on its own passing run.
    * - LVS
-     - 77,305 instances, 21,168 nets and 252 ports compared at the top,
-       clean. The SRAMs and the engine were compared at their pins, and the
+     - 77,266 instances, 21,288 nets and 252 ports compared at the ECO's
+       top, clean (77,305 instances and 21,168 nets in release 1.3, whose
+       fill differs). The SRAMs and the engine were compared at their pins, and the
        engine's inside in its own run.
    * - Antennas
      - The technology LEF's rules on the routed top, no net over its
        ratio. The kit's deck on the merged GDS, read so that a diode protects
        only the part of a net that reaches it on the layer being judged
-       (``make antenna-strict-top``): no marker, engines included.
+       (``make antenna-strict-top``, and ``make antenna-strict-eco`` on the
+       ECO's): no marker, engines included.
    * - Static IR drop
      - As given under Supply.
    * - Electromigration

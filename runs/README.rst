@@ -306,3 +306,39 @@ commands, the report lines and what was not run.
      - 0
      - final DEFs of both levels equal to 1.2's; engine mutants 27 of 30
        and 19 of 20 on its own bench; 20.662 mW
+   * - ECO 1 trial layouts on release 1.3's top, three clock trials (ECO 1
+       and release 1.4)
+     - 12e3557 to 5a5c27b, working copies
+     - patch, route, fill and final report of the ECO; flat clock arrival
+       of the new registers
+     - +0.429 (flow's extraction)
+     - 0
+     - +0.081 (fast)
+     - incremental routing of 156 nets, none left
+     - 0
+     - counter 0.30, 0.19 and -0.01 ns from the ``RECORDS`` counter's
+       arrival; 120 logic cells added, 0 removed, 0 moved
+   * - ECO 1, whole sign-off, recorded (ECO 1 and release 1.4)
+     - 9fc1b0b layout, recorded at 7cbfb88
+     - ECO to GDS, whole sign-off SIGNOFF PASS, figures written to the
+       record
+     - +0.536
+     - 0
+     - +0.075
+     - as the row above
+     - 0
+     - mutants 29 of 30 and 19 of 20; 20.671 mW; frozen: 120 added,
+       0 removed, 0 moved
+   * - Release 1.4, ``make release`` on a clean clone (ECO 1 and release
+       1.4)
+     - 21ab5ef
+     - engine, release 1.3's top and the ECO to GDS, three whole sign-offs
+       with the release bars: SIGNOFF PASS at all three; every project check
+       passed; 46 minutes
+     - +0.548, +0.536, +0.536
+     - 0
+     - +0.106, +0.075, +0.075
+     - as the rows above
+     - 0
+     - 1.3's final DEFs equal to 1.3's; ECO mutants 29 of 30 and 18 of 20;
+       20.671 mW; 120 logic cells added, 0 removed, 0 moved
