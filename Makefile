@@ -149,12 +149,14 @@ clean-synth:
 # Continuous integration
 # The checks that every landing runs, in the order that fails soonest. The engine's flow
 # stops at an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply, and its last netlist is proved equal to the RTL.
+# or an unconnected supply, and its last netlist is proved equal to the RTL. The ECO's early
+# run goes beside the top's, before the floorplan check builds the engine's slow view alone,
+# since an early run with some of the engine's views and not all of them cannot run.
 .PHONY: ci ci-model ci-latency ci-bench ci-flow ci-equiv ci-early ci-floorplan
 CI := $(BUILD)/ci
 CI_ENGINE_NETLIST := $(CI)/$(ENGINE)_stitched.v
 
-ci: ci-model ci-latency ci-bench ci-flow ci-equiv ci-early ci-floorplan ci-eco
+ci: ci-model ci-latency ci-bench ci-flow ci-equiv ci-early ci-eco ci-floorplan
 
 ci-model:
 	python3 model/test_model.py
