@@ -360,6 +360,12 @@ failed as it must. Flat timing of the ECO: setup +0.485 / +1.568 ns and
 hold +0.191 / +0.073 ns at slow / fast, no failing path between an engine and
 the spine. Chains 17 and 19 shifted with 927 and 915 flops.
 
+CI (``.ci/run`` on a clean clone with an empty HOME) failed once on 6c9b8f9:
+the ECO's early run came after the floorplan check, which builds the
+engine's LEF and slow view alone, and found the typical view missing. With
+the ECO's checks moved beside the top's early run (052672d) it passed,
+18:57 to 19:03, exit 0.
+
 Not run, or left open
 ---------------------
 
