@@ -22,6 +22,7 @@ COUNTER_NAMES = (
     "MARKER_MISMATCHES",
     "STALE_DESCRIPTORS",
     "DISCARDED_WORDS",
+    "CLIPPED_RECORDS",
 )
 
 
@@ -336,6 +337,8 @@ def run(stream_a, stream_b, descriptors, table, roads=ROADS_DEFAULT):
         release()
 
     counters["RECORDS"] = len(result.records)
+    counters["CLIPPED_RECORDS"] = sum(
+        1 for beat0, _ in result.records if (beat0 >> 12) & STATUS_CLIPPED)
     counters["DROPPED_HITS"] = writer.dropped_hits
     counters["MARKER_MISMATCHES"] = writer.marker_mismatches
     counters["DISCARDED_WORDS"] = writer.discarded_words

@@ -161,6 +161,7 @@ def test_event_rules():
     assert counters["PROTOCOL_ERRORS"] == 1
     assert counters["STALE_DESCRIPTORS"] == 1
     assert counters["RECORDS"] == 4
+    assert counters["CLIPPED_RECORDS"] == 1
 
 
 def test_unequal_markers():
@@ -213,6 +214,7 @@ def test_bank_overflow():
     statuses = [model.unpack_record(*record)["status"] for record in result.records]
     assert statuses == [model.STATUS_CLIPPED | model.STATUS_OVERFLOW, 0]
     assert result.counters["DROPPED_HITS"] == 3
+    assert result.counters["CLIPPED_RECORDS"] == 1
 
 
 def test_descriptor_after_last():

@@ -82,6 +82,7 @@
   // Core ports
   int          record_ready_percent;
   bit          record_stall;
+  int          record_beats_left;
   bit          core_reset_window;
   longint      core_release_cycle;
   bit          first_transfer_watch;
@@ -96,6 +97,7 @@
   bit          record_held;
   logic [63:0] record_held_data;
   int          records_since_reset;
+  int          clipped_since_reset;
   int          records_total;
   longint      first_record_cycle;
   longint      last_record_cycle;
@@ -242,6 +244,9 @@
     int match;
     records_since_reset++;
     records_total++;
+    if (record[64 + 12 + STATUS_CLIPPED]) begin
+      clipped_since_reset++;
+    end
     if (records_since_reset == 1) begin
       first_record_cycle = core_cycle;
     end
@@ -329,6 +334,10 @@
     record_held = rec_out_valid === 1'b1 && !rec_out_ready;
     record_held_data = rec_out_data;
     if (rec_out_valid === 1'b1 && rec_out_ready) begin
+      if (record_beats_left > 0) begin
+        record_beats_left--;
+        record_stall = record_beats_left == 0;
+      end
       if (!beat_phase) begin
         first_beat = rec_out_data;
         beat_phase = 1;
@@ -702,8 +711,8 @@
 
   // Counters against the model and the port counts since the last core reset
   task automatic check_counters();
-    logic [31:0] want [8];
-    string names [8];
+    logic [31:0] want [9];
+    string names [9];
     want[0] = traffic.model.events;
     want[1] = traffic.source_roi.accepted - roi_accepted_base;
     want[2] = records_since_reset;
@@ -712,10 +721,50 @@
     want[5] = traffic.model.marker_mismatches;
     want[6] = traffic.model.stale_descriptors;
     want[7] = traffic.model.discarded_words;
+    want[8] = clipped_since_reset;
     names = '{"EVENTS", "DESCRIPTORS", "RECORDS", "DROPPED_HITS", "PROTOCOL_ERRORS",
-              "MARKER_MISMATCHES", "STALE_DESCRIPTORS", "DISCARDED_WORDS"};
-    for (int i = 0; i < 8; i++) begin
+              "MARKER_MISMATCHES", "STALE_DESCRIPTORS", "DISCARDED_WORDS", "CLIPPED_RECORDS"};
+    for (int i = 0; i < 9; i++) begin
       expect_read(8'(REG_EVENTS + i), RESPONSE_DONE, want[i] & 32'hFFFF, names[i]);
+    end
+  endtask
+
+  // RECORDS and CLIPPED_RECORDS alone, for reads between the beats of a record
+  task automatic check_record_counters(string when);
+    expect_read(REG_RECORDS, RESPONSE_DONE, records_since_reset & 32'hFFFF, {"RECORDS ", when});
+    expect_read(REG_CLIPPED_RECORDS, RESPONSE_DONE, clipped_since_reset & 32'hFFFF,
+                {"CLIPPED_RECORDS ", when});
+  endtask
+
+  // Lets the given number of record beats through, then holds rec_out_ready
+  // low again. The hold is set on the sample before the edge that takes the
+  // last beat, so rec_out_ready is already low for the next edge.
+  task automatic pass_beats(int beats, int timeout_cycles);
+    int waited;
+    record_beats_left = beats;
+    record_stall = 0;
+    waited = 0;
+    while (record_beats_left > 0 && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (record_beats_left > 0) begin
+      fail($sformatf("%0d of %0d record beats not taken after %0d cycles", record_beats_left,
+                     beats, timeout_cycles));
+      record_beats_left = 0;
+      record_stall = 1;
+    end
+  endtask
+
+  task automatic wait_record_valid(int timeout_cycles);
+    int waited;
+    waited = 0;
+    while (rec_out_valid !== 1'b1 && waited < timeout_cycles) begin
+      core_wait(1);
+      waited++;
+    end
+    if (rec_out_valid !== 1'b1) begin
+      fail($sformatf("no record beat on rec_out after %0d cycles", timeout_cycles));
     end
   endtask
 
@@ -730,6 +779,7 @@
     beat_phase = 0;
     record_held = 0;
     records_since_reset = 0;
+    clipped_since_reset = 0;
     roi_accepted_base = traffic.source_roi.accepted;
 
     traffic.restart_model();
@@ -820,9 +870,11 @@
     ring_commands = 0;
     records_total = 0;
     records_since_reset = 0;
+    clipped_since_reset = 0;
     roi_accepted_base = 0;
     record_ready_percent = 100;
     record_stall = 0;
+    record_beats_left = 0;
     core_reset_window = 1;
     ring_reset_window = 1;
     first_transfer_watch = 0;

@@ -19,6 +19,7 @@ package roif_tb_pkg;
   localparam logic [7:0] REG_MARKER_MISMATCHES = 8'h15;
   localparam logic [7:0] REG_STALE_DESCRIPTORS = 8'h16;
   localparam logic [7:0] REG_DISCARDED_WORDS   = 8'h17;
+  localparam logic [7:0] REG_CLIPPED_RECORDS   = 8'h18;
 
   localparam logic [31:0] ID_VALUE = 32'h524F_4946;
 

@@ -21,7 +21,8 @@ module record_merger (
   output logic         rec_out_valid,
   input  logic         rec_out_ready,
   output logic [63:0]  rec_out_data,
-  output logic         record_done
+  output logic         record_done,
+  output logic         record_clipped
 );
 
   logic [4:0]   pending_q;
@@ -292,7 +293,8 @@ module record_merger (
     .rec_out_valid (rec_out_valid),
     .rec_out_ready (rec_out_ready),
     .rec_out_data  (rec_out_data),
-    .record_done   (record_done)
+    .record_done   (record_done),
+    .record_clipped (record_clipped)
   );
 
 endmodule

@@ -15,7 +15,8 @@ module record_output (
   output logic        rec_out_valid,
   input  logic        rec_out_ready,
   output logic [63:0] rec_out_data,
-  output logic        record_done
+  output logic        record_done,
+  output logic        record_clipped
 );
 
   logic [1:0]  held_q;
@@ -24,6 +25,9 @@ module record_output (
   logic        last_seen_q;
   logic        sent;
   logic        record_done_q;
+  logic        clip_seen_q;
+  logic        clipped_q;
+  logic        record_clipped_q;
 
   logic        spare_valid_q;
   logic [63:0] spare_data_q;
@@ -60,6 +64,26 @@ module record_output (
   assign sent = ready_q && valid_seen_q;
   assign output_room = (held_q != 2'd3);
   assign record_done = record_done_q;
+
+  // Clipped records (release 1.4)
+  // The clipped bit of the status (beat 0, bit 12) is seen one edge late as the
+  // transfer is, kept when beat 0 is sent, and counted with the record when its
+  // last beat is sent, on the same edge as record_done.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clip_seen_q <= 1'b0;
+      clipped_q <= 1'b0;
+      record_clipped_q <= 1'b0;
+    end else begin
+      clip_seen_q <= out_data_q[12];
+      if (sent && !last_seen_q) begin
+        clipped_q <= clip_seen_q;
+      end
+      record_clipped_q <= sent && last_seen_q && clipped_q;
+    end
+  end
+
+  assign record_clipped = record_clipped_q;
 
   // Spare register
   assign capture_take = capture_valid && !spare_valid_q;

@@ -24,6 +24,7 @@ module register_file (
   input  logic         events_inc,
   input  logic         descriptors_inc,
   input  logic         records_inc,
+  input  logic         clipped_records_inc,
   input  logic [1:0]   dropped_hits_inc,
   input  logic         protocol_errors_inc,
   input  logic         marker_mismatches_inc,
@@ -55,6 +56,7 @@ module register_file (
   localparam logic [7:0] ADDRESS_MARKER_MISMATCH = 8'h15;
   localparam logic [7:0] ADDRESS_STALE           = 8'h16;
   localparam logic [7:0] ADDRESS_DISCARDED_WORDS = 8'h17;
+  localparam logic [7:0] ADDRESS_CLIPPED_RECORDS = 8'h18;
   localparam logic [31:0] ID_VALUE               = 32'h524F4946;
 
   localparam logic [1:0] STATUS_DONE      = 2'd0;
@@ -101,6 +103,7 @@ module register_file (
   logic [15:0] marker_mismatches_count;
   logic [15:0] stale_descriptors_count;
   logic [15:0] discarded_words_count;
+  logic [15:0] clipped_records_count;
 
   // Command register
   assign command_ready = state == IDLE;
@@ -133,7 +136,8 @@ module register_file (
       ADDRESS_PROTOCOL_ERRORS,
       ADDRESS_MARKER_MISMATCH,
       ADDRESS_STALE,
-      ADDRESS_DISCARDED_WORDS: writable = 1'b0;
+      ADDRESS_DISCARDED_WORDS,
+      ADDRESS_CLIPPED_RECORDS: writable = 1'b0;
       ADDRESS_CONTROL,
       ADDRESS_TABLE_ADDRESS,
       ADDRESS_TABLE_DATA_LOW,
@@ -359,6 +363,14 @@ module register_file (
     .count     (discarded_words_count)
   );
 
+  event_counter u_clipped_records (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .test_mode (test_mode),
+    .step      (clipped_records_inc),
+    .count     (clipped_records_count)
+  );
+
   // Read back
   always_comb begin
     read_value = 32'd0;
@@ -382,6 +394,7 @@ module register_file (
       ADDRESS_MARKER_MISMATCH: read_value[15:0] = marker_mismatches_count;
       ADDRESS_STALE:           read_value[15:0] = stale_descriptors_count;
       ADDRESS_DISCARDED_WORDS: read_value[15:0] = discarded_words_count;
+      ADDRESS_CLIPPED_RECORDS: read_value[15:0] = clipped_records_count;
       default:                 read_value = 32'd0;
     endcase
   end

@@ -51,6 +51,7 @@ module roif_top (
   logic         events_inc;
   logic         descriptors_inc;
   logic         records_inc;
+  logic         clipped_records_inc;
   logic [1:0]   dropped_hits_inc;
   logic         protocol_errors_inc;
   logic         marker_mismatches_inc;
@@ -197,7 +198,8 @@ module roif_top (
     .rec_out_valid     (rec_out_valid),
     .rec_out_ready     (rec_out_ready),
     .rec_out_data      (rec_out_data),
-    .record_done       (records_inc)
+    .record_done       (records_inc),
+    .record_clipped    (clipped_records_inc)
   );
 
   ring_node u_ring (
@@ -218,6 +220,7 @@ module roif_top (
     .events_inc            (events_inc),
     .descriptors_inc       (descriptors_inc),
     .records_inc           (records_inc),
+    .clipped_records_inc   (clipped_records_inc),
     .dropped_hits_inc      (dropped_hits_inc),
     .protocol_errors_inc   (protocol_errors_inc),
     .marker_mismatches_inc (marker_mismatches_inc),
