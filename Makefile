@@ -17,6 +17,12 @@ ENGINE := road_engine
 TOP := roif_top
 BUILD := build
 
+# Speed grades
+# One set of layouts serves both grades: the flow builds and repairs at the 160 MHz grade's
+# core period, and each grade's sign-off configuration sets its own (core_period_ns).
+CORE_PERIOD_NS := 6.25
+export CORE_PERIOD_NS
+
 # Kit
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow

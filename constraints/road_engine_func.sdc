@@ -2,7 +2,17 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set period 7.30
+# The speed grade's core period: 7.30 ns at 137 MHz, 6.25 ns at 160 MHz. Each grade's
+# sign-off configuration sets core_period_ns; the flow, which builds at 6.25 ns, passes
+# CORE_PERIOD_NS in the environment.
+if {[info exists ::core_period_ns]} {
+  set core_period $::core_period_ns
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  error "no core period: set core_period_ns or CORE_PERIOD_NS"
+}
+set period $core_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 0.22 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]

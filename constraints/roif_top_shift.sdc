@@ -63,10 +63,20 @@ set_input_delay {*}$ring -max $budget -add_delay [get_ports {scan_en test_mode}]
 set_input_delay {*}$ring -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 
 # Ring crossing
+# The speed grade's core period: 7.30 ns at 137 MHz, 6.25 ns at 160 MHz. Each grade's
+# sign-off configuration sets core_period_ns; the flow, which builds at 6.25 ns, passes
+# CORE_PERIOD_NS in the environment.
+if {[info exists ::core_period_ns]} {
+  set core_period $::core_period_ns
+} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
+  set core_period $::env(CORE_PERIOD_NS)
+} else {
+  error "no core period: set core_period_ns or CORE_PERIOD_NS"
+}
 # The tester's clocks are taken as unrelated as the functional ones, and the paths between
 # them are the same synchronizer inputs and FIFO words. They keep the functional bound of one
 # core period, without the clock trees, in place of their setup check, and have no hold check.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 7.30
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 7.30
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $core_period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $core_period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
