@@ -130,9 +130,11 @@ module engine_lookup #(
   assign in_window = entry_valid && window_z >= {1'b0, z_low} && window_z <= {1'b0, z_high};
 
   // Road range
+  // The window test goes into the layer bits alone, so that the mask does not wait for the z
+  // comparison and its fanout to every road. A hit outside the window bins no layer bit.
   always_comb begin
     for (int r = 0; r < ROADS; r++) begin
-      road_mask[r] = in_window && r[6:0] >= first_road && r[6:0] <= last_road;
+      road_mask[r] = r[6:0] >= first_road && r[6:0] <= last_road;
     end
   end
 
@@ -175,7 +177,7 @@ module engine_lookup #(
     end else begin
       for (int b = 0; b < 2; b++) begin
         bin_enable[b] <= window_valid && window_buffer == b[0];
-        bin_layers[b] <= (window_valid && window_buffer == b[0]) ? layer_select : 8'd0;
+        bin_layers[b] <= (window_valid && in_window && window_buffer == b[0]) ? layer_select : 8'd0;
         bin_done[b]   <= window_valid && window_last && window_buffer == b[0];
       end
     end
