@@ -16,22 +16,14 @@ module engine_histogram #(
   input  logic [1:0]        bin_enable,
   input  logic [1:0][7:0]   bin_layers,
 
-  input  logic              read_active,
-  input  logic              read_buffer,
-  input  logic [GROUPS-1:0] read_group,
+  input  logic [1:0][GROUPS-1:0] read_select,
   output logic [3:0][7:0]   read_masks
 );
 
   logic [1:0][ROADS-1:0][7:0]  bits;
   logic [1:0][GROUPS-1:0]      select;
 
-  always_comb begin
-    for (int b = 0; b < 2; b++) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        select[b][g] = read_active && read_buffer == b[0] && read_group[g];
-      end
-    end
-  end
+  assign select = read_select;
 
   // Buffers
   for (genvar b = 0; b < 2; b++) begin : g_buffer
@@ -41,7 +33,7 @@ module engine_histogram #(
 
     clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (bin_enable[b] || (read_active && read_buffer == b[0]) || gates_open),
+      .enable      (bin_enable[b] || (|read_select[b]) || gates_open),
       .test_enable (test_mode),
       .gated_clk   (buffer_clk)
     );
@@ -63,7 +55,7 @@ module engine_histogram #(
     assign bits[b] = stored;
 
     // A buffer is never binned while it is being scored
-    assert property (@(posedge clk) disable iff (!rst_n) !(bin_enable[b] && read_active && read_buffer == b[0]));
+    assert property (@(posedge clk) disable iff (!rst_n) !(bin_enable[b] && (|read_select[b])));
   end
 
   // Group read

@@ -99,6 +99,7 @@ module road_engine #(
   logic                score_buffer;
   logic                score_near_end;
   logic [GROUPS-1:0]   read_group;
+  logic [1:0][GROUPS-1:0] read_select;
   logic [3:0][7:0]     read_masks;
 
   logic                candidate_valid;
@@ -302,9 +303,7 @@ module road_engine #(
     .bin_mask    (bin_mask),
     .bin_enable  (bin_enable),
     .bin_layers  (bin_layers),
-    .read_active (score_active),
-    .read_buffer (score_buffer),
-    .read_group  (read_group),
+    .read_select (read_select),
     .read_masks  (read_masks)
   );
 
@@ -323,6 +322,7 @@ module road_engine #(
     .score_buffer     (score_buffer),
     .score_near_end   (score_near_end),
     .read_group       (read_group),
+    .read_select      (read_select),
     .read_masks       (read_masks),
     .candidate_valid  (candidate_valid),
     .candidate_first  (candidate_first),
