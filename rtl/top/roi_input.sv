@@ -37,11 +37,13 @@ module roi_input (
   logic [2:0]  count_q;
 
   // Port registers
-  // The sources may change roi_in_data while valid is low. We load the data
-  // register only on a transfer, and hold its input at 0 otherwise, because
-  // the skid entries read it only after a transfer and every toggle on a
-  // flop's data pin costs power even with its clock stopped.
-  assign in_data_load = ready_q && roi_in_valid;
+  // The sources may change roi_in_data while valid is low. We hold the data
+  // register's input at 0 then, because the skid entries read it only after a
+  // transfer and every toggle on a flop's data pin costs power. Its clock runs
+  // while ready is high, and not on roi_in_valid, since the gate's enable
+  // would have to arrive ahead of the gate's early clock, inside the 1.5 ns
+  // that the port leaves at 160 MHz.
+  assign in_data_load = ready_q;
 
   clock_gate u_in_data_gate (
     .clk         (clk),
