@@ -155,14 +155,12 @@ clean-synth:
 # Continuous integration
 # The checks that every landing runs, in the order that fails soonest. The engine's flow
 # stops at an unconstrained endpoint, a constraint that matches nothing, an illegal macro
-# or an unconnected supply, and its last netlist is proved equal to the RTL. The ECO's early
-# run goes beside the top's, before the floorplan check builds the engine's slow view alone,
-# since an early run with some of the engine's views and not all of them cannot run.
-.PHONY: ci ci-model ci-latency ci-bench ci-flow ci-equiv ci-early ci-floorplan
+# or an unconnected supply, and its last netlist is proved equal to the RTL.
+.PHONY: ci ci-model ci-latency ci-bench ci-wrong-counters ci-flow ci-equiv ci-early ci-floorplan
 CI := $(BUILD)/ci
 CI_ENGINE_NETLIST := $(CI)/$(ENGINE)_stitched.v
 
-ci: ci-model ci-latency ci-bench ci-flow ci-equiv ci-early ci-eco ci-floorplan
+ci: ci-model ci-latency ci-bench ci-wrong-counters ci-flow ci-equiv ci-early ci-floorplan
 
 ci-model:
 	python3 model/test_model.py
@@ -179,6 +177,10 @@ traffic:
 ci-bench:
 	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(TOP)
+
+# The CLIPPED_RECORDS checks of the top's bench, on the sources and on four wrong counters
+ci-wrong-counters:
+	bash tests/eco/run_wrong_counters.sh
 
 ci-flow: $(BUILD)/$(ENGINE)/layout/5_scan_stitch.odb
 

@@ -6,21 +6,21 @@ Release 1.4 adds the read-only counter ``CLIPPED_RECORDS`` at ring address
 whose clipped status bit (bit 12 of beat 0) is set. Like ``RECORDS``, it counts
 a record once, when beat 1 is taken, however long ``rec_out_ready`` holds
 either beat back. It is 16 bits wide, cleared by the core reset and kept
-through a ring reset. Release 1.3 stays in ``rtl/``, ``model/`` and ``tb/``,
-and the change is kept as patches in ``eco/``, applied in the order
-``rtl.patch``, ``model.patch``, ``tb.patch``.
+through a ring reset. Release 1.4 made it as an ECO on the routed top of
+release 1.3. The RTL, the reference model and the top's bench now hold it in
+``rtl/``, ``model/`` and ``tb/``, so every layout of the top builds it.
 
-Bench and model changes
------------------------
+Bench and model
+---------------
 
 The bench counts the records it receives with the clipped bit set, beside its
 ``RECORDS`` count, and clears that count at every core reset. The counter task
-``check_counters`` now reads the nine counters ``0x10`` to ``0x18``, so every
-run compares ``CLIPPED_RECORDS`` at the points where it already compared the
-other counters, and the ``ring`` run reads all nine after each reset. The
-``ring`` run's unknown-address read moves from ``0x18`` to ``0x19``. No run was
-added. The reference model has ``CLIPPED_RECORDS`` among its counters, and
-``test_event_rules`` and ``test_bank_overflow`` assert it.
+``check_counters`` reads the nine counters ``0x10`` to ``0x18``, so every run
+compares ``CLIPPED_RECORDS`` at the points where it compares the other
+counters, and the ``ring`` run reads all nine after each reset. The ``ring``
+run reads the unknown address ``0x19``, which was ``0x18`` up to release 1.3.
+The counter added no run. The reference model has ``CLIPPED_RECORDS`` among
+its counters, and ``test_event_rules`` and ``test_bank_overflow`` assert it.
 
 The new checks sit at the end of three existing runs:
 
@@ -85,38 +85,71 @@ Running
 
 .. code-block:: sh
 
+   make ci-wrong-counters
    bash tests/eco/run_wrong_counters.sh
 
-The script makes a copy of ``rtl/``, ``model/`` and ``tb/`` under
-``build/eco-bench/correct`` and applies the three patches. It then makes one
-more copy for each of the four wrong counters in ``tests/cases/eco/``, with that patch
-applied after the three. The file list is that of ``designs/roif_top.json``,
-with every ``rtl/`` and ``tb/`` file taken from the copy. The runs ``stall``,
-``core_reset``, ``ring_reset`` and ``ring`` use the plusargs that the design
-file gives them, four simulations at a time. The simulator command is
-``$(SIM)`` of ``tools/tools.mk`` (tools/README.rst), and the environment
-variable ``SIM`` overrides it. ``RUN_SECONDS`` sets the time-out of one run
-(120 s by default). The model's self-test and case check also run on the
-correct copy. The table is printed and written to
-``build/eco-bench/results.txt``.
+The script copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/wrong-counters/correct``, and once more for each of the four wrong
+counters in ``tests/cases/eco/``, with that counter's patch applied to the
+copy. It copies the checkout as it stands, uncommitted edits included. A patch must apply exactly (``--fuzz=0``), so that a wrong counter never
+lands beside the line it was written for. The file list is that of
+``designs/roif_top.json``, with every ``rtl/`` and ``tb/`` file taken from the
+copy. The runs ``stall``, ``core_reset``, ``ring_reset`` and ``ring`` use the
+plusargs that the design file gives them, four simulations at a time. The
+simulator command is ``$(SIM)`` of ``tools/tools.mk`` (Tools), and the
+environment variable ``SIM`` overrides it. ``RUN_SECONDS`` sets the time-out
+of one run (120 s by default). The model's self-test and case check also run
+on the correct copy. The table is printed and written to
+``build/wrong-counters/results.txt``. CI runs it as ``make ci-wrong-counters``,
+right after the bench checks of sign-off.
 
 A run passes only if it exits 0 and ends with ``BENCH PASS``. It fails when the
-log holds a ``BENCH FAIL`` line, and any other ending is an error. The script
-exits 1 when the correct copy fails a run or the model check, or when a wrong
-counter passes every run. It exits 2 when something could not be run (a
-missing tool or file, a patch that does not apply, a crash, a time-out or a
-log without a verdict). Both exits were seen on test inputs: a bench patch
-without the new checks (the correct copy fails ``ring`` at
-``read of address 18``), a wrong counter with no change (it passes every run),
-a model that also counts stale records (``test_event_rules`` fails), a missing
-simulator, a simulator that exits 1 with no output, and a 0.3 s time-out.
+log holds a ``BENCH FAIL`` line, and any other ending is an error. Each wrong
+counter must fail the run that is meant to catch it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 48 20
+
+   * - Wrong counter
+     - Change
+     - Must fail
+   * - ``wrong_counter_beat0``
+     - Counts a clipped record when its beat 0 is taken
+     - ``stall``
+   * - ``wrong_counter_stall_cycles``
+     - Also counts every cycle in which a beat of a clipped record waits at
+       ``rec_out``
+     - ``stall``
+   * - ``wrong_counter_ring_reset``
+     - Cleared by the ring reset as well as the core reset
+     - ``ring_reset``
+   * - ``wrong_counter_core_reset``
+     - Cleared only while the ring reset pin is low as well
+     - ``core_reset``
+
+The script exits 1 when the correct copy fails a run or the model check, or
+when a wrong counter passes the run that must catch it. It exits 2 when
+something could not be run (a missing tool, file or patch, a patch that does
+not apply, a crash, a time-out or a log without a verdict).
+
+Both exits were seen on the merged sources, each from a temporary copy of the
+tree: a missing ``wrong_counter_ring_reset.patch`` (exit 2 before any run), the
+beat 0 patch with one context line changed (``Hunk #1 FAILED at 79``, exit 2),
+a simulator command that does not exist (exit 2), and ``ring`` named as the
+run that must catch the beat 0 counter (exit 1). The runner of release 1.4,
+which applied the ECO's patches first, was also seen to fail on a bench
+without the new checks, on a wrong counter with no change, on a model that
+counts stale records, on a simulator that exits 1 with no output and on a
+0.3 s time-out.
 
 Results
 -------
 
-Run on 2026-12-22 at 16:31 UTC with
-``bash tests/eco/run_wrong_counters.sh``. It took 6 s on four processes, and
-each run took about a second. The model check passed on the correct copy.
+Run on 2026-12-22 at 21:08 UTC with ``make ci-wrong-counters``, on an export
+of commit 1e6cc24 with this runner and its cases in place. It took 6 s on four
+processes, and each run took two seconds or less. The model check passed on
+the correct copy.
 
 .. list-table::
    :header-rows: 1
@@ -185,8 +218,10 @@ each run took about a second. The model check passed on the correct copy.
      - ``cycle 17365: CLIPPED_RECORDS after reset 3: ring answered status 00
        data 00000003, wanted 00 00000000``
 
-The logs of that run show which reads catch each wrong counter. The twelve
-runs of the design file were also run once on each wrong counter.
+The first errors are those of release 1.4's run on the patched sources,
+cycle for cycle. The twelve runs of the design file were also run once on the
+same copies, with seed 1, outside the script. The correct copy passed all
+twelve.
 
 * The counter that counts at beat 0 is caught only in ``stall``, by the two
   reads while beat 1 is held back. Both read 2 where 1 was wanted.
@@ -201,10 +236,10 @@ runs of the design file were also run once on each wrong counter.
   the ``check_counters`` after the two ring resets in traffic (2 for 5), by
   the read after the ring reset alone (0 for 2) and by the last
   ``check_counters``.
-
 * The counter that the core reset alone leaves alone (it is cleared only while
   ``ring_rst_n`` is low as well) is caught only in ``core_reset``, by the read
-  after the third core reset (3 for 0).
+  after the third core reset (3 for 0) and by the ``check_counters`` after
+  it.
 
 Of the twelve runs, only ``stall`` catches the first, only ``ring_reset`` the
 third and only ``core_reset`` the fourth.

@@ -1,14 +1,21 @@
 #!/bin/bash
-# CLIPPED_RECORDS checks of the top's bench on the patched sources and on each wrong counter
+# CLIPPED_RECORDS checks of the top's bench on the sources and on each wrong counter
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
-work=build/eco-bench
+work=build/wrong-counters
 design=designs/roif_top.json
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-patches=(eco/rtl.patch eco/model.patch eco/tb.patch)
-variants=(wrong_counter_beat0 wrong_counter_stall_cycles wrong_counter_ring_reset wrong_counter_core_reset)
 runs=(stall core_reset ring_reset ring)
+
+# Each wrong counter and the run that must catch it
+variants=(wrong_counter_beat0 wrong_counter_stall_cycles wrong_counter_ring_reset wrong_counter_core_reset)
+declare -A catching_run=(
+  [wrong_counter_beat0]=stall
+  [wrong_counter_stall_cycles]=stall
+  [wrong_counter_ring_reset]=ring_reset
+  [wrong_counter_core_reset]=core_reset
+)
 run_seconds=${RUN_SECONDS:-120}
 parallel=4
 
@@ -18,7 +25,7 @@ if [ -z "$sim" ] || ! command -v "${sim%% *}" > /dev/null; then
   echo "run_wrong_counters: no simulator command ('$sim')"
   exit 2
 fi
-for file in "${patches[@]}" "$design" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
+for file in "$design" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   if [ ! -f "$file" ]; then
     echo "run_wrong_counters: $file is missing"
     exit 2
@@ -48,7 +55,7 @@ PY
   fi
 done
 
-# A copy of rtl, model and tb with the ECO's patches and an optional wrong counter,
+# A copy of rtl, model and tb with an optional wrong counter,
 # and the file list of the design and bench with every rtl and tb file taken from it
 make_copy() {
   local folder=$1
@@ -56,12 +63,10 @@ make_copy() {
   rm -rf "$folder"
   mkdir -p "$folder/src"
   cp -rL rtl model tb "$folder/src/" || return 1
-  for patch_file in "${patches[@]}" $extra; do
-    if ! patch -p1 -d "$folder/src" < "$patch_file" >> "$folder/patch.log" 2>&1; then
-      echo "$patch_file does not apply (see $folder/patch.log)"
-      return 1
-    fi
-  done
+  if [ -n "$extra" ] && ! patch -p1 --forward --fuzz=0 -d "$folder/src" < "$extra" > "$folder/patch.log" 2>&1; then
+    echo "$extra does not apply (see $folder/patch.log)"
+    return 1
+  fi
   {
     echo "+define+FUNCTIONAL"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
@@ -141,7 +146,7 @@ for variant in "${variants[@]}"; do
   fi
 done
 
-# Reference model on the patched copy
+# Reference model on the correct copy
 model_result=ERROR
 model_detail="model not run"
 if [ -d "$work/correct/src/model" ]; then
@@ -176,36 +181,32 @@ wait
 [ "$model_result" = PASS ] || status=$((status > 1 ? status : 1))
 
 for copy in correct "${variants[@]}"; do
-  failed=0
   if [[ " ${copies[*]} " != *" $copy "* ]]; then
     printf '%-28s %-11s %-6s %4s  %s\n' "$copy" - ERROR - "copy not made" | tee -a "$results"
     status=2
     continue
   fi
-  unjudged=0
+  caught=no
   for run in "${runs[@]}"; do
     verdict "$work/$copy" "$run"
     printf '%-28s %-11s %-6s %4s  %s\n' "$copy" "$run" "$result" "$seconds" "$detail" \
       | tee -a "$results"
-    case $result in
-      ERROR)
-        status=2
-        unjudged=$((unjudged + 1))
-        ;;
-      FAIL) failed=$((failed + 1)) ;;
-    esac
+    [ "$result" = ERROR ] && status=2
     if [ "$copy" = correct ] && [ "$result" != PASS ]; then
       status=$((status > 1 ? status : 1))
     fi
+    if [ "$copy" != correct ] && [ "$run" = "${catching_run[$copy]}" ]; then
+      caught=$result
+    fi
   done
-  if [ "$copy" != correct ] && [ "$failed" -eq 0 ] && [ "$unjudged" -eq 0 ]; then
-    echo "run_wrong_counters: $copy passes every run" | tee -a "$results"
+  if [ "$copy" != correct ] && [ "$caught" = PASS ]; then
+    echo "run_wrong_counters: $copy passes ${catching_run[$copy]}, which must catch it" | tee -a "$results"
     status=$((status > 1 ? status : 1))
   fi
 done
 
 if [ "$status" -eq 0 ]; then
-  echo "run_wrong_counters: correct copy passes, every wrong counter fails" | tee -a "$results"
+  echo "run_wrong_counters: correct copy passes, every wrong counter fails its run" | tee -a "$results"
 else
   echo "run_wrong_counters: FAILED (exit $status), logs in $work" | tee -a "$results"
 fi

@@ -1,5 +1,5 @@
 Wrong CLIPPED_RECORDS counter for the bench's new checks: it counts a clipped record when its beat 0 is taken.
-Applied with patch -p1 after eco/rtl.patch; the patched bench must fail on it.
+Applied with patch -p1 to a copy of the sources, and the top's bench must fail on it.
 
 diff -ruN a/rtl/top/record_output.sv b/rtl/top/record_output.sv
 --- a/rtl/top/record_output.sv

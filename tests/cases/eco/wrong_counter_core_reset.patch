@@ -1,5 +1,5 @@
 Wrong CLIPPED_RECORDS counter for the bench's new checks: it is cleared only while the ring reset pin is low as well, so a core reset alone keeps its count.
-Applied with patch -p1 after eco/rtl.patch; the patched bench must fail on it.
+Applied with patch -p1 to a copy of the sources, and the top's bench must fail on it.
 
 --- a/rtl/top/register_file.sv
 +++ b/rtl/top/register_file.sv

@@ -1,5 +1,5 @@
 Wrong CLIPPED_RECORDS counter for the bench's new checks: it is cleared by the ring reset as well as the core reset.
-Applied with patch -p1 after eco/rtl.patch; the patched bench must fail on it.
+Applied with patch -p1 to a copy of the sources, and the top's bench must fail on it.
 
 diff -ruN a/rtl/top/register_file.sv b/rtl/top/register_file.sv
 --- a/rtl/top/register_file.sv
