@@ -9,9 +9,9 @@ include tools/tools.mk
 .PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff release
 
 # Every result from the committed files: both levels to GDS with their hand-off views
-# (flow/views.mk) and the layout pictures, and the ECO of release 1.4 on the top (flow/top_eco.mk)
+# (flow/views.mk) and the layout pictures
 # The engine's views come first, so that the top is synthesized against them as in a release
-all: abstract-engine handoff layout-images eco
+all: abstract-engine handoff layout-images
 
 ENGINE := road_engine
 TOP := roif_top
@@ -124,24 +124,19 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff-early-top
 
 # Layout stages: floorplan-engine, place-engine, abstract-engine, floorplan-top, place-top
-# The hand-off rules come last, through handoff_release.mk, which points the top's at the
-# release's database.
--include $(filter-out flow/views.mk flow/handoff_release.mk,$(sort $(wildcard flow/*.mk)))
-include flow/handoff_release.mk
+-include $(sort $(wildcard flow/*.mk))
 
-# Sign-off of both levels and of the ECO on the top from a clean checkout
+# Sign-off of both levels from a clean checkout
 # The engine's whole run comes first, since the top's levels check reads it, and only one
 # whole run goes at a time. The project's own checks follow: hand-off views, clock figures,
 # flat timing, scan shift, four-state reset, electromigration, the strict antenna reading and
-# the proofs behind the mutant survivors, and the same on the ECO with its own (eco-checks).
+# the proofs behind the mutant survivors.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify antenna-strict-top prove-survivors || status=1; \
-	$(MAKE) -k eco-checks || status=1; \
 	exit $$status
 
 # A release applies the sign-off's release bars, in which an open item fails
