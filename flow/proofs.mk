@@ -12,7 +12,7 @@ PROOF_ROADS ?= 96 48
 PROOF_TIMEOUT ?= 1800
 SURVIVORS := best_four_sorted_valid scorer_candidate_valid lookup_read_issued scorer_read_first \
              lookup_mask_gates_open arbiter_wrap_index engine_roi_seq fetch_bank_issue \
-             judge_verdict_newer_reset
+             judge_verdict_newer_reset lookup_bin_gates_open
 
 prove_survivors = python3 scripts/proofs/prove_survivors.py --work $(PROOFS) --jobs $(THREADS) \
   --roads $(PROOF_ROADS) --timeout $(PROOF_TIMEOUT)
