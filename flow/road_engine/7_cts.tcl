@@ -37,6 +37,30 @@ foreach net_name $bare_nets {
   }
 }
 
+# Pattern table clock
+# The table's read takes 5.4 ns at slow, and it lands in the entry register straight from the
+# macro. The table's address and write data have several ns to spare, so the table takes its
+# clock from the root buffer's net, ahead of the registers' leaves, and its leaf buffer goes.
+set root_input [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+if {[llength $root_input] != 1} {
+  utl::error FLW 51 "clk drives [llength $root_input] pins, not one root buffer"
+}
+set block [ord::get_db_block]
+set root_net [$block findNet [get_full_name [get_nets -of_objects \
+  [get_pins -of_objects [get_cells -of_objects $root_input] -filter "direction == output"]]]]
+foreach table [get_cells -filter "ref_name == $table_master" *] {
+  set clock_term [[$block findInst [get_full_name $table]] findITerm A_CLK]
+  set leaf_net [$clock_term getNet]
+  $clock_term disconnect
+  $clock_term connect $root_net
+  if {[llength [$leaf_net getITerms]] == 1} {
+    set leaf [[lindex [$leaf_net getITerms] 0] getInst]
+    utl::info FLW 52 "[get_full_name $table] clocked from [$root_net getName]; [$leaf getName] removed"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+  }
+}
+
 # Repair behind the tree
 # Port budgets count from the mean arrival at the registers, which the constraints can only
 # find once the tree stands, so they are read again. The shift mode's inputs have no least

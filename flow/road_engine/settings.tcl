@@ -57,13 +57,22 @@ set cts_buffer sg13g2_buf_4
 set clock_layers Metal4-Metal5
 set repair_corners {slow fast}
 set shift_corners {fast}
-set setup_margin 0.05
+# At 6.25 ns the extracted routes read setup about 0.2 ns below global route, and the engine
+# has no repair after detailed routing, so repair keeps 0.25 ns in hand.
+set setup_margin 0.25
 set hold_margin 0.10
 
 # Global route
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+
+# Detailed route
+# The repair extracts the routes for itself at nominal capacitance and read setup 0.41 ns
+# better than the final report at 6.25 ns. It aims at the 0.15 ns held at sign-off plus that
+# gap, and keeps 12% of the load and slew limits in hand.
+set route_setup_margin 0.60
+set route_limit_margin 12
 
 # Fill
 # Plain fill only, because the decap cells break the Metal1 spacing rule (M1.b).
