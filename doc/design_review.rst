@@ -287,8 +287,9 @@ before the work started. Each fault was corrected in the plan.
      - Only ``cells_moved`` at most 0 is a sign-off goal. Logic cells added
        and removed are counted apart from fill by the project's own script,
        against 300 and 100.
-     - Frozen check and goals of ``signoff/roif_top_eco.toml``;
-       ``make eco-cells`` (its failing cases in ``make test-eco-cells``)
+     - At release 1.4's commit 21ab5ef: frozen check and goals of
+       ``signoff/roif_top_eco.toml``, and ``make eco-cells`` (its failing
+       cases in ``make test-eco-cells``)
    * - E2
      - TopMetal1 carries the top's signals and the H-tree's upper trunk in
        the vertical arm beside the register file. The count pulse runs about
@@ -297,8 +298,8 @@ before the work started. Each fault was corrected in the plan.
      - serious
      - Only TopMetal2, the power grid, and its via are held. The trunk is
        judged by the held tap spread, insertion delay and skew.
-     - Frozen check (layers); ``make clock-metrics-eco`` and
-       ``make clock-sinks-eco``
+     - At release 1.4's commit 21ab5ef: frozen check (layers),
+       ``make clock-metrics-eco`` and ``make clock-sinks-eco``
    * - E3
      - Chain 20 is the ring clock's. A core flop stitched into it makes a
        shift hop from ``ring_clk`` to ``clk`` that misses hold by about
@@ -306,8 +307,9 @@ before the work started. Each fault was corrected in the plan.
        the clocks and by a zero-delay shift simulation.
      - serious
      - New flops go only into the core clock's chains 16 to 19.
-     - ``eco_scan_chains`` in the ECO's settings and the patch stage's chain
-       report; ``make scan-shift-eco`` on the ECO's final netlist
+     - At release 1.4's commit 21ab5ef: ``eco_scan_chains`` in the ECO's
+       settings, the patch stage's chain report, and ``make scan-shift-eco``
+       on the ECO's final netlist
    * - E4
      - With only beat 0 stalled, a count at beat 0 and one at beat 1 differ
        by one or two core cycles, while a ring read takes about 175, so the
@@ -318,14 +320,17 @@ before the work started. Each fault was corrected in the plan.
        holds ``rec_out_ready`` low after beat 0 of a clipped record for
        longer than a whole ring read and reads the counter during and after
        the hold.
-     - ``make test-eco-bench``: the counter at beat 0 fails ``stall``
+     - The wrong-counter runner in CI (``make ci-wrong-counters``): the
+       counter at beat 0 must fail ``stall``. At release 1.4's commit 21ab5ef
+       its form with the ECO's patches ran as ``make test-eco-bench``
    * - E5
      - The top's bench has twelve runs, sign-off's limit, so a new run for
        the counter makes thirteen and the design check fails in CI.
      - serious
      - The new reads go into the ``stall``, core reset and ring reset runs.
-     - Design and bench checks of ``signoff/roif_top_eco.toml`` in
-       ``make ci-eco``
+     - At release 1.4's commit 21ab5ef: design and bench checks of
+       ``signoff/roif_top_eco.toml`` in ``make ci-eco``. The top's design
+       file still lists twelve runs
    * - E6
      - An unknown address is answered with bad command, not with data 0, so
        a text saying that release 1.3 reads 0 at ``0x18`` is wrong.

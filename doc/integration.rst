@@ -23,15 +23,20 @@ Release 1.4
 
 Release 1.4 adds one register, ``CLIPPED_RECORDS`` at ``0x18`` of the
 register ring (Leafhopper-ROIF interface, Registers), made as ECO 1 on the
-routed top of release 1.3 (eco/README.rst). Release 1.3 answers a read of
-``0x18`` with bad command. The ECO added cells in free sites of the spine and
-moved no cell of release 1.3, so the outline, pins, pin order, supply grid on
-TopMetal2 and engine placements are those of release 1.3, which sign-off's
-frozen check confirms. The top's views below (``build/handoff/roif_top/``)
-come from the ECO's final database (``build/roif_top_eco/layout/12_fill``)
-and its merged GDS. The engine's views are release 1.3's, since the ECO
-leaves the engine as it was. Release 1.3's own top views can still be written
-with ``make handoff HANDOFF_RELEASE=1.3 HANDOFF=build/handoff-1.3``.
+routed top of release 1.3. Release 1.3 answers a read of ``0x18`` with bad
+command. The ECO added cells in free sites of the spine and moved no cell of
+release 1.3, so the outline, pins, pin order, supply grid on TopMetal2 and
+engine placements are those of release 1.3, which sign-off's frozen check
+confirms. Release 1.4's top views came from the ECO's final database and its
+merged GDS, and its engine views are release 1.3's, since the ECO left the
+engine as it was. The ECO's stages, patches and configuration are kept at
+release 1.4's commit 21ab5ef, and its views and those of release 1.3 are
+rebuilt from there.
+
+Later commits hold the counter in the RTL itself, so ``make handoff`` writes
+the top's views from the top's own final database
+(``build/roif_top/layout/12_fill``), a full layout of the merged RTL and not
+the ECO's. Its figures can differ from those below, which are the releases'.
 
 Views
 -----
@@ -392,8 +397,8 @@ bars, and the project's checks passed on the ECO's top (ECO 1 and release
      - The technology LEF's rules on the routed top, no net over its
        ratio. The kit's deck on the merged GDS, read so that a diode protects
        only the part of a net that reaches it on the layer being judged
-       (``make antenna-strict-top``, and ``make antenna-strict-eco`` on the
-       ECO's): no marker, engines included.
+       (``make antenna-strict-top``, and the same reading of the ECO's top at
+       21ab5ef): no marker, engines included.
    * - Static IR drop
      - As given under Supply.
    * - Electromigration
