@@ -20,6 +20,7 @@ module roi_input (
   localparam logic [7:0] CAPACITY = 8'd68;
 
   logic        ready_q;
+  logic        port_ready_q;
   logic        in_valid_q;
   logic        in_ready_seen_q;
   logic [47:0] in_data_q;
@@ -37,12 +38,11 @@ module roi_input (
   logic [2:0]  count_q;
 
   // Port registers
-  // The sources may change roi_in_data while valid is low. We hold the data
-  // register's input at 0 then, because the skid entries read it only after a
-  // transfer and every toggle on a flop's data pin costs power. Its clock runs
-  // while ready is high, and not on roi_in_valid, since the gate's enable
-  // would have to arrive ahead of the gate's early clock, inside the 1.5 ns
-  // that the port leaves at 160 MHz.
+  // The port leaves 1.5 ns inside the block at 160 MHz, so each input goes
+  // straight into its register. The data register is loaded in every cycle
+  // with ready high, whatever roi_in_valid says, and the skid entries take it
+  // only after a transfer. Neither a clock-gate enable nor a mask on
+  // roi_in_valid fits in front of it.
   assign in_data_load = ready_q;
 
   clock_gate u_in_data_gate (
@@ -53,7 +53,7 @@ module roi_input (
   );
 
   always_ff @(posedge in_data_clk) begin
-    in_data_q <= roi_in_data & {48{roi_in_valid}};
+    in_data_q <= roi_in_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -67,19 +67,23 @@ module roi_input (
   end
 
   assign accepted = in_valid_q & in_ready_seen_q;
-  assign roi_in_ready = ready_q;
+  assign roi_in_ready = port_ready_q;
 
   // Occupancy and ready
+  // port_ready_q is a copy of ready_q that drives the pin alone, away from
+  // ready_q's loads inside the block.
   assign held_ahead = {1'b0, held_q} + {7'd0, accepted} + {7'd0, ready_q};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_q <= 7'd0;
       ready_q <= 1'b0;
+      port_ready_q <= 1'b0;
       descriptors_inc <= 1'b0;
     end else begin
       held_q <= held_q + {6'd0, accepted} - {6'd0, head_pop};
       ready_q <= (held_ahead < CAPACITY);
+      port_ready_q <= (held_ahead < CAPACITY);
       descriptors_inc <= accepted;
     end
   end
