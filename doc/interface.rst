@@ -28,7 +28,8 @@ Top-level ports
      - in
      - 1
      -
-     - Core clock, 7.30 ns in functional mode, 40 ns in scan shift
+     - Core clock, 7.30 ns in functional mode at 137 MHz and 6.25 ns at
+       160 MHz, 40 ns in scan shift
    * - ``rst_n``
      - in
      - 1
@@ -776,8 +777,10 @@ constraints of the layout it receives.
      - 20 ns
      - ``ring_clk``
 
-Every port is registered within the filler next to its pin, and no path runs
-from an input port to an output port.
+The budgets are the same at both speed grades (Leafhopper-ROIF
+specification, Speed grades), so at 160 MHz the block keeps 1.05 ns less
+behind each core port than at 137 MHz. Every port is registered within the filler next to
+its pin, and no path runs from an input port to an output port.
 
 Throughput
 ----------
@@ -960,8 +963,10 @@ its slot, so that this test can never pass while an RoI is on its way. A
 Engine port budgets
 ~~~~~~~~~~~~~~~~~~~
 
-One budget set holds for all four placements. Budgets count from the mean
-arrival of ``clk`` at the engine's registers.
+One budget set holds for all four placements and at both speed grades.
+Budgets count from the mean arrival of ``clk`` at the engine's registers. A
+percentage is of the period of ``clk`` in the mode, which in functional mode
+is the grade's.
 
 .. list-table::
    :header-rows: 1

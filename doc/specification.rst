@@ -2,11 +2,11 @@ Leafhopper-ROIF specification
 =============================
 
 Leafhopper-ROIF is the region-of-interest road filler of the Level-2 trigger
-preprocessor, built in IHP SG13G2 at 137 MHz. For every Level-1 region of
-interest (RoI) it reads the RoI's tracker hits out of banked hit buffers, bins
-each hit into a road histogram (one bit per road and detector layer), and
-appends the four best roads, with their layer masks and scores, to the RoI
-record. The preprocessor die carries two fillers, one per detector half, and
+preprocessor, built in IHP SG13G2 in two speed grades, 137 MHz and 160 MHz.
+For every Level-1 region of interest (RoI) it reads the RoI's tracker hits
+out of banked hit buffers, bins each hit into a road histogram (one bit per
+road and detector layer), and appends the four best roads, with their layer
+masks and scores, to the RoI record. The preprocessor die carries two fillers, one per detector half, and
 this design is one of them.
 
 The design has one top level, ``roif_top``, with four copies of one hardened
@@ -15,6 +15,47 @@ partition, ``road_engine``. It holds 14 SRAM macros and was planned at about
 at the ports and registers, and every rule that decides an output, is given in
 the interface document (Leafhopper-ROIF interface). This document gives the
 structure, the clocking, the floorplan and the budgets.
+
+Speed grades
+------------
+
+Release 1.5 adds a 160 MHz grade to the 137 MHz part of the earlier releases.
+Both grades are one layout, built with ``clk`` at 6.25 ns. That layout is
+signed off twice, once against the limits of each grade, by the sign-off
+configurations in the table below. The two configurations of a level share
+everything but the limits, the core period and the design file. One set of
+constraints serves both grades, with the core period taken from the
+configuration (``core_period_ns``) or, in the flow, from ``CORE_PERIOD_NS``
+(6.25 ns). The design files of the 160 MHz grade give the core clock's period and target as
+6.25 ns, so that the grade's bench runs and its power workload run at
+160 MHz.
+
+.. list-table:: Limits that differ by grade
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 137 MHz
+     - 160 MHz
+   * - Sign-off configurations, engine and top
+     - ``road_engine``, ``roif_top``
+     - ``road_engine_160``, ``roif_top_160``
+   * - ``clk`` in functional mode
+     - 7.30 ns
+     - 6.25 ns
+   * - Clock skew, flat over registers and SRAM clock pins
+     - 0.7 ns (0.60 ns aimed)
+     - 0.60 ns
+   * - Power at typical on the sustained workload
+     - 21.7 mW
+     - 25.4 mW
+
+Everything else is the same at both grades. ``ring_clk`` and scan shift run at
+40 ns. The port budgets are the same in nanoseconds (Port budgets), so the
+faster grade takes its shorter cycle out of the time inside the block.
+Throughput and fetch latency are counted in cycles and keep their limits: an
+engine holds a 64-hit RoI for at most 88 cycles, the filler takes one 64-hit
+RoI every 20 cycles, and a hit reaches its engine within seven cycles.
 
 Data flow
 ---------
@@ -127,7 +168,7 @@ Clocks, resets and modes
      - Domain
    * - ``clk``
      - ``clk``
-     - 7.30 ns (func), 40 ns (shift)
+     - 7.30 ns at 137 MHz or 6.25 ns at 160 MHz (func), 40 ns (shift)
      - Everything but the ring byte path
    * - ``ring_clk``
      - ``ring_clk``
@@ -163,50 +204,67 @@ core domain and one in the ring domain.
 Port budgets
 ------------
 
+The budgets are given in nanoseconds and are the same at both grades, because
+the neighbours' wires and the clock offset across the die do not shrink with
+our period. The time left inside the block is the period less the budget, and
+the figure in parentheses is what remains after the 0.22 ns setup
+uncertainty.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 14 14 30
+   :widths: 22 9 11 11 23 24
 
    * - Group
      - Edge
      - Input
      - Output
-     - Inside the block
+     - Inside, 137 MHz
+     - Inside, 160 MHz
    * - RoI descriptors
      - north
      - 4.75 ns
      - 4.75 ns
-     - 2.55 ns less the uncertainty
+     - 2.55 ns (2.33 ns)
+     - 1.50 ns (1.28 ns)
    * - Hit streams A and B
      - west
      - 2.9 ns
      - 2.9 ns
-     - 4.4 ns less the uncertainty
+     - 4.40 ns (4.18 ns)
+     - 3.35 ns (3.13 ns)
    * - RoI records
      - east
      - 3.3 ns
      - 3.3 ns
-     - 4.0 ns less the uncertainty
+     - 4.00 ns (3.78 ns)
+     - 2.95 ns (2.73 ns)
    * - Register ring
      - south
      - 20 ns
      - 20 ns
      - 20 ns of the 40 ns ring period
+     - 20 ns of the 40 ns ring period
 
 The RoI port is driven and sampled unregistered across the die, so its inputs
-and ``roi_in_ready`` are registered right at the north edge. Every port budget
-counts from the mean arrival of its clock at the level's registers. That arrival
-is the clock latency that chip integration must give the neighbouring logic,
-at each corner, and the hand-off constraints state it.
+and ``roi_in_ready`` are registered right at the north edge. At 160 MHz its
+1.28 ns hold only the input buffer (``sg13g2_buf_4``) and a short wire to a
+register beside the pin, so no logic stands in front of these registers and
+``roi_in_ready`` has a register of its own.
+
+Every port budget counts from the mean arrival of its clock at the level's
+registers. That arrival is the clock latency that chip integration must give
+the neighbouring logic, at each corner, and the hand-off constraints state
+it.
 
 Road engine budgets
 ~~~~~~~~~~~~~~~~~~~
 
 Every engine port is registered inside the engine, and every spine signal to
 or from an engine starts or ends in a spine register. One budget set serves
-all four placements. It is derived from the farthest placement, where a spine
-register at the crossing drives an engine port corner about 150 um away, with
-the engines' clock taps matched to 150 ps:
+all four placements and both grades. It is derived at 6.25 ns from the
+farthest placement, where a spine register at the crossing drives an engine
+port corner about 150 um away, with the engines' clock taps matched to
+150 ps:
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +282,9 @@ the engines' clock taps matched to 150 ps:
    * - Tap mismatch between engine and spine
      - 0.15 ns
      -
+   * - Total
+     - 1.45 ns
+     -
    * - Margin
      - 1.55 ns
      -
@@ -231,10 +292,26 @@ the engines' clock taps matched to 150 ps:
      -
      - 3.0 ns
 
-The engine output budget is the same 3.0 ns, which leaves the spine 4.08 ns
-from the engine pin to its register after the 220 ps uncertainty. The minimum
-input delay of 0.2 ns covers the fastest spine register with the tap
-mismatch at the fast corner.
+The engine output budget is the same 3.0 ns. After a budget of 3.0 ns and the
+220 ps uncertainty, the engine and the spine each keep the rest of the cycle
+on their side of the pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Path
+     - 137 MHz
+     - 160 MHz
+   * - Engine input pin to the engine's register
+     - 4.08 ns
+     - 3.03 ns
+   * - Engine output pin to the spine's register
+     - 4.08 ns
+     - 3.03 ns
+
+The minimum input delay of 0.2 ns covers the fastest spine register with the
+tap mismatch at the fast corner.
 
 Fetch latency
 ~~~~~~~~~~~~~
@@ -286,7 +363,11 @@ hit input registers sit at the west end of the arm and the record output at
 the east end. The crossing holds the arbiters, request queues and crossbar.
 The vertical arm's width follows the logic it holds: the RoI input registers,
 dispatcher and event control in its north half, and the ring node, register
-file, reset synchronizers and test control in its south half.
+file, reset synchronizers and test control in its south half. The RoI port
+registers (``in_data_q``, ``in_valid_q``, ``port_ready_q`` and the data
+register's clock gate) are placed as a group in a 30 um band at the north end
+of the vertical arm, next to the RoI pins, because the placer otherwise drew
+them towards their loads at the crossing.
 
 Inside an engine the pattern table lies along the edge that faces the
 horizontal arm, with its pins toward the engine's core, and the ports fill the
@@ -332,9 +413,20 @@ images, so their wires match, and they must arrive within 150 ps of each other
 at slow. Below each spine tap the tree builder makes a local tree, and the
 spine taps are balanced against the engines' internal insertion delay, which
 their timing views give. Insertion delay to any flip-flop or SRAM is at most
-5.1 ns and skew at most 0.7 ns, measured flat. Hold buffers stay under 10% of
-cell area. Hold on engine-to-spine paths rests on this tap matching, with SRAM
-clock pins and flip-flops at different depths below the taps.
+5.1 ns. Skew over flip-flops and SRAM clock pins, measured flat, is at most
+0.7 ns at 137 MHz and 0.60 ns at 160 MHz, and the one layout is held to
+0.60 ns. Hold buffers stay under 10% of cell area. Hold on engine-to-spine
+paths rests on this tap matching, with SRAM clock pins and flip-flops at
+different depths below the taps.
+
+The top's SRAMs take their clock 0.15 ns ahead of the registers at slow,
+which leaves their read data (5.2 ns after the edge) more of the cycle. The
+advance was 0.35 ns before release 1.5 and is smaller now, because the SRAM
+pins count in the flat skew. Inside the engine the pattern table takes its
+clock from the tree net whose arrival is nearest to 0.15 ns ahead of its own
+leaf. Its read takes 5.4 ns at slow and lands in the entry register with no
+logic between, while its address and write data have several nanoseconds to
+spare.
 
 The balance delay is built from chains of ``sg13g2_buf_1``, each of which
 drives a single pin a few microns away. A group behind a clock gate gets its
@@ -354,9 +446,17 @@ On the sustained workload most registers hold their value in most cycles, and
 an ungated flip-flop draws about 6 uW at typical from its clock pin alone. So
 both levels put every register group that loads on a few percent of cycles
 behind a clock gate, with its own load condition as the enable, and hold the
-RoI and hit data at 0 between transfers, so that idle data inputs don't
-toggle. The filler's power on the workload (sign-off's power check, typical)
-is at most 36.7 mW.
+hit data at 0 between transfers, so that idle data inputs don't toggle. The
+RoI data register is the exception. The RoI port leaves no time at 160 MHz for
+a mask or a gate enable on ``roi_in_valid``, so the register takes
+``roi_in_data`` as it is in every cycle while ``roi_in_ready`` is high.
+
+The filler's power on the workload (sign-off's power check, typical) is at
+most 21.7 mW at 137 MHz and 25.4 mW at 160 MHz. Release 1.4 drew 20.671 mW at
+137 MHz in its release run (ECO 1 and release 1.4, in the run records), which
+is 24.14 mW scaled to 160 MHz, and each limit is 5% above the figure of its
+grade. The 5% is room for what closing timing at 6.25 ns adds,
+such as a pipeline stage or more repair buffers.
 
 Static IR drop is shared between the levels: 1.5% inside an engine and 1.5%
 in the top, so that the two add to no more than 3% per rail. DC
@@ -368,9 +468,9 @@ so operation above 105 C rests on the margin alone.
 Sign-off
 --------
 
-Both levels are signed off by the sign-off command with the specification's
-limits, in both modes, at slow and fast with extracted parasitics and 5%
-on-chip variation. Flat timing of the assembled design across both levels,
+Both levels are signed off by the sign-off command at both grades, each with
+the specification's limits of its grade (Speed grades), in both modes, at slow
+and fast with extracted parasitics and 5% on-chip variation. Flat timing of the assembled design across both levels,
 tap spread, insertion delay, skew, hold-buffer share, utilization,
 electromigration, fetch latency and scan shift are measured by the project's
 own scripts.
