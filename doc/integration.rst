@@ -15,8 +15,46 @@ Its final DEFs of both levels equal those of release 1.2 to the byte, so the
 layout and every view figure are those of release 1.2. Release 1.4 changed
 the top by ECO 1 without moving a start cell or a pin (section Release 1.4),
 and the figures that it changed are given with the release run of release 1.4
-(ECO 1 and release 1.4, in the run records). Positions are in the block's own frame, with the
-origin at the lower-left corner of the outline in R0.
+(ECO 1 and release 1.4, in the run records). None of them comes from the
+layout of release 1.5 (section Release 1.5). Positions are in the block's own
+frame, with the origin at the lower-left corner of the outline in R0.
+
+Release 1.5
+-----------
+
+Release 1.5 is delivered in two speed grades, 137 MHz and 160 MHz
+(Leafhopper-ROIF specification, Speed grades). Both grades are one layout of
+both levels, built with ``clk`` at 6.25 ns, so the GDS, the netlist, the
+abstract, the Liberty views and the parasitics are one set for both. Only the
+integration constraints differ, with the grade's core period written into
+each file. The layout is signed off once for each grade:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 36 34
+
+   * - Grade
+     - ``clk``
+     - Sign-off configurations
+     - Integration constraints
+   * - 137 MHz
+     - 7.30 ns
+     - ``road_engine`` and ``roif_top``
+     - ``roif_top_137mhz_CORNER.sdc``
+   * - 160 MHz
+     - 6.25 ns
+     - ``road_engine_160`` and ``roif_top_160``
+     - ``roif_top_160mhz_CORNER.sdc``
+
+Each top configuration reads the engine's sign-off of its own grade. The port
+budgets are the same at both grades, and section Clocks and port timing
+gives the delays that follow the period for each grade.
+
+Release 1.5 is a new layout of both levels, made for the shorter cycle, and
+not an ECO on release 1.4. Its RTL holds the counter of ECO 1 in the sources
+and has changes inside the engine and in the RoI input registers, none of
+which shows at the ports. The figures of its layout are not given in this
+document.
 
 Release 1.4
 -----------
@@ -42,8 +80,8 @@ Views
 -----
 
 ``make handoff`` writes the views of both levels into ``build/handoff/``, one
-router session per corner. Those of the filler are in
-``build/handoff/roif_top/``:
+router session per corner. Each session writes the integration constraints of
+both grades. Those of the filler are in ``build/handoff/roif_top/``:
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +110,10 @@ router session per corner. Those of the filler are in
      - Parasitics of the top's own nets from the flow's extraction, with the
        corner's capacitance scale
      - slow, typ, fast
-   * - ``roif_top_CORNER.sdc``
-     - Integration constraints of the functional mode, with the port budgets
-       counted from the virtual clocks ``clk_io`` and ``ring_clk_io``
+   * - ``roif_top_GRADE_CORNER.sdc``
+     - Integration constraints of the functional mode at one grade
+       (``137mhz`` or ``160mhz``), with the grade's core period, and the port
+       budgets counted from the virtual clocks ``clk_io`` and ``ring_clk_io``
      - slow, typ, fast
    * - ``roif_top_CORNER.arrival``
      - The source latencies of ``clk_io`` and ``ring_clk_io``
@@ -94,7 +133,8 @@ Two of these views are narrower than their names. The platform's extraction
 rules hold one set of values, so the three SPEF files are one extraction with
 its capacitance scaled by 1.12 at slow and 0.88 at fast, as sign-off scales
 its own, and none of them is a separately extracted RC corner. The Liberty
-files model the ports only. The hand-off holds no shift-mode constraints.
+files model the ports only, and they serve both grades, since a port's arcs
+do not depend on the period. The hand-off holds no shift-mode constraints.
 
 Outline and pins
 ----------------
@@ -266,35 +306,42 @@ given). The release run of release 1.3 wrote the same arrivals into the
 ``.arrival`` files.
 
 The budgets of the data ports are in Leafhopper-ROIF specification, Port
-budgets, and Leafhopper-ROIF interface, Port timing. The integration
+budgets, and Leafhopper-ROIF interface, Port timing. They are the same in
+nanoseconds at both grades, so at 160 MHz the block keeps 1.05 ns less of each
+core port's cycle, and the RoI port leaves it 1.50 ns. The integration
 constraints give the other ports a quarter of their clock's period, with a
 minimum delay of 0:
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 16 12 16 16
 
    * - Ports
      - Clock
-     - Input
-     - Output
+     - Direction
+     - 137 MHz
+     - 160 MHz
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[0]`` to
        ``scan_in[19]``
      - ``clk_io``
+     - input
      - 1.825 ns
-     -
+     - 1.5625 ns
    * - ``scan_out[0]`` to ``scan_out[19]``
      - ``clk_io``
-     -
+     - output
      - 1.825 ns
+     - 1.5625 ns
    * - ``ring_rst_n``, ``scan_in[20]``, and ``scan_en`` and ``test_mode``
        once more
      - ``ring_clk_io``
+     - input
      - 10 ns
-     -
+     - 10 ns
    * - ``scan_out[20]``
      - ``ring_clk_io``
-     -
+     - output
+     - 10 ns
      - 10 ns
 
 Every input is driven by a ``sg13g2_buf_4`` and every output loaded with
