@@ -97,13 +97,19 @@ into the macro, while the unpacker adds the z offset. The 13-bit sum runs from
 -512 to 4606. A negative sum reads as 7680 or more and so always lies above
 the window, which is why the window test needs no sign bit. The table entry is
 captured in a register with no logic in front of it, because the macro's
-clock-to-output is about 5.2 ns at the slow corner. In the next stage the
-window test and the comparison of every road index with the entry's first and
-last road run side by side, and give a mask of ``ROADS`` bits. A range with
-first above last, an invalid entry or a z outside the window gives an empty
-mask, and roads at or above ``ROADS`` do not exist in the mask. The mask is
-registered with one layer bit per buffer, and on the next edge every road of
-the mask ORs the hit's layer bit into its histogram entry.
+clock-to-output is about 5.2 ns at the slow corner. In the next stage every
+road index is compared with the entry's first and last road, which gives a
+mask of ``ROADS`` bits, and the window test runs beside it. A range with first
+above last gives an empty mask, and roads at or above ``ROADS`` do not exist
+in the mask. The mask is registered with one layer bit per buffer, and on the
+next edge every road of the mask ORs the hit's layer bit into its histogram
+entry.
+
+The window test gates the layer bits, not the mask. A hit with an invalid
+entry or a z outside the window is registered with no layer bit, so it sets
+nothing in any road, and the histogram ends up as if the mask were empty.
+This keeps the 13-bit window comparison and its fanout to every road out of
+the mask's path.
 
 When the last hit of an RoI has been binned, its buffer is marked full.
 
@@ -112,10 +118,17 @@ Scoring and the best four
 
 A scoring pass reads a full buffer in groups of four roads, from road 0
 upwards, one group per cycle, and clears each group on the edge that reads
-it. A pass takes ``G = ceil(ROADS/4)`` cycles (12 to 24), and a buffer is clear
-again when its pass ends. For a road count that is not a multiple of four the
-missing roads of the last group read as 0. The layer count of each road is
-the number of bits set in its mask.
+it. A pass takes ``G = ceil(ROADS/4)`` cycles (12 to 24), and a buffer is
+clear again when its pass ends. For a road count that is not a multiple of
+four the missing roads of the last group read as 0. The layer count of each
+road is the number of bits set in its mask.
+
+The histogram reads and clears through ``read_select``, one one-hot group
+select per buffer, which the scorer registers beside ``read_group``. Only the
+scored buffer's select is non-zero, and an assertion in the scorer checks
+that ``read_select`` equals the decode of ``score_active``, ``score_buffer``
+and ``read_group``. The histogram used to make that decode itself, which put
+the buffering of ``score_active``'s fanout ahead of the read mux.
 
 The best-four selection keeps a running list of four roads, which starts each
 pass as four empty slots (road 0, mask 0, score 0). Each cycle it first ranks
@@ -240,6 +253,9 @@ Registers
      - A bin request or a pass on that buffer
    * - Pass control (state, buffers, group)
      - 32
+     - A pass starts or is active
+   * - Read select, per buffer (``read_select``)
+     - 2 x ``G``
      - A pass starts or is active
    * - Group read, counts, ranked and running list
      - 32 + 3 x 76
@@ -505,18 +521,44 @@ specification asks for.
 Timing
 ------
 
-Every stage was planned for the 7.30 ns cycle at the slow corner. The entry
-register is the only register fed by the macro, and the macro's address
-comes from the hit input register through one multiplexer (table access or
-lookup). The window stage holds two 13-bit comparisons in parallel with
-``ROADS`` pairs of 7-bit comparisons against constants, followed by an AND and
-the fanout to the mask register. The binning stage is one AND-OR per
-histogram bit, with the layer bits fanned out over ``ROADS`` roads. The group
-read is the widest stage, an AND-OR over ``2 x G`` groups for each of 32 bits,
-with the select lines decoded from registers. The scorer splits the best-four
-selection into a ranking stage and a merge stage, and the merge (16
-comparisons of 4 bits, position counts and an 8-to-1 select) is the only
-loop.
+Every stage was planned for the 7.30 ns cycle at the slow corner. Since
+release 1.5 the layout is built for 6.25 ns, the 160 MHz grade's cycle. The entry register
+is the only register fed by the macro, and the macro's address comes from the
+hit input register through one multiplexer (table access or lookup). The
+table takes its clock about 0.15 ns ahead of the registers
+(Leafhopper-ROIF specification, Clock tree). The window stage holds ``ROADS``
+pairs of 7-bit comparisons against constants, followed by an AND and the
+fanout to the mask register, and beside them the two 13-bit window
+comparisons, which gate the eight layer bits. The binning stage is one AND-OR
+per histogram bit, with the layer bits fanned out over ``ROADS`` roads. The
+group read is the widest stage, an AND-OR over ``2 x G`` groups for each of 32
+bits, with the select lines straight from the scorer's ``read_select``
+register. The scorer splits the best-four selection into a ranking stage and
+a merge stage, and the merge (16 comparisons of 4 bits, position counts and
+an 8-to-1 select) is the only loop.
+
+Two of these stages were changed for 6.25 ns, each for a path of a final
+timing report of the engine at that clock. The table gives the path's setup
+slack at slow in that report, against the +0.15 ns that a release asks for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Path
+     - Setup at slow
+     - Change
+   * - ``table_entry`` to ``bin_mask``
+     - +0.020 ns
+     - The window test gates the layer bits instead of the mask (Lookup and
+       binning)
+   * - ``score_active`` to ``read_masks_q``
+     - -0.016 ns
+     - The histogram reads through the registered ``read_select``, in place
+       of 2.5 ns of buffering of ``score_active`` ahead of the read mux
+       (Scoring and the best four)
+
+The engine's sign-off bench, unchanged, passed at 6.25 ns after each change.
 
 Verification
 ------------

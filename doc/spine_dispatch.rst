@@ -51,10 +51,10 @@ A descriptor passes these registers on its way to an engine.
    * - Register
      - Contents
    * - Port registers
-     - ``roi_in_valid`` as it is at the pin, and ``roi_in_data`` through one
-       AND with it, so the data registers see 0 between transfers. The data
-       registers are clocked only on a transfer. ``roi_in_ready`` itself is
-       a register.
+     - ``roi_in_valid`` and ``roi_in_data`` as they are at the pins. The data
+       register loads in every cycle while ready is high, and the skid takes
+       its content only after a transfer. ``roi_in_ready`` is driven by
+       ``port_ready_q``, a copy of the ready register.
    * - Skid
      - Four entries, written from the port registers when they hold a
        transfer
@@ -83,6 +83,40 @@ the skid is written. An empty queue with an empty head side passes the skid
 head straight to the head register. A lone descriptor taken at the port on
 edge ``k`` is then in the head register after edge ``k+2``, and in the
 assignment registers after edge ``k+5``.
+
+At 160 MHz the RoI port leaves 1.28 ns inside the block after the
+uncertainty (Leafhopper-ROIF specification, Port budgets), so every input
+goes straight from its pin buffer into its register, and the port registers
+are placed in a band beside the pins. Up to release 1.4 the data register
+took ``roi_in_data`` through an AND with ``roi_in_valid`` and was clocked only
+on a transfer, which kept its input at 0 between transfers. At 6.25 ns the
+top's timing gave these three paths less setup slack at slow than the
++0.15 ns that a release asks for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - Path
+     - Setup at slow
+     - Change
+   * - ``roi_in_valid`` to the enable of the data register's clock gate
+       (routed top)
+     - -0.641 ns
+     - The gate's enable is the ready register alone. The gate's clock
+       arrives 1.44 ns ahead of the mean arrival that the budget counts
+       from, so an enable from the pin could not be met.
+   * - ``roi_in_valid`` to ``in_valid_q`` (flat timing)
+     - -0.009 ns
+     - The data register takes ``roi_in_data`` unmasked, which takes the
+       48 ANDs off ``roi_in_valid``.
+   * - ``roi_in_ready``
+     - +0.108 ns
+     - ``port_ready_q`` drives the pin alone, away from the buffer tree of
+       ``ready_q``'s loads inside the block.
+
+Nothing changed at the port, and the top's bench passed unchanged at 6.25 ns
+after each change.
 
 Storage and ready
 ~~~~~~~~~~~~~~~~~
@@ -309,7 +343,8 @@ whether its beat was taken, so the port register would offer a taken beat a
 second time. The pin therefore drives the enable of the port register's clock
 gate (through one OR with its empty state) and the spare register's valid
 bit. Every other use of it goes through its own register. Its input budget of
-3.3 ns leaves about 3.8 ns for that gate and the clock gate's setup.
+3.3 ns leaves about 3.8 ns at 137 MHz and 2.7 ns at 160 MHz, after the
+uncertainty, for that gate and the clock gate's setup.
 
 ``record_done`` pulses from a register one cycle after the transfer of each
 record's beat 1. It is the ring node's ``records_inc`` and returns one open
@@ -357,9 +392,10 @@ Clock gating and reset
 ----------------------
 
 Wide register groups that share an enable are clocked through
-``clock_gate``: the port data, the skid entries, the SRAM write data, the
-capture and head registers, the shared assignment registers, the direct
-record registers, and the spare and port registers of the output.
+``clock_gate``: the port data (open while ready is high), the skid entries,
+the SRAM write data, the capture and head registers, the shared assignment
+registers, the direct record registers, and the spare and port registers of
+the output.
 
 Control registers that hold their value in most cycles are gated as well,
 each with its own load condition as the enable: the merger's lap bits and
