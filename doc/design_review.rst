@@ -338,3 +338,60 @@ before the work started. Each fault was corrected in the plan.
      - The interface document says that release 1.3 answers bad command
        there.
      - Leafhopper-ROIF interface, Registers
+
+Speed grade plan review
+-----------------------
+
+The plan of release 1.5, which adds the 160 MHz speed grade on the layout of
+the 137 MHz part (Leafhopper-ROIF specification, Speed grades), was reviewed
+and each fault was corrected in the plan. The ids start with G, because S1 to
+S5 are taken by the second review of the first plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Power limits left no room for the closure. Release 1.4 reads
+       20.671 mW at 137 MHz, which is 24.14 mW scaled to 160 MHz. Limits of
+       21.0 and 24.5 mW would leave about 0.33 mW, which one 50-bit pipeline
+       stage per engine, or a doubling of the 0.37 mW of repair buffers,
+       uses up.
+     - serious
+     - Limits 5% over release 1.4's figure, 21.7 mW at 137 MHz and 25.4 mW
+       at 160 MHz, given as power goals in both top configurations.
+     - Power checks of ``roif_top`` and ``roif_top_160`` in the release run;
+       the power table of the run record
+   * - G2
+     - Port budgets scaled with the period. The RoI builder across the die
+       needs its 4.75 ns whatever our clock. A budget of 4.07 ns outside
+       would let the block use 1.96 ns inside, which makes the path 6.93 ns
+       against 6.25 ns.
+     - serious
+     - The 160 MHz limits keep the budgets in ns. The RoI port leaves
+       1.50 ns inside, which is met with a register beside each pin.
+     - Port budget checks of ``roif_top_160`` in the release run
+   * - G3
+     - ECO scripts kept with nothing to run them on. Once ECO 1 is merged
+       into the sources, make builds no release 1.3 database, so the ECO's
+       patch builder, cell count and stage scripts have no input, and the
+       wrong-counter runner, which applied the ECO's patches, would lose the
+       check of E4.
+     - serious
+     - ECO 1's scripts, patches and configuration are removed and stay at
+       release 1.4's commit 21ab5ef. The four wrong counters are patches on
+       the merged RTL among the test cases, and their runner stays in CI.
+     - The wrong-counter runner in CI (``make ci-wrong-counters``)
+   * - G4
+     - The 160 MHz benches at 7.30 ns. Bench runs take ``+period_ns`` from
+       the design file's first clock, so a 160 MHz power taken with a 7.3 ns
+       design file would come from activity at 137 MHz.
+     - minor
+     - Each grade has its own design file. Those named by the 160 MHz
+       configurations give both clock figures as 6.25 ns.
+     - Bench and power checks of ``road_engine_160`` and ``roif_top_160``
