@@ -779,8 +779,9 @@ constraints of the layout it receives.
 
 The budgets are the same at both speed grades (Leafhopper-ROIF
 specification, Speed grades), so at 160 MHz the block keeps 1.05 ns less
-behind each core port than at 137 MHz. Every port is registered within the filler next to
-its pin, and no path runs from an input port to an output port.
+behind each core port than at 137 MHz. Every port is registered within the
+filler next to its pin, and no path runs from an input port to an output
+port.
 
 Throughput
 ----------

@@ -3,11 +3,11 @@ Leafhopper-ROIF specification
 
 Leafhopper-ROIF is the region-of-interest road filler of the Level-2 trigger
 preprocessor, built in IHP SG13G2 in two speed grades, 137 MHz and 160 MHz.
-For every Level-1 region of interest (RoI) it reads the RoI's tracker hits
-out of banked hit buffers, bins each hit into a road histogram (one bit per
-road and detector layer), and appends the four best roads, with their layer
-masks and scores, to the RoI record. The preprocessor die carries two fillers, one per detector half, and
-this design is one of them.
+For every Level-1 region of interest (RoI) it reads the RoI's tracker hits out
+of banked hit buffers, bins each hit into a road histogram (one bit per road
+and detector layer), and appends the four best roads, with their layer masks
+and scores, to the RoI record. The preprocessor die carries two fillers, one
+per detector half, and this design is one of them.
 
 The design has one top level, ``roif_top``, with four copies of one hardened
 partition, ``road_engine``. It holds 14 SRAM macros and was planned at about
@@ -26,9 +26,9 @@ configurations in the table below. The two configurations of a level share
 everything but the limits, the core period and the design file. One set of
 constraints serves both grades, with the core period taken from the
 configuration (``core_period_ns``) or, in the flow, from ``CORE_PERIOD_NS``
-(6.25 ns). The design files of the 160 MHz grade give the core clock's period and target as
-6.25 ns, so that the grade's bench runs and its power workload run at
-160 MHz.
+(6.25 ns). The design files of the 160 MHz grade give the core clock's period
+and target as 6.25 ns, so that the grade's bench runs and its power workload
+run at 160 MHz.
 
 .. list-table:: Limits that differ by grade
    :header-rows: 1
@@ -470,7 +470,7 @@ Sign-off
 
 Both levels are signed off by the sign-off command at both grades, each with
 the specification's limits of its grade (Speed grades), in both modes, at slow
-and fast with extracted parasitics and 5% on-chip variation. Flat timing of the assembled design across both levels,
-tap spread, insertion delay, skew, hold-buffer share, utilization,
-electromigration, fetch latency and scan shift are measured by the project's
-own scripts.
+and fast with extracted parasitics and 5% on-chip variation. Flat timing of
+the assembled design across both levels, tap spread, insertion delay, skew,
+hold-buffer share, utilization, electromigration, fetch latency and scan shift
+are measured by the project's own scripts.
