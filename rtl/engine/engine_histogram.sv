@@ -17,6 +17,7 @@ module engine_histogram #(
   input  logic [1:0][7:0]   bin_layers,
 
   input  logic [1:0][GROUPS-1:0] read_select,
+  input  logic [1:0]        read_busy,
   output logic [3:0][7:0]   read_masks
 );
 
@@ -33,7 +34,7 @@ module engine_histogram #(
 
     clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (bin_enable[b] || (|read_select[b]) || gates_open),
+      .enable      (bin_enable[b] || read_busy[b] || gates_open),
       .test_enable (test_mode),
       .gated_clk   (buffer_clk)
     );

@@ -20,6 +20,7 @@ module engine_scorer #(
   output logic              score_near_end,
   output logic [GROUPS-1:0] read_group,
   output logic [1:0][GROUPS-1:0] read_select,
+  output logic [1:0]        read_busy,
   input  logic [3:0][7:0]   read_masks,
 
   output logic              candidate_valid,
@@ -76,6 +77,7 @@ module engine_scorer #(
       next_buffer  <= 1'b0;
       read_group   <= '0;
       read_select  <= '0;
+      read_busy    <= '0;
       group_index  <= '0;
     end else if (pass_go) begin
       score_active <= 1'b1;
@@ -84,6 +86,7 @@ module engine_scorer #(
       read_group   <= GROUPS'(1);
       for (int b = 0; b < 2; b++) begin
         read_select[b] <= (next_buffer == b[0]) ? GROUPS'(1) : '0;
+        read_busy[b]   <= (next_buffer == b[0]);
       end
       group_index  <= '0;
     end else if (score_active) begin
@@ -91,6 +94,7 @@ module engine_scorer #(
       read_group   <= read_group << 1;
       for (int b = 0; b < 2; b++) begin
         read_select[b] <= read_select[b] << 1;
+        read_busy[b]   <= |read_select[b][GROUPS - 2:0];
       end
       group_index  <= group_index + 5'd1;
     end
@@ -99,9 +103,14 @@ module engine_scorer #(
   // The histogram reads and clears through read_select, which is read_group
   // steered to the scored buffer by its own register, because decoding it from
   // score_active and score_buffer put a fanout of 200 ahead of the read mux.
+  // read_busy is the OR of each buffer's selects, registered for the clock
+  // gate of that buffer, whose enable is checked against the gate's early
+  // clock.
   for (genvar b = 0; b < 2; b++) begin : g_select_check
     assert property (@(posedge clk) disable iff (!rst_n)
       read_select[b] == ((score_active && score_buffer == b[0]) ? read_group : '0));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      read_busy[b] == (|read_select[b]));
   end
 
   assign score_near_end = score_active && (|read_group[GROUPS - 1:GROUPS - EARLY_READS]);

@@ -100,6 +100,7 @@ module road_engine #(
   logic                score_near_end;
   logic [GROUPS-1:0]   read_group;
   logic [1:0][GROUPS-1:0] read_select;
+  logic [1:0]          read_busy;
   logic [3:0][7:0]     read_masks;
 
   logic                candidate_valid;
@@ -304,6 +305,7 @@ module road_engine #(
     .bin_enable  (bin_enable),
     .bin_layers  (bin_layers),
     .read_select (read_select),
+    .read_busy   (read_busy),
     .read_masks  (read_masks)
   );
 
@@ -323,6 +325,7 @@ module road_engine #(
     .score_near_end   (score_near_end),
     .read_group       (read_group),
     .read_select      (read_select),
+    .read_busy        (read_busy),
     .read_masks       (read_masks),
     .candidate_valid  (candidate_valid),
     .candidate_first  (candidate_first),
