@@ -4,14 +4,8 @@ source /opt/signoff/sdc.tcl
 # Clocks
 # The speed grade's core period: 7.30 ns at 137 MHz, 6.25 ns at 160 MHz. Each grade's
 # sign-off configuration sets core_period_ns; the flow, which builds at 6.25 ns, passes
-# CORE_PERIOD_NS in the environment.
-if {[info exists ::core_period_ns]} {
-  set core_period $::core_period_ns
-} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
-  set core_period $::env(CORE_PERIOD_NS)
-} else {
-  error "no core period: set core_period_ns or CORE_PERIOD_NS"
-}
+# CORE_PERIOD_NS in the environment. The hand-off writes this line with the grade's figure.
+set core_period [expr {[info exists ::core_period_ns] ? $::core_period_ns : $::env(CORE_PERIOD_NS)}]
 set ring_period 40.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]

@@ -65,14 +65,8 @@ set_input_delay {*}$ring -min 0.0 -add_delay [get_ports {scan_en test_mode}]
 # Ring crossing
 # The speed grade's core period: 7.30 ns at 137 MHz, 6.25 ns at 160 MHz. Each grade's
 # sign-off configuration sets core_period_ns; the flow, which builds at 6.25 ns, passes
-# CORE_PERIOD_NS in the environment.
-if {[info exists ::core_period_ns]} {
-  set core_period $::core_period_ns
-} elseif {[info exists ::env(CORE_PERIOD_NS)]} {
-  set core_period $::env(CORE_PERIOD_NS)
-} else {
-  error "no core period: set core_period_ns or CORE_PERIOD_NS"
-}
+# CORE_PERIOD_NS in the environment. The hand-off writes this line with the grade's figure.
+set core_period [expr {[info exists ::core_period_ns] ? $::core_period_ns : $::env(CORE_PERIOD_NS)}]
 # The tester's clocks are taken as unrelated as the functional ones, and the paths between
 # them are the same synchronizer inputs and FIFO words. They keep the functional bound of one
 # core period, without the clock trees, in place of their setup check, and have no hold check.
