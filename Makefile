@@ -118,10 +118,10 @@ equiv-engine: $(ENGINE_CHECKED_NETLIST)
 
 # Constraints against the synthesized netlists, before any layout
 early-engine: $(ENGINE_NETLIST)
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --early $(ENGINE_NETLIST) --out $(BUILD)/signoff-early-engine
+	signoff run signoff/$(ENGINE)_160.toml -j $(THREADS) --early $(ENGINE_NETLIST) --out $(BUILD)/signoff-early-engine
 
 early-top: $(TOP_NETLIST)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff-early-top
+	signoff run signoff/$(TOP)_160.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(BUILD)/signoff-early-top
 
 # Layout stages: floorplan-engine, place-engine, abstract-engine, floorplan-top, place-top
 -include $(sort $(wildcard flow/*.mk))
@@ -169,9 +169,12 @@ ci-latency:
 traffic:
 	bash tests/traffic/run.sh
 
+# The benches of each grade's configuration, and coverage and mutants at the 160 MHz grade
 ci-bench:
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(TOP)
+	signoff run signoff/$(ENGINE)_160.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)_160
+	signoff run signoff/$(TOP)_160.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(TOP)_160
+	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench --out $(CI)/bench-$(ENGINE)
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(CI)/bench-$(TOP)
 
 # The CLIPPED_RECORDS checks of the top's bench, on the sources and on four wrong counters
 ci-wrong-counters:
@@ -188,8 +191,12 @@ ci-equiv: $(CI_ENGINE_NETLIST)
 	$(MAKE) equiv-engine ENGINE_CHECKED_NETLIST=$(CI_ENGINE_NETLIST) SCAN=1
 
 ci-early: $(BUILD)/$(ENGINE)/layout/5_scan_stitch.odb $(TOP_NETLIST)
-	signoff run signoff/$(ENGINE).toml -j $(THREADS) --early $(BUILD)/$(ENGINE)/layout/5_scan_stitch.def \
-	  --out $(CI)/early-$(ENGINE)
-	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(TOP_NETLIST) --out $(CI)/early-$(TOP)
+	for config in $(ENGINE)_160 $(ENGINE); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --early $(BUILD)/$(ENGINE)/layout/5_scan_stitch.def \
+	    --out $(CI)/early-$$config || exit 1; \
+	done
+	for config in $(TOP)_160 $(TOP); do \
+	  signoff run signoff/$$config.toml -j $(THREADS) --early $(TOP_NETLIST) --out $(CI)/early-$$config || exit 1; \
+	done
 
 ci-floorplan: check-floorplan-engine check-floorplan-top test-check-floorplan

@@ -56,8 +56,13 @@ $(ENGINE_GDS): $(ENGINE_FINAL).odb flow/common/merge_gds.py
 # Sign-off of the routed engine
 # The whole run takes long and fills the machine's memory, so only one runs at a time. The
 # slack and electrical checks alone serve between layouts.
+# One layout, signed off at both speed grades, the 160 MHz one first
 signoff-engine: $(ENGINE_FINAL).odb $(ENGINE_FINAL_REPORT) $(ENGINE_GDS) views-engine
-	signoff run signoff/$(ENGINE).toml --out $(ENGINE_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	status=0; \
+	for config in $(ENGINE)_160 $(ENGINE); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	exit $$status
 
 signoff-slack-engine: $(ENGINE_FINAL).odb
-	signoff run signoff/$(ENGINE).toml --only slack,electrical --out $(BUILD)/signoff-slack-engine -j $(THREADS)
+	signoff run signoff/$(ENGINE)_160.toml --only slack,electrical --out $(BUILD)/signoff-slack-engine -j $(THREADS)

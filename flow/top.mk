@@ -88,12 +88,16 @@ flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.t
 	  grep -E "^(CANNOT|case:|\[INFO FLT-0002\])" $(TOP_FLAT)/flat_timing_$$corner.log; \
 	done; exit $$worst
 
-# Sign-off of the routed top
-# The levels check needs the engine's whole run to have passed first, and only one whole run
-# goes at a time on the machine. The slack, electrical and clock checks alone serve between
-# layouts.
+# Sign-off of the routed top at both speed grades
+# Each grade's levels check needs the engine's whole run of that grade to have passed first,
+# and only one whole run goes at a time on the machine. The slack, electrical and clock checks
+# alone serve between layouts.
 signoff-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT) $(TOP_GDS)
-	signoff run signoff/$(TOP).toml --out $(TOP_SIGNOFF) -j $(THREADS) $(SIGNOFF_FLAGS)
+	status=0; \
+	for config in $(TOP)_160 $(TOP); do \
+	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	exit $$status
 
 signoff-slack-top: $(TOP_FINAL).odb
-	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD)/signoff-slack-top -j $(THREADS)
+	signoff run signoff/$(TOP)_160.toml --only slack,electrical,clocks --out $(BUILD)/signoff-slack-top -j $(THREADS)

@@ -65,18 +65,19 @@ test-four-state:
 # Electromigration
 # Each level's currents come from sign-off's power and drop checks alone at EM_CORNER, the
 # corner of highest power (scripts/README.rst, Electromigration). The configuration written
-# here includes the level's own and changes only the power corner, so the whole sign-off keeps
-# its typical corner. The top's run takes the engines' power from the engine's corner run,
-# because by default it would take the engine's whole sign-off, which is at typical.
+# here includes the level's own at the 160 MHz grade, whose currents are the higher, and changes
+# only the power corner, so the whole sign-off keeps its typical corner. The top's run takes the
+# engines' power from the engine's corner run, because by default it would take the engine's
+# whole sign-off, which is at typical.
 EM_CORNER ?= fast_1p32V_m40C
 EM_ENGINE_RUN := $(VERIFY)/em_$(EM_CORNER)_$(ENGINE)
 EM_TOP_RUN := $(VERIFY)/em_$(EM_CORNER)_$(TOP)
-electromigration = python3 scripts/electromigration.py --config signoff/$(1).toml --run $(2) \
+electromigration = python3 scripts/electromigration.py --config signoff/$(1)_160.toml --run $(2) \
   --corner $(EM_CORNER) --tech-lef $(TECH_LEF) $(foreach lef,$(3),--macro-lef $(lef))
 
 em-run-engine:
 	mkdir -p $(VERIFY)
-	printf 'include = "signoff/$(ENGINE).toml"\nname = "$(ENGINE)"\n\n[power]\ncorner = "$(EM_CORNER)"\n' \
+	printf 'include = "signoff/$(ENGINE)_160.toml"\nname = "$(ENGINE)_160"\n\n[power]\ncorner = "$(EM_CORNER)"\n' \
 	  > $(EM_ENGINE_RUN).toml
 	signoff run $(EM_ENGINE_RUN).toml --only power,ir --out $(EM_ENGINE_RUN) -j $(THREADS)
 
@@ -85,7 +86,7 @@ em-run-top: em-run-engine
 	engine_mw=$$(python3 -c 'import json, sys; record = json.load(open(sys.argv[1])); \
 	  assert record["checks"]["power"]["status"] == "pass"; print(record["figures"]["power_mw"])' \
 	  $(EM_ENGINE_RUN)/report.json) || { echo "no power of $(ENGINE) at $(EM_CORNER) in $(EM_ENGINE_RUN)"; exit 2; }; \
-	printf 'include = "signoff/$(TOP).toml"\nname = "$(TOP)"\n\n[power]\ncorner = "$(EM_CORNER)"\nmacro_mw.$(ENGINE) = %s\n' \
+	printf 'include = "signoff/$(TOP)_160.toml"\nname = "$(TOP)_160"\n\n[power]\ncorner = "$(EM_CORNER)"\nmacro_mw.$(ENGINE) = %s\n' \
 	  "$$engine_mw" > $(EM_TOP_RUN).toml
 	signoff run $(EM_TOP_RUN).toml --only power,ir --out $(EM_TOP_RUN) -j $(THREADS)
 

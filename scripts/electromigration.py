@@ -324,6 +324,18 @@ def read_record(run, def_path):
     return record
 
 
+
+def routed_def(config):
+    """The [files] def of a configuration or of the files it includes."""
+    with open(config, "rb") as handle:
+        table = tomllib.load(handle)
+    found = table.get("files", {}).get("def")
+    includes = table.get("include", [])
+    for path in [includes] if isinstance(includes, str) else includes:
+        if not found:
+            found = routed_def(path)
+    return found
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run", required=True, help="the sign-off run's folder, with ir/ and power/")
@@ -339,8 +351,7 @@ def main():
         macros = {}
         for path in args.macro_lef:
             read_macro_lef(path, macros)
-        with open(args.config, "rb") as handle:
-            def_path = tomllib.load(handle).get("files", {}).get("def")
+        def_path = routed_def(args.config)
         if not def_path:
             raise CheckError(f"{args.config} names no routed DEF ([files] def)")
         liberty, temperature = run_corner(args.run, args.corner)
