@@ -22,7 +22,7 @@ lib = { slow = "build/road_engine/abstract/road_engine_slow.lib", typical = "bui
 report = "build/signoff/road_engine_160/report.json"
 
 # Power on the sustained workload at typical: release 1.4's 20.671 mW and 5% for the closure
-# at 6.25 ns, scaled with the clock (Leafhopper-ROIF specification, Speed grade of 160 MHz)
+# at 6.25 ns, scaled with the clock (Leafhopper-ROIF specification, Power)
 [[goal]]
 figure = "power_mw"
 max = 25.4
