@@ -344,8 +344,9 @@ Speed grade plan review
 
 The plan of release 1.5, which adds the 160 MHz speed grade on the layout of
 the 137 MHz part (Leafhopper-ROIF specification, Speed grades), was reviewed
-and each fault was corrected in the plan. The ids start with G, because S1 to
-S5 are taken by the second review of the first plan.
+and each fault was corrected in the plan. The review names its findings S1 to
+S4. Here they are G1 to G4 in the same order, because S1 to S5 are taken by the
+second review of the first plan.
 
 .. list-table::
    :header-rows: 1
