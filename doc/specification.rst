@@ -179,8 +179,66 @@ The two clocks are asynchronous. The ring crossing uses two mixed-clock FIFOs
 of the token-ring form of Chelcea and Nowick ("Mixed-Clock FIFO", in
 Bridging the Gap between Asynchronous Design and Designers, the part on
 mixed-clock FIFOs), with the cell state held in flip-flops. Every synchronizer
-has three stages: the same document's table of mean time between failures
-(the part on metastability) gives days for two flip-flops and years for three.
+has three stages. The same document's table of mean time between failures (the
+part on metastability) gives days for two flip-flops and years for three, and
+we have worked the figure out again for our own flop (``sg13g2_sdfrbpq_1``).
+Twelve synchronizers cross, six into each clock. They carry the phase bits of
+the four FIFO cells in both directions and the crossing reset's request and
+acknowledge. A phase or handshake bit toggles at most once per cycle of its
+source clock, so its data rate is bounded by half that clock (12.5 MHz into
+``clk``, 80 MHz or 68.5 MHz into ``ring_clk``). Three stages leave a resolve
+time ``t_r`` of twice the capture period less the flop's clock-to-Q (348 ps)
+and setup (342 ps) at the slow corner. The flop's resolution time constant
+``tau`` and window ``T_w`` were fitted to a SPICE sweep of its clock-to-Q
+against the data offset, and MTBF = exp(t_r / tau) / (T_w f_clock f_data).
+
+.. list-table:: Synchronizer MTBF at the slow corner
+   :header-rows: 1
+   :widths: 12 14 12 12 12 19 19
+
+   * - Grade
+     - Capture clock
+     - ``t_r``
+     - ``tau``
+     - ``T_w``
+     - One synchronizer
+     - All six
+   * - 160 MHz
+     - ``clk``
+     - 11.12 ns
+     - 105.3 ps
+     - 75 ps
+     - 1.6e33 years
+     - 2.7e32 years
+   * - 160 MHz
+     - ``ring_clk``
+     - 78.62 ns
+     - 105.3 ps
+     - 75 ps
+     - 4.6e311 years
+     - 7.6e310 years
+   * - 137 MHz
+     - ``clk``
+     - 13.22 ns
+     - 105.3 ps
+     - 75 ps
+     - 8.6e41 years
+     - 1.4e41 years
+   * - 137 MHz
+     - ``ring_clk``
+     - 78.62 ns
+     - 105.3 ps
+     - 75 ps
+     - 5.3e311 years
+     - 8.9e310 years
+
+All twelve together are set by the six into ``clk`` (2.7e32 years at 160 MHz
+and 1.4e41 years at 137 MHz). The faster grade costs a factor of 5.4e8,
+almost all of it from the 2.1 ns of resolve time it gives up. These figures
+come from ``scripts/mtbf/characterize.py`` at the slow corner (1.08 V, 125 C)
+with a second flop as the only load. Layout-extracted wiring, the fast corner,
+mismatch and clock uncertainty were not included, and the typical corner was
+run only for comparison (``tau`` of 56.6 ps).
 
 Setup uncertainty is 220 ps and hold uncertainty 50 ps in every mode. Setup is
 signed off at the slow corner (1.08 V, 125 C) and hold at the fast corner as
