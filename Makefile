@@ -164,6 +164,12 @@ ci-model:
 ci-latency:
 	bash tests/run_fetch_latency.sh
 
+# Synchronizer MTBF of both speed grades from a SPICE characterization of the flop, about five
+# minutes on four cores (scripts/mtbf/README.rst)
+.PHONY: mtbf
+mtbf:
+	python3 scripts/mtbf/characterize.py
+
 # One engine's port traffic in the top's workload run beside the engine's own workload run
 .PHONY: traffic
 traffic:

@@ -5,7 +5,8 @@ source scripts/flat_design.tcl
 
 set tap_spread_limit 0.150
 set insertion_limit 5.1
-set skew_limit 0.7
+# The 160 MHz grade's skew limit, which also meets the 137 MHz grade's 0.7 ns
+set skew_limit 0.60
 set hold_share_limit 10.0
 set_propagated_clock [all_clocks]
 
@@ -97,6 +98,9 @@ judge insertion_delay [lindex $latest 0] $insertion_limit ns "at slow, latest [l
 judge skew $all_skew $skew_limit ns "at slow over [llength $flops] registers and [llength $srams] SRAM clock pins"
 puts [format "     %-22s %9.3f ns  (registers alone, %s to %s)" skew_registers $flop_skew \
   [lindex $flop_late 0 1] [lindex $flop_late end 1]]
+set sram_late [lsort -real -index 0 $sram_late]
+puts [format "     %-22s %9.3f to %.3f ns  (%s to %s)" sram_arrival [lindex $sram_late 0 0] [lindex $sram_late end 0] \
+  [lindex $sram_late 0 1] [lindex $sram_late end 1]]
 judge hold_buffer_share $hold_share $hold_share_limit % \
   [format "%d cells, %.0f of %.0f um2" $hold_count $hold_area $cell_area]
 exit $failed

@@ -20,5 +20,5 @@ verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   tb/roif_tb_pkg.sv tests/fetch_latency_tb.sv > "$build.log" 2>&1 \
   || { tail -30 "$build.log"; exit 1; }
 
-"$build/fetch_latency_tb" +period_ns=7.30 "$@" | tee "$build/run.log"
+"$build/fetch_latency_tb" +period_ns=6.25 "$@" | tee "$build/run.log"
 grep -q '^FETCH LATENCY PASS$' "$build/run.log"

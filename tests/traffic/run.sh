@@ -29,8 +29,8 @@ verilator "${flags[@]}" --top-module road_engine_tb -Mdir "$build/engine" -o ben
   tb/engine_tb.sv tests/traffic/engine_traffic_monitor.sv \
   > "$build/engine.build.log" 2>&1 || { tail -30 "$build/engine.build.log"; exit 1; }
 
-"$build/top/bench" +test=workload +period_ns=7.3 > "$build/top.log"
-"$build/engine/bench" $engine_run +period_ns=7.3 > "$build/engine.log"
+"$build/top/bench" +test=workload +period_ns=6.25 > "$build/top.log"
+"$build/engine/bench" $engine_run +period_ns=6.25 > "$build/engine.log"
 for log in top engine; do
   grep -q '^BENCH PASS$' "$build/$log.log" || { echo "traffic: the $log run did not pass"; exit 1; }
 done
