@@ -18,7 +18,7 @@ module engine_histogram #(
 
   input  logic [1:0][GROUPS-1:0] read_select,
   input  logic [1:0]        read_busy,
-  output logic [3:0][7:0]   read_masks
+  output logic [1:0][3:0][7:0] read_masks
 );
 
   logic [1:0][ROADS-1:0][7:0]  bits;
@@ -59,13 +59,15 @@ module engine_histogram #(
     assert property (@(posedge clk) disable iff (!rst_n) !(bin_enable[b] && (|read_select[b])));
   end
 
-  // Group read
+  // Group read, one result for each buffer
   always_comb begin
     read_masks = '0;
-    for (int g = 0; g < GROUPS; g++) begin
-      for (int i = 0; i < 4; i++) begin
-        if (4 * g + i < ROADS) begin
-          read_masks[i] = read_masks[i] | ({8{select[0][g]}} & bits[0][4 * g + i]) | ({8{select[1][g]}} & bits[1][4 * g + i]);
+    for (int b = 0; b < 2; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        for (int i = 0; i < 4; i++) begin
+          if (4 * g + i < ROADS) begin
+            read_masks[b][i] = read_masks[b][i] | ({8{select[b][g]}} & bits[b][4 * g + i]);
+          end
         end
       end
     end

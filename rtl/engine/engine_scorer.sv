@@ -21,7 +21,7 @@ module engine_scorer #(
   output logic [GROUPS-1:0] read_group,
   output logic [1:0][GROUPS-1:0] read_select,
   output logic [1:0]        read_busy,
-  input  logic [3:0][7:0]   read_masks,
+  input  logic [1:0][3:0][7:0] read_masks,
 
   output logic              candidate_valid,
   output logic              candidate_first,
@@ -49,6 +49,7 @@ module engine_scorer #(
   logic        read_last;
   logic        read_buffer_q;
   logic [4:0]  read_index;
+  logic [1:0][3:0][7:0] buffer_masks_q;
   logic [3:0][7:0] read_masks_q;
   logic        read_clk;
   logic        count_clk;
@@ -139,13 +140,18 @@ module engine_scorer #(
     .gated_clk   (read_clk)
   );
 
+  // Each buffer's read is registered on its own and the two are ORed after the
+  // register, since the read mux of both buffers together missed 6.25 ns on its
+  // wires. The buffer not being read gives zeros.
   always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_masks_q <= '0;
+      buffer_masks_q <= '0;
     end else begin
-      read_masks_q <= read_masks;
+      buffer_masks_q <= read_masks;
     end
   end
+
+  assign read_masks_q = buffer_masks_q[0] | buffer_masks_q[1];
 
   // Layer counts
   always_comb begin

@@ -101,7 +101,7 @@ module road_engine #(
   logic [GROUPS-1:0]   read_group;
   logic [1:0][GROUPS-1:0] read_select;
   logic [1:0]          read_busy;
-  logic [3:0][7:0]     read_masks;
+  logic [1:0][3:0][7:0] read_masks;
 
   logic                candidate_valid;
   logic                candidate_first;
