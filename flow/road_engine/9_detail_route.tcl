@@ -18,7 +18,7 @@ detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Timing on the extracted routes
 repair_on_extracted_routes $route_setup_margin $hold_margin \
-  [list -ext_model_file $platform_dir/rcx_patterns.rules] $route_limit_margin
+  [list -ext_model_file $platform_dir/rcx_patterns.rules] $route_limit_margin 1
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/route_antennas.rpt
 
