@@ -13,6 +13,37 @@ check_supplies
 source flow/common/rc.tcl
 set_routing_layers -signal $signal_layers
 
+# RoI port registers
+# The RoI port leaves 1.5 ns inside the block at 160 MHz, which the placer spent on a wire to
+# the crossing, where the input registers' other loads are. They go into a band along the
+# north end of the vertical arm, next to the pins, with the data register's clock gate.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set engines [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "road_engine"} continue
+  set inst
+}]
+set arm_west [tcl::mathfunc::min {*}[lmap inst $engines { [$inst getBBox] xMax }]]
+set arm_east [tcl::mathfunc::max {*}[lmap inst $engines { [$inst getBBox] xMin }]]
+set band_height [expr {[ord::microns_to_dbu $roi_port_band]}]
+set region [odb::dbRegion_create $block roi_port_registers]
+odb::dbBox_create $region $arm_west [expr {[$core yMax] - $band_height}] $arm_east [$core yMax]
+set group [odb::dbGroup_create $region roi_port_registers]
+set members 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  foreach pattern $roi_port_registers {
+    if {[string match $pattern $name]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members != [expr {48 + 3}]} {
+  utl::error FLW 45 "$members RoI port registers and gates found, not 51"
+}
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -46,6 +46,14 @@ if {[llength $placement_buffers]} {
 # Port buffers
 # Setup repair takes out a buffer between a port and a critical gate (the RoI data ANDed with
 # its valid), and sign-off wants one there, so the buffers on port nets are kept from here on.
+foreach port [get_ports roi_in_* -filter "direction == input"] {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] ne $roi_input_buffer} {
+      replace_cell $cell $roi_input_buffer
+    }
+  }
+}
 set port_buffers {}
 foreach cell [get_cells -quiet {rebuffer* input* output*}] {
   set nets [get_nets -quiet -of_objects [get_pins -of_objects $cell]]

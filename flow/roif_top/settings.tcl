@@ -59,6 +59,14 @@ set pin_layers_horizontal {Metal3}
 # of it, against 25% at 0.65, which is the least that keeps it a logic channel. Global routing
 # then ends 212 tracks over the router's reserve, against 700, for 0.04 ns of placed slack.
 set place_density 0.55
+# RoI port registers in a band at the north end of the vertical arm
+set roi_port_band 30.0
+set roi_port_registers {
+  u_dispatch.u_input.in_data_q*
+  u_dispatch.u_input.in_valid_q*
+  u_dispatch.u_input.port_ready_q*
+  u_dispatch.u_input.u_in_data_gate.*
+}
 
 # Scan
 # Chains 0 to 15 run inside the engines.
@@ -83,12 +91,13 @@ set clock_trunk_layers Metal5-TopMetal1
 # apart, to four or five levels; at 100 um they took eight and came 0.8 ns late.
 # The SRAMs' clock comes sram_clock_advance ahead of the registers' at slow, which leaves
 # their read data (5.2 ns after the edge) more of the cycle and eases the hold of their
-# inputs (up to 1.0 ns). At 0.45 ns the skew over registers and SRAMs came to 0.67 ns of the
-# 0.7 allowed, so the advance is kept smaller.
+# inputs (up to 1.0 ns). The flat skew over registers and SRAMs is held to the 160 MHz
+# grade's 0.60 ns. The advance also moves the mean arrival that the RoI port's budget counts
+# from: at 0.15 ns its inputs kept +0.04 ns of setup, at 0.35 ns +0.19 ns.
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_buffer_distance 400
-set sram_clock_advance 0.35
+set sram_clock_advance 0.25
 set cts_buffer sg13g2_buf_4
 set clock_layers Metal4-Metal5
 
@@ -106,13 +115,18 @@ set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05
 # The final report reads hold at fast within 0.01 ns of sign-off. The repairs keep the 0.05 ns
-# held at sign-off and 0.03 ns for the routes' own changes after the last hold repair.
-set hold_margin 0.08
+# held at sign-off and 0.01 ns for the routes' own changes after the last hold repair. A larger
+# margin pads the RoI inputs, whose registers have 1.5 ns for setup at slow and meet hold at
+# fast by little more than the margin, and at 0.08 ns that left them +0.07 ns of setup.
+set hold_margin 0.06
 
 # SRAM inputs, against their limit of 0.595 ns at slow with room for the routes' wires
 set sram_input_slew 0.40
 set sram_tied_load 0.03
 set sram_input_buffer sg13g2_buf_4
+# RoI input buffers, sized up before the port buffers are held, since the pin's wire to its
+# register takes 0.23 ns with the smallest buffer
+set roi_input_buffer sg13g2_buf_4
 
 # Global route
 # Metal2 keeps less in reserve than the usual half, since the crossing's vertical wires
