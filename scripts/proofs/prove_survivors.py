@@ -33,6 +33,7 @@ UNITS = {
         "instances": ["u_scorer", "u_best_four", "u_packer"],
         "registers": ["gates_open"],
         "probes": {
+            "u_scorer.read_group": "probe_read_group",
             "u_scorer.read_valid": "probe_read_valid",
             "u_scorer.read_first": "probe_read_first",
             "u_scorer.candidate_valid": "probe_candidate_valid",
@@ -132,7 +133,7 @@ def zero_unless(field, condition):
 RESULT = ("probe_result_road", "probe_result_mask", "probe_result_score")
 SORTED = ("probe_sorted_road", "probe_sorted_mask", "probe_sorted_score")
 PASS_LEMMAS = [
-    "!gold_score_active || gold_read_group[0] || gold_probe_read_valid",
+    "!gold_score_active || gold_probe_read_group[0] || gold_probe_read_valid",
     "!gold_probe_read_valid || gold_probe_read_first || gold_probe_candidate_valid",
     "!gold_probe_candidate_valid || gold_probe_candidate_first || gold_probe_sorted_valid",
     "!gold_probe_sorted_valid || gold_probe_sorted_first || " + same(*RESULT),
@@ -281,7 +282,9 @@ def proof_top(ports, held, assumptions, lemmas):
     if not compared:
         raise CannotRun("the unit has no outputs")
 
-    lines = ["// Written by scripts/proofs/prove_survivors.py", "module proof_top (", ",\n".join(declared), ");", ""]
+    # A lemma that names a wire the units do not bring out must stop the case, not read an
+    # undriven net
+    lines = ["// Written by scripts/proofs/prove_survivors.py", "`default_nettype none", "module proof_top (", ",\n".join(declared), ");", ""]
     for port, vector in outputs:
         lines.append(f"  wire {vector}gold_{port}, gate_{port};")
     for side in ("gold", "gate"):
