@@ -30,7 +30,7 @@ $(TOP_LAYOUT)/9_clock_repair.odb: $(TOP_LAYOUT)/8_clock_tree.odb flow/$(TOP)/9_c
 $(TOP_LAYOUT)/10_global_route.odb: $(TOP_LAYOUT)/9_clock_repair.odb flow/$(TOP)/10_global_route.tcl
 	$(call layout_stage,$(TOP),10_global_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 $(TOP_LAYOUT)/11_detail_route.odb: $(TOP_LAYOUT)/10_global_route.odb flow/$(TOP)/11_detail_route.tcl \
-                                   flow/$(TOP)/sram_inputs.tcl
+                                   flow/$(TOP)/sram_inputs.tcl flow/$(TOP)/roi_hold_pads.tcl
 	$(call layout_stage,$(TOP),11_detail_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 $(TOP_FINAL).odb: $(TOP_LAYOUT)/11_detail_route.odb flow/$(TOP)/12_fill.tcl
 	$(call layout_stage,$(TOP),12_fill,$(top_env))

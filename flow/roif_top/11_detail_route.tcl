@@ -75,6 +75,19 @@ global_route -end_incremental
 if {$added} {
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# RoI hold pads, on the extracted routes
+source flow/roif_top/roi_hold_pads.tcl
+extract_parasitics {*}$extraction
+write_spef $layout_dir/11_detail_route.spef
+read_corner_spef $layout_dir/11_detail_route.spef $scenes
+global_route -start_incremental
+set trimmed [trim_roi_hold_pads]
+detailed_placement
+global_route -end_incremental
+if {[llength $trimmed]} {
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 route_markers_again $reports/route_markers_after_repair.rpt
 set_thread_count 4
 

@@ -119,6 +119,11 @@ set setup_margin 0.05
 # margin pads the RoI inputs, whose registers have 1.5 ns for setup at slow and meet hold at
 # fast by little more than the margin, and at 0.08 ns that left them +0.07 ns of setup.
 set hold_margin 0.06
+# The RoI inputs' hold pads step down this ladder on the routes, and go at its end, while
+# hold keeps roi_pad_reserve above the margin. Routing the trimmed nets again took up to
+# 0.03 ns of hold at fast, which a reserve of 0.02 ns did not cover.
+set roi_pad_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
+set roi_pad_reserve 0.05
 
 # SRAM inputs, against their limit of 0.595 ns at slow with room for the routes' wires
 set sram_input_slew 0.40
