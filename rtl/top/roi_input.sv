@@ -38,11 +38,12 @@ module roi_input (
   logic [2:0]  count_q;
 
   // Port registers
-  // The port leaves 1.5 ns inside the block at 160 MHz, so each input goes
-  // straight into its register. The data register is loaded in every cycle
-  // with ready high, whatever roi_in_valid says, and the skid entries take it
-  // only after a transfer. Neither a clock-gate enable nor a mask on
-  // roi_in_valid fits in front of it.
+  // The port leaves 1.5 ns inside the block at 160 MHz, so the data register's
+  // clock runs on ready_q alone: an enable from roi_in_valid would have to be
+  // at the gate ahead of the gate's early clock. Its input is held at 0 while
+  // roi_in_valid is low, because the sources may change roi_in_data then, and
+  // every toggle of the register and of the skid entries' inputs costs power.
+  // The skid entries take it only after a transfer.
   assign in_data_load = ready_q;
 
   clock_gate u_in_data_gate (
@@ -53,7 +54,7 @@ module roi_input (
   );
 
   always_ff @(posedge in_data_clk) begin
-    in_data_q <= roi_in_data;
+    in_data_q <= roi_in_data & {48{roi_in_valid}};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
