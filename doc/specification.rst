@@ -505,9 +505,11 @@ an ungated flip-flop draws about 6 uW at typical from its clock pin alone. So
 both levels put every register group that loads on a few percent of cycles
 behind a clock gate, with its own load condition as the enable, and hold the
 hit data at 0 between transfers, so that idle data inputs don't toggle. The
-RoI data register is the exception. The RoI port leaves no time at 160 MHz for
-a mask or a gate enable on ``roi_in_valid``, so the register takes
-``roi_in_data`` as it is in every cycle while ``roi_in_ready`` is high.
+RoI data register is clocked in every cycle while ``roi_in_ready`` is high,
+because the RoI port leaves no time at 160 MHz for a gate enable on
+``roi_in_valid``, and its input is held at 0 between transfers. Without that
+mask the register and its loads toggled with the sources' idle data, and the
+filler drew 26.467 mW at 160 MHz.
 
 The filler's power on the workload (sign-off's power check, typical) is at
 most 21.7 mW at 137 MHz and 25.4 mW at 160 MHz. Release 1.4 drew 20.671 mW at

@@ -51,10 +51,11 @@ A descriptor passes these registers on its way to an engine.
    * - Register
      - Contents
    * - Port registers
-     - ``roi_in_valid`` and ``roi_in_data`` as they are at the pins. The data
-       register loads in every cycle while ready is high, and the skid takes
-       its content only after a transfer. ``roi_in_ready`` is driven by
-       ``port_ready_q``, a copy of the ready register.
+     - ``roi_in_valid``, and ``roi_in_data`` held at 0 while
+       ``roi_in_valid`` is low. The data register loads in every cycle while
+       ready is high, and the skid takes its content only after a transfer.
+       ``roi_in_ready`` is driven by ``port_ready_q``, a copy of the ready
+       register.
    * - Skid
      - Four entries, written from the port registers when they hold a
        transfer
@@ -108,8 +109,10 @@ top's timing gave these three paths less setup slack at slow than the
        from, so an enable from the pin could not be met.
    * - ``roi_in_valid`` to ``in_valid_q`` (flat timing)
      - -0.009 ns
-     - The data register takes ``roi_in_data`` unmasked, which takes the
-       48 ANDs off ``roi_in_valid``.
+     - The port registers are placed in a band beside the pins, and the hold
+       pads that the repairs before routing put on the RoI inputs are
+       trimmed on the extracted routes. A trial without the AND on
+       ``roi_in_valid`` met timing but drew 1.16 mW more, so the AND stays.
    * - ``roi_in_ready``
      - +0.108 ns
      - ``port_ready_q`` drives the pin alone, away from the buffer tree of
