@@ -37,57 +37,6 @@ foreach net_name $bare_nets {
   }
 }
 
-# Pattern table clock
-# The table's read takes 5.4 ns at slow, and it lands in the entry register straight from the
-# macro, while its address and write data have several ns to spare. The table takes its clock
-# from the tree's net nearest to table_clock_advance ahead of its own leaf, and a leaf buffer
-# left with no load goes. Flat skew counts the table's pin, which bounds the advance.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set block [ord::get_db_block]
-proc clock_pin_arrival {pin} {
-  get_property [get_pins $pin] arrival_max_rise
-}
-foreach table [get_cells -filter "ref_name == $table_master" *] {
-  set table_name [get_full_name $table]
-  set clock_term [[$block findInst $table_name] findITerm A_CLK]
-  set leaf_net [$clock_term getNet]
-  set aim [expr {[clock_pin_arrival $table_name/A_CLK] - $table_clock_advance}]
-  # Up the tree from the leaf to the first net at or ahead of the aim, then the nearer of the
-  # last two to the aim
-  set net $leaf_net
-  set nets {}
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set buffer [$driver getInst]
-    set input [lindex [lmap term [$buffer getITerms] {
-      if {[[$term getMTerm] getIoType] ne "INPUT" || [$term getNet] eq "NULL"} continue
-      if {[$term getSigType] in {POWER GROUND}} continue
-      set term
-    }] 0]
-    if {$input eq "" || [[$buffer getMaster] getType] ne "CORE"} break
-    set arrival [clock_pin_arrival [$buffer getName]/[[$driver getMTerm] getName]]
-    lappend nets [list [expr {abs($arrival - $aim)}] $net]
-    if {$arrival <= $aim} break
-    set net [$input getNet]
-  }
-  set net [lindex [lsort -real -index 0 [lrange $nets end-1 end]] 0 1]
-  if {$net eq "" || $net eq $leaf_net} {
-    utl::error FLW 51 "no clock net ahead of $table_name's leaf"
-  }
-  $clock_term disconnect
-  $clock_term connect $net
-  utl::info FLW 52 [format "%s clocked from %s, %.3f ns ahead of its leaf at slow" $table_name [$net getName] \
-    [expr {$aim + $table_clock_advance - [clock_pin_arrival $table_name/A_CLK]}]]
-  if {[llength [$leaf_net getITerms]] == 1} {
-    set leaf [[lindex [$leaf_net getITerms] 0] getInst]
-    utl::info FLW 53 "[$leaf getName] removed"
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-  }
-}
-
 # Repair behind the tree
 # Port budgets count from the mean arrival at the registers, which the constraints can only
 # find once the tree stands, so they are read again. The shift mode's inputs have no least

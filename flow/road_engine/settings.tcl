@@ -54,7 +54,6 @@ set cts_cluster_size 8
 set cts_max_skew 0.10
 set cts_max_slew 0.15
 set cts_buffer sg13g2_buf_4
-set table_clock_advance 0.15
 set clock_layers Metal4-Metal5
 set repair_corners {slow fast}
 set shift_corners {fast}

@@ -92,12 +92,11 @@ set clock_trunk_layers Metal5-TopMetal1
 # The SRAMs' clock comes sram_clock_advance ahead of the registers' at slow, which leaves
 # their read data (5.2 ns after the edge) more of the cycle and eases the hold of their
 # inputs (up to 1.0 ns). The flat skew over registers and SRAMs is held to the 160 MHz
-# grade's 0.60 ns. The advance also moves the mean arrival that the RoI port's budget counts
-# from: at 0.15 ns its inputs kept +0.04 ns of setup, at 0.35 ns +0.19 ns.
+# grade's 0.60 ns, which 0.35 ns keeps while the engine's table has its own leaf (0.43 ns).
 set cts_cluster_size 8
 set cts_max_skew 0.15
 set cts_buffer_distance 400
-set sram_clock_advance 0.25
+set sram_clock_advance 0.35
 set cts_buffer sg13g2_buf_4
 set clock_layers Metal4-Metal5
 
