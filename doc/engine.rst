@@ -525,8 +525,8 @@ Every stage was planned for the 7.30 ns cycle at the slow corner. Since
 release 1.5 the layout is built for 6.25 ns, the 160 MHz grade's cycle. The
 entry register is the only register fed by the macro, and the macro's address
 comes from the hit input register through one multiplexer (table access or
-lookup). The table takes its clock about 0.15 ns ahead of the registers
-(Leafhopper-ROIF specification, Clock tree). The window stage holds ``ROADS``
+lookup). The table takes its clock from a leaf of the tree as the registers
+do (Leafhopper-ROIF specification, Clock tree). The window stage holds ``ROADS``
 pairs of 7-bit comparisons against constants, followed by an AND and the
 fanout to the mask register, and beside them the two 13-bit window
 comparisons, which gate the eight layer bits. The binning stage is one AND-OR

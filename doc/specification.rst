@@ -477,14 +477,12 @@ their timing views give. Insertion delay to any flip-flop or SRAM is at most
 paths rests on this tap matching, with SRAM clock pins and flip-flops at
 different depths below the taps.
 
-The top's SRAMs take their clock 0.15 ns ahead of the registers at slow,
+The top's SRAMs take their clock 0.35 ns ahead of the registers at slow,
 which leaves their read data (5.2 ns after the edge) more of the cycle. The
-advance was 0.35 ns before release 1.5 and is smaller now, because the SRAM
-pins count in the flat skew. Inside the engine the pattern table takes its
-clock from the tree net whose arrival is nearest to 0.15 ns ahead of its own
-leaf. Its read takes 5.4 ns at slow and lands in the entry register with no
-logic between, while its address and write data have several nanoseconds to
-spare.
+SRAM pins count in the flat skew, which the 160 MHz grade holds to 0.60 ns.
+Inside the engine the pattern table keeps the leaf that the tree builder
+gives it. Taking its clock from higher up the tree gave its read more of the
+cycle, but put the flat skew over the limit.
 
 The balance delay is built from chains of ``sg13g2_buf_1``, each of which
 drives a single pin a few microns away. A group behind a clock gate gets its
