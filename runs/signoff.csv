@@ -1,44 +1,57 @@
 name,figure,value
 road_engine,bench_occupancy_cycles,64
-road_engine,cell_area_um2,271340
+road_engine,cell_area_um2,278113
 road_engine,core_area_um2,582713
 road_engine,die_area_um2,596030
 road_engine,excepted_endpoints,0
 road_engine,exceptions,4
-road_engine,hold_slack_ns,0.106413
+road_engine,hold_slack_ns,0.113152
 road_engine,period_ns,7.3
-road_engine,power_mw,3.07066
-road_engine,setup_slack_ns,0.547911
-road_engine,synth_cells,10271
-road_engine,timed_endpoints,18322
-road_engine,wire_length_um,724470
+road_engine,power_mw,3.1524
+road_engine,setup_slack_ns,1.32218
+road_engine,synth_cells,10505
+road_engine,timed_endpoints,18814
+road_engine,wire_length_um,743523
+road_engine_160,bench_occupancy_cycles,64
+road_engine_160,cell_area_um2,278113
+road_engine_160,core_area_um2,582713
+road_engine_160,die_area_um2,596030
+road_engine_160,excepted_endpoints,0
+road_engine_160,exceptions,4
+road_engine_160,hold_slack_ns,0.113152
+road_engine_160,period_ns,6.25
+road_engine_160,power_mw,3.68143
+road_engine_160,setup_slack_ns,0.272179
+road_engine_160,synth_cells,10505
+road_engine_160,timed_endpoints,18814
+road_engine_160,wire_length_um,743523
 roif_top,bench_fresh_interval_cycles,48.15
 roif_top,bench_roi_interval_cycles,16.21
-roif_top,cell_area_um2,412569
+roif_top,cell_area_um2,419927
 roif_top,core_area_um2,4.17922e+06
 roif_top,die_area_um2,4.21413e+06
 roif_top,excepted_endpoints,348
 roif_top,exceptions,12
-roif_top,hold_slack_ns,0.075278
+roif_top,hold_slack_ns,0.066467
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,20.6624
-roif_top,setup_slack_ns,0.535785
-roif_top,synth_cells,13316
-roif_top,timed_endpoints,20514
-roif_top,wire_length_um,2.50464e+06
-roif_top_eco,bench_fresh_interval_cycles,48.15
-roif_top_eco,bench_roi_interval_cycles,16.21
-roif_top_eco,cell_area_um2,414959
-roif_top_eco,core_area_um2,4.17922e+06
-roif_top_eco,die_area_um2,4.21413e+06
-roif_top_eco,excepted_endpoints,348
-roif_top_eco,exceptions,12
-roif_top_eco,hold_slack_ns,0.075294
-roif_top_eco,max_delays_ns,7.3
-roif_top_eco,period_ns,7.3
-roif_top_eco,power_mw,20.671
-roif_top_eco,setup_slack_ns,0.535851
-roif_top_eco,synth_cells,13419
-roif_top_eco,timed_endpoints,20630
-roif_top_eco,wire_length_um,2.51779e+06
+roif_top,power_mw,21.6305
+roif_top,setup_slack_ns,1.12333
+roif_top,synth_cells,13450
+roif_top,timed_endpoints,20636
+roif_top,wire_length_um,2.48225e+06
+roif_top_160,bench_fresh_interval_cycles,48.18
+roif_top_160,bench_roi_interval_cycles,16.21
+roif_top_160,cell_area_um2,419927
+roif_top_160,core_area_um2,4.17922e+06
+roif_top_160,die_area_um2,4.21413e+06
+roif_top_160,excepted_endpoints,348
+roif_top_160,exceptions,12
+roif_top_160,hold_slack_ns,0.066467
+roif_top_160,max_delays_ns,6.25
+roif_top_160,period_ns,6.25
+roif_top_160,power_mw,24.8259
+roif_top_160,setup_slack_ns,0.073335
+roif_top_160,synth_cells,13450
+roif_top_160,timed_endpoints,20636
+roif_top_160,wire_length_um,2.48225e+06
