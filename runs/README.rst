@@ -342,3 +342,50 @@ commands, the report lines and what was not run.
      - 0
      - 1.3's final DEFs equal to 1.3's; ECO mutants 29 of 30 and 18 of 20;
        20.671 mW; 120 logic cells added, 0 removed, 0 moved
+   * - First run at 6.25 ns: release 1.4's design merged, release 1.4's
+       floorplan and flow (Speed grade of 160 MHz and release 1.5)
+     - 0364570
+     - both levels to the final report
+     - -0.016 (engine), -0.641 (top)
+     - -0.016, -5.091
+     - +0.120, +0.075 (fast)
+     - 0
+     - 0
+     - 12,702 and 22,143 placed cells
+   * - Layout runs of the fixes at 6.25 ns, about twenty (Speed grade of
+       160 MHz and release 1.5)
+     - ea86e4c to b238772, working copies
+     - both levels to the final report, with sign-off's slack, power and
+       clock checks, flat timing and the clock figures on the deciding ones
+     - engine -0.016 to +0.344; top -0.641 to +0.216
+     - 0 at the last
+     - +0.052 to +0.075 (fast)
+     - 0
+     - 0
+     - top power at 160 MHz 26.467 mW with the RoI data unmasked, 24.83 mW
+       with the mask; flat skew 1.395, 0.634, 0.592, 0.442 and 0.431 ns
+   * - Sign-off record of both grades, four whole runs with ``--record``
+       (Speed grade of 160 MHz and release 1.5)
+     - b238772 layouts, recorded at 5010be8
+     - both levels to GDS at 6.25 ns; SIGNOFF PASS for ``road_engine_160``,
+       ``road_engine``, ``roif_top_160`` and ``roif_top``
+     - +0.272, +1.322, +0.073, +1.123
+     - 0
+     - +0.113, +0.066
+     - 0
+     - 0
+     - 10,505 and 13,450 cells at synthesis, 73,909 placed; 24.826 mW at
+       160 MHz, 21.630 mW at 137 MHz
+   * - Release 1.5, ``make release`` on a clean clone (Speed grade of
+       160 MHz and release 1.5)
+     - 5010be8
+     - both levels to GDS, four whole sign-offs with the release bars:
+       SIGNOFF PASS at all four; every project check passed; 40 minutes
+     - +0.272, +1.322, +0.073, +1.123
+     - 0
+     - +0.113, +0.066
+     - 0
+     - 0
+     - figures equal to the record's; mutants 27 of 30 and 19 of 20
+       (engine), 28 of 30 and 20 of 20 (top); 24.826 and 21.630 mW
+

@@ -1,8 +1,8 @@
 # Leafhopper-ROIF
 
 Leafhopper-ROIF is the region-of-interest road filler of the Level-2 trigger
-preprocessor, in IHP SG13G2 at 137 MHz. For every Level-1 region of interest
-it reads the RoI's tracker hits out of eight hit banks, bins each hit into a
+preprocessor, in IHP SG13G2 at 160 MHz and 137 MHz. For every Level-1 region
+of interest it reads the RoI's tracker hits out of eight hit banks, bins each hit into a
 road histogram, and appends the four best roads, with their layer masks and
 scores, to the RoI record. The top level `roif_top` holds the hit writer,
 banks, crossbar, dispatcher, record merger and register ring, and four copies
@@ -10,55 +10,46 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results, from the release run of version 1.4:
-`make release THREADS=8` on a clean clone of commit 21ab5ef with an empty
-build folder. The top is release 1.4's, the ECO on release 1.3's routed top
-that adds `CLIPPED_RECORDS` (eco/README.rst). E, T and X are that run's whole
-sign-offs of the engine, of release 1.3's top (the ECO's start) and of the
-ECO's top, all with the release bars (`--release`), and F the project's own
-checks in the same run, on the ECO's top where the row names the top (record:
-ECO 1 and release 1.4, in `runs/`).
+Targets against measured results, from the release run of version 1.5:
+`make release THREADS=8` on a clean clone of commit 5010be8 with an empty
+build folder. One set of layouts, built at 6.25 ns, is signed off at both
+speed grades (Leafhopper-ROIF specification, Speed grades). E160, T160, E and
+T are that run's whole sign-offs of `road_engine_160`, `roif_top_160`,
+`road_engine` and `roif_top`, all with the release bars (`--release`), and F
+the project's own checks in the same run, at 6.25 ns. The figures of release
+1.4 (commit 21ab5ef, 137 MHz only) stand beside them (record: Speed grade of
+160 MHz and release 1.5, in `runs/`).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sign-off verdict with the release bars, `road_engine`, `roif_top`, `roif_top_eco` | SIGNOFF PASS | SIGNOFF PASS / SIGNOFF PASS / SIGNOFF PASS | E, T, X |
-| Filler's power on the sustained workload, `power_mw` at typical | 36.7 mW (21.0 held from 1.1) | 20.671 mW (20.662 in 1.3, 40.836 in 1.0): the top's own cells and four times the engine's power | X |
-| Engine's power on its own workload run, typical | | 3.071 mW | E |
-| Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64.00 | E |
-| Setup at slow (7.30 ns, 220 ps uncertainty, 5% OCV), engine / top | +0.15 ns | +0.548 / +0.536 ns | E, X |
-| Hold, worst mode and corner, engine / top | +0.05 ns | +0.106 / +0.075 ns | E, X |
-| Flat setup at slow / fast, both levels | >= 0 | +0.485 / +1.568 ns | F |
-| Flat hold at slow / fast, both levels | +0.05 ns | +0.191 / +0.073 ns | F |
-| Failing engine-to-spine and spine-to-engine paths | 0 | 0 | F |
-| Engine tap spread at slow | 150 ps | 14 ps | F, and the hand-off tap report `roif_top_slow.taps` |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.305 ns | F |
-| Clock skew (flops and SRAM pins) | 0.7 ns (0.60 aimed) | 0.485 ns | F |
-| New registers' clock arrival against their unit's kept registers | within 0.05 ns of their range | counter 2.083 to 2.084 ns against 2.091 to 2.095 ns | F (`make clock-sinks-eco`) |
-| Hold-buffer share of cell area | 10% | 1.06% | F |
-| Hold buffers added by the ECO | 20 | 0 | the ECO's route stage |
-| ECO: start cells moved, `cells_moved` | 0 | 0 | X (frozen check and goal) |
-| ECO: logic cells added / removed | 300 / 100 | 120 / 0 | F (`make eco-cells`) |
-| Fetch latency without contention | 7 cycles | 6 cycles | fetch latency test (`make ci-latency`) in CI; engine RTL unchanged since 1.1 |
-| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | X |
-| Road bins per engine (`ROADS`) | 48 to 96 | 96 | E |
-| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,271 / 13,419 | E, X |
-| Placed cells, both levels | about 78,000 | 72,774 | E, X |
-| Engine utilization at synthesis / routed | 52% | 52.1% / 62.6% | E and the floorplan stage |
-| Die, top | about 1.3:1 | 2352.00 x 1791.72 um, 1.31:1 | X |
-| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | E, X |
-| Engine outline | | 1051.20 x 567.00 um | E |
-| Widest plain channel | 40 um | 20.16 um | release 1.3's floorplan, held by the frozen check |
-| Static IR drop, engine / top | 1.5% / 1.5% (3% per rail) | 0.020% / 0.115% | E, X |
-| DC electromigration at the fast corner, worst ratio to the LEF limit (rated at 105 C), engine / top | 1 | 0.108 / 0.233 | F |
-| DRC, LVS, both levels | 0, clean | 0, clean | E, X |
-| Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | F (`make antenna-strict-eco`) |
-| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass (17 and 19 now 927 and 915) | F |
-| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.8% | E, X |
-| Mutants caught by the design's own bench, all / control, engine / top | 85% / 70% | 90.0 / 95.0%, 96.7 / 90.0% | E, X |
-| Mutant survivors proved equal at their unit's outputs | all | all but the top's 91, a slower buffer claim that the top's bench cannot see and the engine's bench catches (as in 1.3) | F (`make prove-survivors`, `make prove-survivors-eco`) |
-
-Release 1.4 signs off the engine, release 1.3's top and the ECO's top with
-the release bars, and holds every figure of release 1.3 at the ECO's top.
+| Target | Limit, 160 MHz / 137 MHz | 1.5 at 160 MHz | 1.5 at 137 MHz | 1.4 (137 MHz) | Run |
+|---|---|---|---|---|---|
+| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS at the engine, 1.3's top and the ECO's top | E160, T160, E, T |
+| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.826 mW | 21.630 mW | 20.671 mW | T160, T |
+| Engine's power on its own workload run, typical | | 3.681 mW | 3.152 mW | 3.071 mW | E160, E |
+| Setup at slow, engine / top | +0.15 ns | +0.272 / +0.073 ns (top: open, see Release 1.5) | +1.322 / +1.123 ns | +0.548 / +0.536 ns | E160, T160, E, T |
+| Hold, worst mode and corner, engine / top | +0.05 ns | +0.113 / +0.066 ns | +0.113 / +0.066 ns | +0.106 / +0.075 ns | as above |
+| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.031 / +0.770 ns | (built at 6.25 ns) | +0.485 / +1.568 ns | F |
+| Flat hold at slow / fast | +0.05 ns | +0.210 / +0.066 ns | | +0.191 / +0.073 ns | F |
+| Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | F |
+| Engine tap spread at slow | 150 ps | 10 ps | | 14 ps | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.391 ns | | 2.305 ns | F |
+| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.431 ns | | 0.485 ns | F |
+| Hold-buffer share of cell area | 10% | 1.24% | | 1.06% | F |
+| Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64.00 | E160, E |
+| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | T160, T |
+| Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
+| Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | years (textbook table) | `make mtbf` (Leafhopper-ROIF specification, Clocks, resets and modes) |
+| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,450 | same netlists | 10,271 / 13,419 | E160, T160 |
+| Placed cells, both levels | about 78,000 | 73,909 | same layouts | 72,774 | E160, T160 |
+| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | E160, T160 |
+| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.193% | 0.032% / 0.164% | 0.020% / 0.115% | E160, T160, E, T |
+| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.158 / 0.379 | | 0.108 / 0.233 | F |
+| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
+| Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | F |
+| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass | F |
+| Four-state simulation, no control output unknown after reset | pass | pass | | pass | F |
+| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.8% | E160, T160 |
+| Mutants caught, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 28 of 30 / 20 of 20 | same draw | 27 of 30 / 19 of 20, 29 of 30 / 18 of 20 | E160, T160 |
+| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 7, 12, 21, 98; top 5); the top's survivor 2 is not equivalent (Release 1.5) | | all but the top's 91 | F (`make prove-survivors`) |
 
 ## Releases
 
@@ -69,6 +60,12 @@ the release bars, and holds every figure of release 1.3 at the ECO's top.
 | 1.2 | 22aaa71 | `v1.2` | SIGNOFF FAIL at both levels, as in 1.1 | Release 1.2 |
 | 1.3 | 2e8a0a0 | `v1.3` | SIGNOFF PASS at both levels | Release 1.3 |
 | 1.4 | 21ab5ef | `v1.4` | SIGNOFF PASS at both levels and at the ECO's top | ECO 1 and release 1.4 |
+| 1.5 | 5010be8 | `v1.5` | SIGNOFF PASS at both levels and both grades | Speed grade of 160 MHz and release 1.5 |
+
+Each release is rebuilt from its own commit with `make all`, and signed off
+with `make release`. Release 1.4's top is the ECO on release 1.3's routed
+top, built at 21ab5ef; from 1.5 on, the counter is in the sources and main
+holds no ECO stages.
 
 A fresh checkout may come without tags; the commits above are the releases.
 The layouts of 1.0, 1.1 and 1.2 build again from their commits and equal
@@ -90,12 +87,93 @@ netlist with the RTL passed. Release 1.2 left the RTL and the bench as in
 1.1, and release 1.3 left the RTL, flow, constraints and the top's bench as
 in 1.2. Release 1.4 leaves `rtl/`, `flow/`, `constraints/`, `model/`,
 `designs/` and `tb/` as in 1.3 and makes its change as an ECO, from patches in
-`eco/`. Open items would stand in `tb/pending`, the one list that sign-off
-takes since the bench was locked again, and it is empty.
+`eco/`. Release 1.5 merges the ECO into `rtl/`, `model/` and `tb/` and changes
+the RTL of both levels for 6.25 ns, each change with the timing report that
+called for it (record: Speed grade of 160 MHz and release 1.5); the locked
+bench passes unchanged. Open items would stand in `tb/pending`, the one list
+that sign-off takes since the bench was locked again, and it is empty.
+
+## Release 1.5
+
+Release 1.5 is commit 5010be8, tagged `v1.5`. It adds the 160 MHz speed
+grade. ECO 1's counter of clipped records is merged into `rtl/`, `model/` and
+`tb/`, and one set of layouts is built with `clk` at 6.25 ns and signed off at
+both grades: `road_engine_160` and `roif_top_160` against the 160 MHz limits,
+`road_engine` and `roif_top` against the 137 MHz limits (Leafhopper-ROIF
+specification, Speed grades). The hand-off writes an integration SDC for each
+grade beside one set of views.
+
+To reach 6.25 ns (record: Speed grade of 160 MHz and release 1.5):
+
+* The engine's lookup gates the layer bits, not the road mask, with its window
+  test. The scorer steers the histogram's read with a registered select for
+  each buffer, registers a busy bit for each buffer's clock gate, and
+  registers each buffer's read on its own. The engine repairs on its
+  extracted routes. Occupancy stays at 64 cycles and the fetch latency at 6.
+* The RoI port leaves 1.50 ns inside the block. Its registers sit in a band
+  beside the pins, the data register's gate is enabled by ready alone, a copy
+  of ready drives `roi_in_ready`, and the hold pads that the repairs before
+  routing put on the RoI inputs are trimmed on the routes.
+* The engine's port budgets, derived again at 6.25 ns, stay at 3.0 ns in and
+  out. The locked bench passed unchanged after every RTL change.
+
+The release run, `make release THREADS=8` on a clean clone of it with an
+empty build folder, ended with exit 0 after 40 minutes. The verdict
+lines of its checks, with repeats merged:
+
+```
+SIGNOFF PASS road_engine_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS road_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS roif_top_160: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+PASS engine_tap_spread          0.010 ns  (limit 0.150) at slow
+PASS insertion_delay            2.391 ns  (limit 5.1) at slow
+PASS skew                       0.431 ns  (limit 0.60) at slow over 15789 registers and 14 SRAM clock pins
+PASS hold_buffer_share          1.243 %   (limit 10.0)
+FLAT TIMING PASS (slow and fast, 6.25 ns)
+SCAN SHIFT PASS (engine and top, all 21 chains)
+FOUR STATE PASS
+ELECTROMIGRATION PASS road_engine_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.158
+ELECTROMIGRATION PASS roif_top_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.379
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
+SURVIVOR PROOFS PASS
+```
+
+Closed: both grades signed off on one layout with the release bars, power at
+24.826 mW (160 MHz) and 21.630 mW (137 MHz) against 25.4 and 21.7 mW, flat
+timing, skew, taps, insertion delay and hold-buffer share at 6.25 ns, and every
+figure of release 1.4 held at 137 MHz.
+
+Open, and stated where they apply:
+
+* Setup of the top at 160 MHz is +0.073 ns at sign-off, against the +0.15 ns
+  that the grade's plan asks for. Sign-off's slack check passes, so the item
+  is not in `tb/pending`, where a row under which nothing fails must go. The
+  limiting paths are the RoI inputs `roi_in_data` and `roi_in_valid` into
+  `u_dispatch.u_input.in_data_q`: 1.28 ns inside the block after the
+  uncertainty, less 0.32 ns of the scan flop's setup, about 0.2 ns of OCV on
+  clock paths not shared with the reference register, and the hold at fast
+  against a minimum input delay of 0. Two trial layouts kept +0.156 ns (with
+  the engine's table clocked ahead, flat skew 0.634 ns) and +0.167 ns (with
+  the RoI data unmasked, 26.467 mW); the released layout meets both of those
+  limits. The engine keeps +0.272 ns.
+* Survivor 2 of the top's draw (a bit of engine 3's histogram stuck at 0)
+  is not equivalent. The engine's own bench catches it in `random +seed=2`
+  (three record errors, in a probe build), the top's does not. Release 1.4's
+  survivor 91 is no longer drawn.
+* The synchronizer MTBF comes from a SPICE fit of the flop at the slow corner
+  alone, without extracted wiring (scripts/mtbf/README.rst).
+* Release 1.4's other open items were not looked at again and stand as it
+  lists them: `SCAN_OUT_FREE` on the engine's bench, electromigration limits
+  rated at 105 C, the kit's density and extra rules not run, and the bench's
+  checks of `CLIPPED_RECORDS` to within a ring read (tests notes,
+  `tests/eco/README.rst`).
 
 ## Release 1.4
 
-Release 1.4 is commit 21ab5ef, tagged `v1.4`. It adds the read-only register
+Release 1.4 is commit 21ab5ef, tagged `v1.4`. The ECO's files named below
+(`eco/`, `flow/roif_top_eco`, `scripts/eco_patch.py`, the ECO's configuration)
+are at that commit; main has merged the counter into its sources since 1.5. It adds the read-only register
 `CLIPPED_RECORDS` at `0x18` of the register ring, which counts the records
 sent on `rec_out` with the clipped status bit, at the same point as `RECORDS`
 (Leafhopper-ROIF interface, Registers). Release 1.3 answers a read of `0x18`
@@ -270,16 +348,15 @@ The project needs the machine's installed tools: the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, fetch latency, bench, coverage and mutants on both levels, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of both levels, the floorplan check, and for the ECO its lock, design and bench checks, the wrong-counter runner and its early sign-off on the patched synthesized netlist |
-| `make` | Both levels to GDS, the ECO of release 1.4 on the top, the hand-off views (the top's from the ECO) and the layout pictures |
-| `make eco` | ECO 1 on release 1.3's routed top: patched sources, synthesis, patch list, patch, route and fill stages, GDS, cell count and the picture near the register file (eco/README.rst) |
-| `make signoff-eco`, `make eco-checks` | The ECO's sign-off (`signoff/roif_top_eco.toml`) and the project's own checks on it |
+| `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the wrong-counter runner, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
+| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
-| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty, SPEF and integration SDC for slow, typical and fast, with the top's clock taps at each corner. The top's come from the ECO; `HANDOFF_RELEASE=1.3 HANDOFF=build/handoff-1.3` writes release 1.3's |
-| `make signoff` | Both levels and the ECO from a clean checkout to GDS, then the sign-off command on all three and the project's own scripts |
+| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty and SPEF for slow, typical and fast, an integration SDC for each grade and corner, and the top's clock taps at each corner |
+| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command on all four configurations and the project's own scripts |
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
+| `make mtbf` | The synchronizers' MTBF at both grades from a SPICE characterization of their flop (about five minutes, outside CI) |
 | `make prove-survivors` | Proofs behind the mutant survivors (about 6 minutes on four threads, outside CI) |
 | `make traffic` | One engine's port traffic in the top's workload run beside the engine's own workload run |
 | `make power-engine`, `make power-top` | Power of a level at slow, typical and fast on the sign-off workload, broken down by group and unit, in `build/power/` |
