@@ -15,8 +15,8 @@ Its final DEFs of both levels equal those of release 1.2 to the byte, so the
 layout and every view figure are those of release 1.2. Release 1.4 changed
 the top by ECO 1 without moving a start cell or a pin (section Release 1.4),
 and the figures that it changed are given with the release run of release 1.4
-(ECO 1 and release 1.4, in the run records). None of them comes from the
-layout of release 1.5 (section Release 1.5). Positions are in the block's own
+(ECO 1 and release 1.4, in the run records). Only the clock arrivals of
+section Release 1.5 come from the layout of release 1.5. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
 
 Release 1.5
@@ -53,8 +53,34 @@ gives the delays that follow the period for each grade.
 Release 1.5 is a new layout of both levels, made for the shorter cycle, and
 not an ECO on release 1.4. Its RTL holds the counter of ECO 1 in the sources
 and has changes inside the engine and in the RoI input registers, none of
-which shows at the ports. The figures of its layout are not given in this
-document.
+which shows at the ports. Outline, pins, pin order and the supply grid are
+those of the earlier releases. Its clock arrivals, which the integration
+constraints of both grades state as the source latency of the ``*_io``
+clocks, come from the ``.arrival`` files of release 1.5's release run
+(``make release`` on a clean clone of 5010be8; Speed grade of 160 MHz and
+release 1.5, in the run records). The other figures of this document are not
+measured on the release 1.5 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the registers, release 1.5 (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at ``roif_top``
+     - 2.155
+     - 1.347
+     - 0.896
+   * - ``ring_clk`` at ``roif_top``
+     - 0.659
+     - 0.423
+     - 0.289
+   * - ``clk`` at ``road_engine``
+     - 1.179
+     - 0.735
+     - 0.477
 
 Release 1.4
 -----------
