@@ -69,6 +69,7 @@ module ring_node_tb;
     .marker_mismatches_inc (increment[5][0]),
     .stale_descriptors_inc (increment[6][0]),
     .discarded_words_inc   (increment[7]),
+    .clipped_records_inc   (1'b0),
     .cfg_valid             (cfg_valid),
     .cfg_write             (cfg_write),
     .cfg_addr              (cfg_addr),
@@ -495,7 +496,8 @@ module ring_node_tb;
     expect_write(8'h10, 32'h0000_0001, 8'h02, 32'd0);
     expect_read(8'h07, 8'h02, 32'd0);
     expect_read(8'h0F, 8'h02, 32'd0);
-    expect_read(8'h18, 8'h02, 32'd0);
+    expect_read(8'h18, 8'h00, 32'd0);
+    expect_read(8'h19, 8'h02, 32'd0);
     expect_write(8'h80, 32'h0000_0001, 8'h02, 32'd0);
     frame[0] = 8'h30;
     frame[1] = 8'h01;
