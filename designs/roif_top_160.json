@@ -38,6 +38,7 @@
   "rtl/top/register_file.sv",
   "rtl/top/request_queue.sv",
   "rtl/top/reset_control.sv",
+  "rtl/top/revision_bit.sv",
   "rtl/top/ring_frame_receiver.sv",
   "rtl/top/ring_node.sv",
   "rtl/top/ring_response_sender.sv",

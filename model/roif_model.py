@@ -13,6 +13,10 @@ STATUS_EMPTY = 2
 STATUS_STALE = 4
 STATUS_OVERFLOW = 8
 
+# Metal revision: STATUS bits 31:24, 0x00 in the base layers of release 1.6. A metal-only
+# change sets a bit by moving its connection from a tie-low cell to the tie-high beside it.
+REVISION = 0x00
+
 COUNTER_NAMES = (
     "EVENTS",
     "DESCRIPTORS",
@@ -254,6 +258,18 @@ def unpack_record(beat0, beat1):
         "status": (beat0 >> 12) & 0xF,
         "slots": [tuple(slot) for slot in slots],
     }
+
+
+# Registers
+
+def status_word(engine_drained, event_sealed, writer_aligned, event_number,
+                revision=REVISION):
+    """The STATUS register (0x02): drained engines in bits 3:0, EVENT_SEALED in 4,
+    WRITER_ALIGNED in 5, the sealed event's number in 15:8 and REVISION in 31:24."""
+    word = (engine_drained & 0xF) | (int(event_sealed) << 4) | (int(writer_aligned) << 5)
+    if event_sealed:
+        word |= (event_number & 0xFF) << 8
+    return word | ((revision & 0xFF) << 24)
 
 
 # Dispatcher

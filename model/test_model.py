@@ -238,6 +238,14 @@ def test_waiting_descriptor():
     assert [d.roi for d in result.waiting] == [1]
 
 
+def test_status_word():
+    # The ring node bench's two STATUS reads, and the revision field of the base
+    assert model.status_word(0b1010, False, True, 0x3C) == 0x0000002A
+    assert model.status_word(0b1010, True, True, 0x3C) == 0x00003C3A
+    assert model.REVISION == 0x00
+    assert model.status_word(0, False, False, 0, revision=0x01) == 0x01000000
+
+
 def main():
     tests = [(name, test) for name, test in sorted(globals().items())
              if name.startswith("test_")]

@@ -15,7 +15,7 @@ verilator --binary --timing -j 4 --threads 1 -Wno-fatal -Wno-lint -Wno-style \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  tests/models/sg13g2_slgcp_1.v \
+  tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tiehi.v tests/models/sg13g2_tielo.v \
   rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv \
   tb/roif_tb_pkg.sv tests/fetch_latency_tb.sv > "$build.log" 2>&1 \
   || { tail -30 "$build.log"; exit 1; }

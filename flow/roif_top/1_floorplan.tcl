@@ -10,6 +10,14 @@ read_verilog $::env(NETLIST)
 link_design roif_top
 source flow/common/dont_use.tcl
 
+# Revision bits
+# Repair would merge the tie cells of the eight bits, whose pairs a metal-only change needs.
+set revision_cells [get_cells -quiet {u_ring.u_register_file.gen_revision*.u_bit.u_*}]
+if {[llength $revision_cells] != 16} {
+  utl::error FLW 147 "the netlist holds [llength $revision_cells] revision bit cells, not 16"
+}
+set_dont_touch $revision_cells
+
 set ::scan_ports_free 1
 read_constraints $::env(CONSTRAINTS)
 check_constrained $layout_dir/reports/constrained_synthesis.rpt

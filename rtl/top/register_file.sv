@@ -104,6 +104,7 @@ module register_file (
   logic [15:0] stale_descriptors_count;
   logic [15:0] discarded_words_count;
   logic [15:0] clipped_records_count;
+  logic [7:0]  revision;
 
   // Command register
   assign command_ready = state == IDLE;
@@ -371,6 +372,14 @@ module register_file (
     .count     (clipped_records_count)
   );
 
+  // Metal revision, 0x00 in the base layers; a metal-only change sets a bit by moving its
+  // connection from the tie-low to the tie-high beside it (revision_bit)
+  for (genvar i = 0; i < 8; i++) begin : gen_revision
+    revision_bit u_bit (
+      .value (revision[i])
+    );
+  end
+
   // Read back
   always_comb begin
     read_value = 32'd0;
@@ -382,6 +391,7 @@ module register_file (
         read_value[4]    = event_sealed;
         read_value[5]    = writer_aligned;
         read_value[15:8] = event_sealed ? event_number : 8'd0;
+        read_value[31:24] = revision;
       end
       ADDRESS_TABLE_ADDRESS:   read_value[9:0] = {table_engine, table_entry};
       ADDRESS_TABLE_DATA_LOW:  read_value = table_data_low;

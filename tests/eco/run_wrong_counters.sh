@@ -74,6 +74,8 @@ make_copy() {
       echo "$sram/RM_IHPSG13_1P_${size}_c2_bm_bist.v"
     done
     echo "tests/models/sg13g2_slgcp_1.v"
+    echo "tests/models/sg13g2_tiehi.v"
+    echo "tests/models/sg13g2_tielo.v"
     python3 - "$design" "$folder/src" <<'PY'
 import json, os, sys
 design = json.load(open(sys.argv[1]))

@@ -11,16 +11,17 @@ mkdir -p $build
 rtl="rtl/common/sync_cell.sv rtl/common/reset_sync.sv rtl/common/clock_gate.sv
      rtl/top/reset_control.sv rtl/top/crossing_reset.sv rtl/top/mixed_clock_fifo_cell.sv
      rtl/top/mixed_clock_fifo.sv rtl/top/ring_frame_receiver.sv rtl/top/ring_response_sender.sv
-     rtl/top/event_counter.sv rtl/top/register_file.sv rtl/top/ring_node.sv"
+     rtl/top/event_counter.sv rtl/top/revision_bit.sv rtl/top/register_file.sv rtl/top/ring_node.sv"
 
-# Lint sees the clock gate cell through its ports alone, the kit's model being
+# Lint sees the clock gate and tie cells through their ports alone, the kit's models being
 # full of constructs that -Wall reports
 cat > $build/sg13g2_slgcp_1.v <<'END'
 module sg13g2_slgcp_1 (output GCLK, input GATE, input CLK, input SCE);
   assign GCLK = CLK & (GATE | SCE);
 endmodule
 END
-verilator --lint-only -Wall --top-module ring_node $rtl $build/sg13g2_slgcp_1.v > $build/lint.log 2>&1 ||
+verilator --lint-only -Wall --top-module ring_node $rtl $build/sg13g2_slgcp_1.v tests/models/sg13g2_tiehi.v \
+  tests/models/sg13g2_tielo.v > $build/lint.log 2>&1 ||
   { cat $build/lint.log; exit 1; }
 verilator --lint-only -Wall --top-module reset_control rtl/common/reset_sync.sv rtl/top/reset_control.sv \
   >> $build/lint.log 2>&1 || { cat $build/lint.log; exit 1; }

@@ -18,7 +18,8 @@ verilator "${flags[@]}" --top-module roif_tb -Mdir "$build/top" -o bench -Itb \
   "$sram/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$sram/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  tests/models/sg13g2_slgcp_1.v rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv \
+  tests/models/sg13g2_slgcp_1.v tests/models/sg13g2_tiehi.v tests/models/sg13g2_tielo.v \
+  rtl/common/*.sv rtl/engine/*.sv rtl/top/*.sv \
   tb/roif_tb_pkg.sv tb/roif_tb.sv tests/traffic/engine_traffic_monitor.sv \
   > "$build/top.build.log" 2>&1 || { tail -30 "$build/top.build.log"; exit 1; }
 
