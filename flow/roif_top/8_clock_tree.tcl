@@ -125,9 +125,16 @@ set engine_taps [lsort [lmap inst [$block getInsts] {
   $inst getName
 }]]
 
+# A group's net below its root, found again each time, since taking a chain buffer out after a
+# gate can leave the gate's output on the buffer's net
+proc group_net {group} {
+  lassign [split [lindex $group 0] /] cell_name pin_name
+  set inst [[ord::get_db_block] findInst $cell_name]
+  [$inst findITerm [expr {$pin_name eq "GCLK" ? "GCLK" : "X"}]] getNet
+}
+
 proc group_arrival {group} {
-  lassign $group root net advance
-  set sinks [clock_sinks_below $net]
+  set sinks [clock_sinks_below [group_net $group]]
   mean_of [lmap iterm $sinks { get_property [pin_of $iterm] arrival_max_rise }]
 }
 
@@ -200,7 +207,7 @@ foreach object $protected {
 set before [dict map {name group} $groups { group_arrival $group }]
 set out [open $reports/clock_groups_before.rpt w]
 foreach {name late} [lsort -real -stride 2 -index 1 $before] {
-  puts $out [format "%8.3f %6d %s" $late [llength [clock_sinks_below [lindex [dict get $groups $name] 1]]] $name]
+  puts $out [format "%8.3f %6d %s" $late [llength [clock_sinks_below [group_net [dict get $groups $name]]]] $name]
 }
 close $out
 set target [tcl::mathfunc::max [engines_arrival] {*}[dict values [dict map {name late} $before {
@@ -266,7 +273,7 @@ set out [open $reports/clock_groups.rpt w]
 puts $out [format "%-60s %8s %8s %8s %8s %7s" group sinks before_s after_s aim_s buffers]
 dict for {name group} $groups {
   lassign $group root net advance
-  puts $out [format "%-60s %8d %8.3f %8.3f %8.3f %7d" $name [llength [clock_sinks_below $net]] \
+  puts $out [format "%-60s %8d %8.3f %8.3f %8.3f %7d" $name [llength [clock_sinks_below [group_net $group]]] \
     [dict get $before $name] [group_arrival $group] [expr {$target - $advance}] \
     [expr {[dict exists $counts $name] ? [dict get $counts $name] : 0}]]
 }
