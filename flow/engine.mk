@@ -3,7 +3,7 @@
 # The stages run as those of layout.mk (layout_stage, engine_env), each from the previous
 # stage's database. This file is read ahead of layout.mk, so it names its folders itself.
 
-.PHONY: cts-engine global-route-engine route-engine views-engine gds-engine signoff-engine \
+.PHONY: cts-engine spares-engine global-route-engine route-engine views-engine gds-engine signoff-engine \
         signoff-slack-engine
 
 ENGINE_LAYOUT := $(BUILD)/$(ENGINE)/layout
@@ -13,6 +13,7 @@ ENGINE_GDS := $(ENGINE_LAYOUT)/$(ENGINE).gds
 ENGINE_SIGNOFF := $(BUILD)/signoff/$(ENGINE)
 
 cts-engine: $(ENGINE_LAYOUT)/7_cts.odb
+spares-engine: $(ENGINE_LAYOUT)/7_spares.odb
 global-route-engine: $(ENGINE_LAYOUT)/8_global_route.odb
 route-engine: $(ENGINE_FINAL).odb $(ENGINE_FINAL_REPORT)
 views-engine: $(ENGINE_LEF) $(ENGINE_LIB_SLOW) $(ENGINE_LIB_TYP) $(ENGINE_LIB_FAST)
@@ -20,7 +21,9 @@ gds-engine: $(ENGINE_GDS)
 
 $(ENGINE_LAYOUT)/7_cts.odb: $(ENGINE_LAYOUT)/6_detail_place.odb $(ENGINE_SDC_SHIFT) flow/$(ENGINE)/7_cts.tcl
 	$(call layout_stage,$(ENGINE),7_cts,$(engine_env))
-$(ENGINE_LAYOUT)/8_global_route.odb: $(ENGINE_LAYOUT)/7_cts.odb flow/$(ENGINE)/8_global_route.tcl
+$(ENGINE_LAYOUT)/7_spares.odb: $(ENGINE_LAYOUT)/7_cts.odb flow/$(ENGINE)/7_spares.tcl flow/common/spares.tcl
+	$(call layout_stage,$(ENGINE),7_spares,$(engine_env))
+$(ENGINE_LAYOUT)/8_global_route.odb: $(ENGINE_LAYOUT)/7_spares.odb flow/$(ENGINE)/8_global_route.tcl
 	$(call layout_stage,$(ENGINE),8_global_route,$(engine_env))
 $(ENGINE_LAYOUT)/9_detail_route.odb: $(ENGINE_LAYOUT)/8_global_route.odb flow/$(ENGINE)/9_detail_route.tcl
 	$(call layout_stage,$(ENGINE),9_detail_route,$(engine_env))

@@ -3,7 +3,7 @@
 # The stages run as those of layout.mk (layout_stage, top_env), each from the previous
 # stage's database.
 
-.PHONY: cts-top global-route-top route-top gds-top signoff-top signoff-slack-top \
+.PHONY: cts-top spares-top global-route-top route-top gds-top signoff-top signoff-slack-top \
         clock-metrics-top flat-timing-top
 
 TOP_FINAL := $(TOP_LAYOUT)/12_fill
@@ -13,6 +13,7 @@ TOP_SIGNOFF := $(BUILD)/signoff/$(TOP)
 TOP_SCRIPTS_CLOCK := flow/$(TOP)/settings.tcl flow/$(TOP)/clock_taps.tcl
 
 cts-top: $(TOP_LAYOUT)/9_clock_repair.odb
+spares-top: $(TOP_LAYOUT)/9_spares.odb
 global-route-top: $(TOP_LAYOUT)/10_global_route.odb
 route-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT)
 gds-top: $(TOP_GDS)
@@ -27,7 +28,9 @@ $(TOP_LAYOUT)/8_clock_tree.odb: $(TOP_LAYOUT)/7_clock_trunk.odb flow/$(TOP)/8_cl
 $(TOP_LAYOUT)/9_clock_repair.odb: $(TOP_LAYOUT)/8_clock_tree.odb flow/$(TOP)/9_clock_repair.tcl $(TOP_SDC_SHIFT) \
                                   flow/$(TOP)/sram_inputs.tcl
 	$(call layout_stage,$(TOP),9_clock_repair,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
-$(TOP_LAYOUT)/10_global_route.odb: $(TOP_LAYOUT)/9_clock_repair.odb flow/$(TOP)/10_global_route.tcl
+$(TOP_LAYOUT)/9_spares.odb: $(TOP_LAYOUT)/9_clock_repair.odb flow/$(TOP)/9_spares.tcl flow/common/spares.tcl
+	$(call layout_stage,$(TOP),9_spares,$(top_env))
+$(TOP_LAYOUT)/10_global_route.odb: $(TOP_LAYOUT)/9_spares.odb flow/$(TOP)/10_global_route.tcl
 	$(call layout_stage,$(TOP),10_global_route,$(top_env) SHIFT_CONSTRAINTS=$(TOP_SDC_SHIFT))
 $(TOP_LAYOUT)/11_detail_route.odb: $(TOP_LAYOUT)/10_global_route.odb flow/$(TOP)/11_detail_route.tcl \
                                    flow/$(TOP)/sram_inputs.tcl flow/$(TOP)/roi_hold_pads.tcl

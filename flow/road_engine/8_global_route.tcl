@@ -2,7 +2,7 @@
 source flow/common/setup.tcl
 source flow/road_engine/settings.tcl
 
-read_db $layout_dir/7_cts.odb
+read_db $layout_dir/7_spares.odb
 read_corner_views $repair_corners
 source flow/common/dont_use.tcl
 set ::scan_ports_free 1

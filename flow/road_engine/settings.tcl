@@ -62,6 +62,15 @@ set shift_corners {fast}
 set setup_margin 0.25
 set hold_margin 0.10
 
+# Spare cells
+# Groups on a grid of about spare_pitch, one for each tile with logic that the groups taken
+# already leave more than spare_cover away along x or y. The 40 um between that and the
+# 150 um reach take a group's spread round its point. A group's cells go into the free sites
+# nearest its point, within spare_window along y.
+set spare_pitch 150.0
+set spare_cover 110.0
+set spare_window 40.0
+
 # Global route
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set antenna_cell sg13g2_antennanp

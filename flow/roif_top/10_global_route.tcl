@@ -4,7 +4,7 @@ source flow/roif_top/settings.tcl
 # Steps that only the team's router has come from its hook
 source $::env(ROUTE_HOOK)
 
-read_db $layout_dir/9_clock_repair.odb
+read_db $layout_dir/9_spares.odb
 set engine_dir $::env(ENGINE_ABSTRACT)
 read_corner_views $repair_corners [dict create slow [list $engine_dir/road_engine_slow.lib] \
   fast [list $engine_dir/road_engine_fast.lib]]

@@ -132,6 +132,16 @@ set sram_input_buffer sg13g2_buf_4
 # register takes 0.23 ns with the smallest buffer
 set roi_input_buffer sg13g2_buf_4
 
+# Spare cells and the revision bits
+# Groups on a grid of about spare_pitch, one for each tile with logic that the groups taken
+# already leave more than spare_cover away along x or y, with 40 um for a group's spread
+# within the 150 um reach. A group's cells go into the free sites nearest its point, within
+# spare_window along y, and stay spare_trunk_clearance clear of the trunk's cells.
+set spare_pitch 150.0
+set spare_cover 110.0
+set spare_window 40.0
+set spare_trunk_clearance 5.0
+
 # Global route
 # Metal2 keeps less in reserve than the usual half, since the crossing's vertical wires
 # need its tracks.

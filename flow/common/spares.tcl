@@ -1,0 +1,337 @@
+# Spare cells: groups on a grid over a level's standard-cell area, in free sites, fixed
+#
+# The stages call place_spare_groups after the clock trees and their repair, so the scan stitch
+# and the tree builder never see a spare, and the trunk's and the trees' cells are already in
+# place. Every input of a group is tied, the flop's reset to the tie-high and all else to the
+# tie-lows, and no output is connected.
+
+# Cells of one group: master, function word of the names, count
+set spare_cells {
+  sg13g2_sdfrbpq_1     sdfrbpq   1
+  sg13g2_mux2_1        mux2      1
+  sg13g2_dlygate4sd3_1 dly       1
+  sg13g2_buf_4         buf       1
+  sg13g2_xor2_1        xor2      1
+  sg13g2_a21oi_1       a21oi     1
+  sg13g2_o21ai_1       o21ai     1
+  sg13g2_nand2_1       nand2     2
+  sg13g2_nor2_1        nor2      2
+  sg13g2_inv_1         inv       2
+  sg13g2_antennanp     antennanp 2
+  sg13g2_tielo         tielo     4
+  sg13g2_tiehi         tiehi     1
+}
+set spare_tie_fanout 8
+
+# Free sites
+# Each row's free intervals in database units, less the keep-out boxes. Rows are split at the
+# macros, so several rows can share one y. An instance in skip_insts counts as absent, so that
+# cells being moved free their own sites.
+proc spare_free_intervals {keepouts {skip_insts {}}} {
+  global spare_rows spare_free
+  set block [ord::get_db_block]
+  array unset spare_rows
+  array unset spare_free
+  set skipped [dict create]
+  foreach inst $skip_insts {
+    dict set skipped [$inst getName] 1
+  }
+  set busy [dict create]
+  set row_ys {}
+  set id 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set spare_rows($id) [list $y [$box xMin] [$box xMax] [$box dy] [$row getOrient] \
+      [[$row getSite] getWidth] [lindex [$row getOrigin] 0]]
+    dict set busy $y {}
+    lappend row_ys $y
+    incr id
+  }
+  set row_ys [lsort -integer -unique $row_ys]
+  set row_height [lindex $spare_rows(0) 3]
+
+  # Occupied spans: every placed instance, the keep-outs and the blockages
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    if {[dict exists $skipped [$inst getName]]} continue
+    set box [$inst getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach box $keepouts {
+    lappend boxes $box
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    foreach y $row_ys {
+      if {$y >= $y1} break
+      if {$y + $row_height <= $y0} continue
+      dict lappend busy $y [list $x0 $x1]
+    }
+  }
+
+  # Free intervals between the occupied spans
+  foreach id [array names spare_rows] {
+    lassign $spare_rows($id) y row_x0 row_x1
+    set free {}
+    set x $row_x0
+    foreach span [lsort -integer -index 0 [dict get $busy $y]] {
+      lassign $span x0 x1
+      if {$x1 <= $x} continue
+      if {$x0 > $x} {
+        lappend free [list $x [expr {min($x0, $row_x1)}]]
+      }
+      set x $x1
+      if {$x >= $row_x1} break
+    }
+    if {$x < $row_x1} {
+      lappend free [list $x $row_x1]
+    }
+    set spare_free($id) $free
+  }
+}
+
+# The legal place nearest to (x, y) for a cell of the given width, on the site grid of a free
+# interval: {cost row left}, or {} if none lies within window along y
+proc spare_nearest_place {width x y window} {
+  global spare_rows spare_free
+  set best {}
+  foreach id [array names spare_free] {
+    lassign $spare_rows($id) row_y row_x0 row_x1 row_height orient site origin
+    set dy [expr {abs($row_y + $row_height / 2 - $y)}]
+    if {$dy > $window} continue
+    foreach interval $spare_free($id) {
+      lassign $interval x0 x1
+      set first [expr {$origin + int(ceil(double($x0 - $origin) / $site)) * $site}]
+      set last [expr {$origin + int(floor(double($x1 - $width - $origin) / $site)) * $site}]
+      if {$last < $first} continue
+      set left [expr {$origin + int(round(double($x - $width / 2 - $origin) / $site)) * $site}]
+      set left [expr {min(max($left, $first), $last)}]
+      set cost [expr {abs($left + $width / 2 - $x) + $dy}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $id $left]
+      }
+    }
+  }
+  return $best
+}
+
+# Places a run of abutting cells at the free place nearest to (x, y), fixes them and takes
+# their sites. Returns the place, or stops the stage where none is found.
+proc spare_place_run {insts x y window} {
+  global spare_rows spare_free
+  set width 0
+  foreach inst $insts {
+    incr width [[$inst getMaster] getWidth]
+  }
+  set place [spare_nearest_place $width $x $y $window]
+  if {$place eq ""} {
+    utl::error FLW 140 "no free sites for [[lindex $insts 0] getName] within $window of ($x, $y)"
+  }
+  lassign $place cost id left
+  lassign $spare_rows($id) row_y row_x0 row_x1 row_height orient
+  set at $left
+  foreach inst $insts {
+    $inst setOrient $orient
+    $inst setLocation $at $row_y
+    $inst setPlacementStatus FIRM
+    incr at [[$inst getMaster] getWidth]
+  }
+
+  # Take the sites
+  set free {}
+  foreach interval $spare_free($id) {
+    lassign $interval x0 x1
+    if {$x1 <= $left || $x0 >= $at} {
+      lappend free $interval
+      continue
+    }
+    if {$x0 < $left} {
+      lappend free [list $x0 $left]
+    }
+    if {$x1 > $at} {
+      lappend free [list $at $x1]
+    }
+  }
+  set spare_free($id) $free
+  return [list $left $row_y]
+}
+
+# Logic cells: standard cells that a metal-only change may have to reach
+proc spare_is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    return 0
+  }
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
+  return [expr {![regexp {^sg13g2_(fill|decap|antenna|tie)} [$master getName]]}]
+}
+
+# Grid points
+# Tiles of about pitch over the core, each tile's point moved to its logic cell nearest the
+# tile's middle, since the middle can fall on a macro. Tiles are taken from the fullest down, and a tile joins only if one of its cells lies
+# beyond cover (counted along x and y) from the points already taken.
+proc spare_grid_points {pitch cover} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pitch [ord::microns_to_dbu $pitch]
+  set cover [ord::microns_to_dbu $cover]
+  set columns [expr {max(1, int(round(double([$core dx]) / $pitch)))}]
+  set rows [expr {max(1, int(round(double([$core dy]) / $pitch)))}]
+  set step_x [expr {double([$core dx]) / $columns}]
+  set step_y [expr {double([$core dy]) / $rows}]
+  set tiles [dict create]
+  foreach inst [$block getInsts] {
+    if {![spare_is_logic $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set i [expr {min($columns - 1, int(($x - [$core xMin]) / $step_x))}]
+    set j [expr {min($rows - 1, int(($y - [$core yMin]) / $step_y))}]
+    dict lappend tiles "$i $j" [list $x $y]
+  }
+
+  set order [lsort -integer -decreasing -index 1 [lmap {tile cells} $tiles { list $tile [llength $cells] }]]
+  set points {}
+  foreach entry $order {
+    set tile [lindex $entry 0]
+    set cells [dict get $tiles $tile]
+    set needed 0
+    foreach cell $cells {
+      lassign $cell x y
+      set covered 0
+      foreach point $points {
+        if {abs($x - [lindex $point 0]) <= $cover && abs($y - [lindex $point 1]) <= $cover} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        set needed 1
+        break
+      }
+    }
+    if {!$needed} continue
+    lassign $tile i j
+    set grid_x [expr {int([$core xMin] + ($i + 0.5) * $step_x)}]
+    set grid_y [expr {int([$core yMin] + ($j + 0.5) * $step_y)}]
+    set nearest {}
+    foreach cell $cells {
+      set distance [expr {abs([lindex $cell 0] - $grid_x) + abs([lindex $cell 1] - $grid_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance {*}$cell]
+      }
+    }
+    lappend points [list [lindex $nearest 1] [lindex $nearest 2] $i $j]
+  }
+  utl::info FLW 141 "spare grid: $columns x $rows tiles of [format %.1f [ord::dbu_to_microns [expr {int($step_x)}]]] x\
+[format %.1f [ord::dbu_to_microns [expr {int($step_y)}]]] um, [dict size $tiles] with logic, [llength $points] points"
+  # West to east in rows from the south, so that the group numbers read like a map
+  return [lsort -integer -index 1 [lsort -integer -index 0 $points]]
+}
+
+# One group at a grid point
+proc spare_group {number x y reach} {
+  global spare_cells spare_tie_fanout
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set prefix [format spare_g%02d $number]
+
+  # Cells, largest first into the nearest free sites
+  set made {}
+  foreach {master_name word count} $spare_cells {
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+      utl::error FLW 142 "no master $master_name"
+    }
+    for {set k 1} {$k <= $count} {incr k} {
+      set inst [odb::dbInst_create $block $master ${prefix}_${word}_$k]
+      lappend made $inst
+    }
+  }
+  foreach inst [lsort -command spare_wider $made] {
+    spare_place_run [list $inst] $x $y $reach
+  }
+
+  # Ties: the flop's reset high, every other input low, at most spare_tie_fanout pins a net
+  set high [odb::dbNet_create $block ${prefix}_hi]
+  set nets [list $high]
+  [[$block findInst ${prefix}_tiehi_1] findITerm L_HI] connect $high
+  set lows {}
+  foreach inst $made {
+    if {[[$inst getMaster] getName] in {sg13g2_tielo sg13g2_tiehi sg13g2_antennanp}} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+        $iterm connect $high
+      } else {
+        lappend lows $iterm
+      }
+    }
+  }
+  set k 0
+  foreach iterm $lows {
+    if {$k % $spare_tie_fanout == 0} {
+      set tie_number [expr {$k / $spare_tie_fanout + 1}]
+      set tie [$block findInst ${prefix}_tielo_$tie_number]
+      if {$tie eq "NULL"} {
+        utl::error FLW 143 "$prefix has [llength $lows] low inputs, more than its tie-lows drive"
+      }
+      set low [odb::dbNet_create $block ${prefix}_lo_$tie_number]
+      lappend nets $low
+      [$tie findITerm L_LO] connect $low
+    }
+    $iterm connect $low
+    incr k
+  }
+
+  # Held from repair and sizing once joined, since a held cell's pins take no new net
+  foreach net $nets {
+    $net setDoNotTouch 1
+  }
+  foreach inst $made {
+    $inst setDoNotTouch 1
+  }
+  return $made
+}
+
+proc spare_wider {a b} {
+  expr {[[$b getMaster] getWidth] - [[$a getMaster] getWidth]}
+}
+
+# All groups of a level, with their report
+proc place_spare_groups {pitch cover window keepouts report_file} {
+  spare_free_intervals $keepouts
+  set window [ord::microns_to_dbu $window]
+  set out [open $report_file w]
+  puts $out [format "%-6s %10s %10s %10s %10s %8s %8s" group grid_x grid_y left bottom width height]
+  set number 0
+  foreach point [spare_grid_points $pitch $cover] {
+    lassign $point x y
+    incr number
+    set made [spare_group $number $x $y $window]
+    set xs {}
+    set ys {}
+    foreach inst $made {
+      set box [$inst getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    puts $out [format "%-6s %10.2f %10.2f %10.2f %10.2f %8.2f %8.2f" [format g%02d $number] \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - $x0}]] \
+      [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$ys] - $y0}]]]
+  }
+  close $out
+  utl::info FLW 144 "$number spare groups placed"
+  return $number
+}
