@@ -100,7 +100,8 @@ detailed_placement
 # behind the gates against the rest, which come a gate and a tree later.
 # A gate's delay goes after its output, so that it only switches while the gate is open. The
 # gate's own clock then comes up to 0.8 ns earlier, which its enable can spare: the enables
-# had at least 2.3 ns of setup slack at slow.
+# had at least 2.3 ns of setup slack at slow. The gates in clock_delay_ahead_gates take it
+# ahead of their clock pin instead, since an input port enables them.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set groups {}
@@ -112,7 +113,13 @@ foreach name $feeds {
 foreach inst $clock_gates {
   set name [$inst getName]
   if {"clk" ni [lmap clock [get_property [get_pins $name/CLK] clocks] { get_name $clock }]} continue
-  dict set groups $name [list $name/GCLK [[$inst findITerm GCLK] getNet] 0.0]
+  set root GCLK
+  foreach pattern $clock_delay_ahead_gates {
+    if {[string match $pattern $name]} {
+      set root CLK
+    }
+  }
+  dict set groups $name [list $name/$root [[$inst findITerm GCLK] getNet] 0.0]
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -130,7 +137,7 @@ set engine_taps [lsort [lmap inst [$block getInsts] {
 proc group_net {group} {
   lassign [split [lindex $group 0] /] cell_name pin_name
   set inst [[ord::get_db_block] findInst $cell_name]
-  [$inst findITerm [expr {$pin_name eq "GCLK" ? "GCLK" : "X"}]] getNet
+  [$inst findITerm [expr {$pin_name in {GCLK CLK} ? "GCLK" : "X"}]] getNet
 }
 
 proc group_arrival {group} {

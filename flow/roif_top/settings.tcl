@@ -110,6 +110,9 @@ set clock_layers Metal4-Metal5
 # what each group's chain measures.
 set clock_delay_buffer sg13g2_buf_1
 set clock_delay_step 0.09
+# roi_in_valid enables the RoI data register's gate, 1.5 ns inside the block, so that gate's
+# chain goes ahead of its clock pin.
+set clock_delay_ahead_gates {u_dispatch.u_input.u_in_data_gate.u_cell}
 set repair_corners {slow fast}
 set shift_corners {fast}
 set setup_margin 0.05

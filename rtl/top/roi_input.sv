@@ -38,13 +38,14 @@ module roi_input (
   logic [2:0]  count_q;
 
   // Port registers
-  // The port leaves 1.5 ns inside the block at 160 MHz, so the data register's
-  // clock runs on ready_q alone: an enable from roi_in_valid would have to be
-  // at the gate ahead of the gate's early clock. Its input is held at 0 while
-  // roi_in_valid is low, because the sources may change roi_in_data then, and
-  // every toggle of the register and of the skid entries' inputs costs power.
-  // The skid entries take it only after a transfer.
-  assign in_data_load = ready_q;
+  // The port leaves 1.5 ns inside the block at 160 MHz. The data register is
+  // clocked while roi_in_valid is high, so that roi_in_data goes straight to it
+  // and the register stays still while the sources change the data between
+  // transfers. Its gate takes the balance delay ahead of its clock pin, so
+  // that the enable meets a clock no earlier than the registers' own. A word
+  // loaded while ready is low is loaded again when it transfers, and the skid
+  // entries take it only after a transfer.
+  assign in_data_load = roi_in_valid;
 
   clock_gate u_in_data_gate (
     .clk         (clk),
@@ -54,7 +55,7 @@ module roi_input (
   );
 
   always_ff @(posedge in_data_clk) begin
-    in_data_q <= roi_in_data & {48{roi_in_valid}};
+    in_data_q <= roi_in_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
