@@ -335,3 +335,141 @@ proc place_spare_groups {pitch cover window keepouts report_file} {
   utl::info FLW 144 "$number spare groups placed"
   return $number
 }
+
+# Clock leaves with room
+# A metal-only change clocks a spare flop from an ungated leaf of clk with fewer than 8 sinks,
+# since the fanout limit of 8 holds on clock nets and a leaf behind a gate stops while its own
+# registers are idle. Where no such leaf lies within reach of a group's flop, counted along x
+# and y, a leaf cell goes in beside the flop, fed from the nearest ungated net of the tree with
+# room, in the registers' phase, with an empty net for the flop.
+
+# Ungated nets below the clock port: {net {phase kind loads}}, kind leaf (registers only, or
+# nothing), branch (feeds buffers, inverters or gates) or macro (feeds a macro's clock)
+proc spare_clock_nets {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    utl::error FLW 148 "no net on port $port_name"
+  }
+  set found [dict create]
+  set pending [list [list [$port getNet] 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net phase
+    if {[dict exists $found [$net getName]]} continue
+    set kind leaf
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      incr loads
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {[$master isBlock]} {
+        set kind macro
+      } elseif {[regexp {^sg13g2_(buf|inv)_} $master_name] && [[$iterm getMTerm] getName] eq "A"} {
+        if {$kind ne "macro"} {
+          set kind branch
+        }
+        set out [[lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0] getNet]
+        if {$out ne "NULL"} {
+          lappend pending [list $out [expr {[string match sg13g2_inv_* $master_name] ? 1 - $phase : $phase}]]
+        }
+      } elseif {[string match sg13g2_slgcp* $master_name] || [string match sg13g2_lgcp* $master_name]} {
+        if {$kind ne "macro"} {
+          set kind branch
+        }
+      }
+    }
+    dict set found [$net getName] [list $net $phase $kind $loads]
+  }
+  return $found
+}
+
+# Largest of the distances along x and y from (x, y) to the net's pins
+proc spare_net_reach {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set distance [expr {max(abs($pin_x - $x), abs($pin_y - $y))}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+proc spare_clock_leaves {port_name reach window report_file} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set reach [ord::microns_to_dbu $reach]
+  set window [ord::microns_to_dbu $window]
+  set nets [spare_clock_nets $port_name]
+  set out [open $report_file w]
+  puts $out [format "%-22s %-28s %8s %6s  %s" "spare flop" "leaf" um sinks built]
+  set built 0
+  foreach flop [lsort [lmap inst [$block getInsts] {
+    if {![string match spare_g*_sdfrbpq_1 [$inst getName]]} continue
+    set inst
+  }]] {
+    set name [$flop getName]
+    regexp {^spare_g([0-9]+)_} $name -> number
+    scan $number %d number
+    set box [$flop getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # An existing leaf with room
+    set best {}
+    dict for {net_name entry} $nets {
+      lassign $entry net phase kind loads
+      if {$kind ne "leaf" || $loads >= 8} continue
+      set distance [spare_net_reach $net $x $y]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net_name $loads]
+      }
+    }
+    if {$best ne "" && [lindex $best 0] <= $reach} {
+      puts $out [format "%-22s %-28s %8.1f %6d  no" $name [lindex $best 1] \
+        [ord::dbu_to_microns [lindex $best 0]] [lindex $best 2]]
+      continue
+    }
+
+    # A new leaf from the nearest branch with room
+    set feed {}
+    dict for {net_name entry} $nets {
+      lassign $entry net phase kind loads
+      if {$kind ne "branch" || $loads >= 8 || [$net isDoNotTouch]} continue
+      set distance [spare_net_reach $net $x $y]
+      if {$feed eq "" || $distance < [lindex $feed 0]} {
+        set feed [list $distance $net $phase]
+      }
+    }
+    if {$feed eq ""} {
+      utl::error FLW 149 "no ungated clock net with room to feed a leaf for $name"
+    }
+    lassign $feed distance net phase
+    set master [$db findMaster [expr {$phase ? "sg13g2_inv_2" : "sg13g2_buf_2"}]]
+    set leaf_name [format clock_leaf_g%02d $number]
+    set cell [odb::dbInst_create $block $master $leaf_name]
+    spare_place_run [list $cell] $x $y $window
+    [$cell findITerm A] connect $net
+    set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
+    $leaf_net setSigType CLOCK
+    [$cell findITerm [expr {$phase ? "Y" : "X"}]] connect $leaf_net
+    $cell setDoNotTouch 1
+    $leaf_net setDoNotTouch 1
+    dict set nets ${leaf_name}_net [list $leaf_net 0 leaf 0]
+    dict set nets [$net getName] [list $net $phase branch [expr {[lindex [dict get $nets [$net getName]] 3] + 1}]]
+    puts $out [format "%-22s %-28s %8.1f %6d  from %s, %.1f um" $name ${leaf_name}_net \
+      [ord::dbu_to_microns [spare_net_reach $leaf_net $x $y]] 0 [$net getName] [ord::dbu_to_microns $distance]]
+    incr built
+  }
+  close $out
+  utl::info FLW 150 "$built clock leaves built for spare flops"
+}

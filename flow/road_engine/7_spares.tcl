@@ -9,6 +9,7 @@ set reports $layout_dir/reports
 # Groups
 # The rows stop at the table's halo, so the rows' free sites are the whole standard-cell area.
 place_spare_groups $spare_pitch $spare_cover $spare_window {} $reports/spares.rpt
+spare_clock_leaves clk $spare_reach $spare_window $reports/spare_clock_leaves.rpt
 global_connect
 check_supplies
 check_placement -verbose -report_file $reports/spares_placement.rpt

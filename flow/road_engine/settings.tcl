@@ -70,6 +70,9 @@ set hold_margin 0.10
 set spare_pitch 150.0
 set spare_cover 110.0
 set spare_window 40.0
+# A spare flop needs an ungated leaf of clk with fewer than 8 sinks within spare_reach along
+# x and y. Where the tree left none, the stage builds one beside the flop.
+set spare_reach 150.0
 
 # Global route
 set layer_adjustments {Metal2 0.5 Metal3 0.3 Metal4 0.3 Metal5 0.3}

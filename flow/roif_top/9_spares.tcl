@@ -65,6 +65,7 @@ close $out
 
 # Spare groups
 place_spare_groups $spare_pitch $spare_cover $spare_window $keepouts $reports/spares.rpt
+spare_clock_leaves clk $spare_reach $spare_window $reports/spare_clock_leaves.rpt
 global_connect
 check_supplies
 check_placement -verbose -report_file $reports/spares_placement.rpt

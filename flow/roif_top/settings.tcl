@@ -143,6 +143,9 @@ set roi_input_buffer sg13g2_buf_4
 set spare_pitch 150.0
 set spare_cover 110.0
 set spare_window 40.0
+# A spare flop needs an ungated leaf of clk with fewer than 8 sinks within spare_reach along
+# x and y. Where the tree left none, the stage builds one beside the flop.
+set spare_reach 150.0
 set spare_trunk_clearance 5.0
 
 # Global route
