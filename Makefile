@@ -129,14 +129,15 @@ early-top: $(TOP_NETLIST)
 # Sign-off of both levels from a clean checkout
 # The engine's whole run comes first, since the top's levels check reads it, and only one
 # whole run goes at a time. The project's own checks follow: hand-off views, clock figures,
-# flat timing, scan shift, four-state reset, electromigration, the strict antenna reading and
-# the proofs behind the mutant survivors.
+# flat timing, scan shift, four-state reset, electromigration, the strict antenna reading, the
+# proofs behind the mutant survivors and the spare-cell report.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify antenna-strict-top prove-survivors || status=1; \
+	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify antenna-strict-top prove-survivors spare-report \
+	  || status=1; \
 	exit $$status
 
 # A release applies the sign-off's release bars, in which an open item fails

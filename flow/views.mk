@@ -52,3 +52,17 @@ $(HANDOFF)/$(TOP)/$(TOP)_160mhz_fast.sdc: $(HANDOFF)/$(TOP)/$(TOP)_160mhz_typ.sd
 $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Spare-cell inventories, from the spare-cell report (spares.mk)
+handoff-engine: $(HANDOFF)/$(ENGINE)/$(ENGINE)_spares.csv
+handoff-top: $(HANDOFF)/$(TOP)/$(TOP)_spares.csv
+
+$(HANDOFF)/$(ENGINE)/$(ENGINE)_spares.csv: $(ENGINE_FINAL).odb scripts/spare_report.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_report.py --level $(ENGINE) --def $(ENGINE_FINAL).def --inventory $@ > $(@D)/$(ENGINE)_spares.txt \
+	  || { rm -f $@; cat $(@D)/$(ENGINE)_spares.txt; exit 1; }
+
+$(HANDOFF)/$(TOP)/$(TOP)_spares.csv: $(TOP_FINAL).odb $(ENGINE_LEF) scripts/spare_report.py
+	@mkdir -p $(@D)
+	python3 scripts/spare_report.py --level $(TOP) --def $(TOP_FINAL).def --lef $(ENGINE_LEF) --inventory $@ > $(@D)/$(TOP)_spares.txt \
+	  || { rm -f $@; cat $(@D)/$(TOP)_spares.txt; exit 1; }
