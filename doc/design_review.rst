@@ -396,3 +396,98 @@ second review of the first plan.
      - Each grade has its own design file. Those named by the 160 MHz
        configurations give both clock figures as 6.25 ns.
      - Bench and power checks of ``road_engine_160`` and ``roif_top_160``
+
+Spare-cell and metal ECO plan review
+------------------------------------
+
+The plan of release 1.6, which adds spare cells to the base layers of both
+levels and the metal revision field (Leafhopper-ROIF specification, Spare
+cells and the metal revision), and of the metal-only ECO 2 that follows it,
+was reviewed before either was started, and each fault was corrected in the
+plan. B7 and B9 bear on ECO 2 and are covered when it is run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Spare flops stop the scan-stitch stage. Placed before global
+       placement, a spare flop with its clock tied low is "clocked by {},
+       not by exactly one clock", and skipping it trips the count of scan
+       flops without a clock and the constraint check's unclocked registers.
+     - serious
+     - The spares go in after the clock trees and their repair, before
+       global routing, so stitching and the tree builder never see them.
+     - Layout runs of both levels through GDS, and the scan shift of all 21
+       chains in the release run
+   * - B2
+     - A ninth sink on a leaf breaks the fanout limit of 8, and a leaf behind
+       a clock gate stops while its registers are idle, so a stall flop on
+       it would keep 0 through a stall.
+     - serious
+     - The spare report gives each spare flop's nearest ungated leaf with
+       fewer than 8 sinks, and where none lies within 150 um the spare stage
+       builds one beside the flop.
+     - The spare report of both levels (clock section) in the release run;
+       ECO 2's bench with ``rec_out_ready`` held low
+   * - B3
+     - A grid symmetric about the die's middle puts a group where the clock
+       trunk's centre buffer goes (1176.00, 895.86 um), and the trunk stage,
+       which checks overlap only against clock cells, fails its placement
+       check.
+     - serious
+     - As for B1: the spares go into free sites after the trunk and trees,
+       5 um clear of the trunk's cells.
+     - The placement check of the spare stage and of every later stage in
+       each layout run
+   * - B4
+     - A group has 27 tied-low inputs, so two tie cells would drive 14 pins
+       or more against the fanout limit of 8, which sign-off applies to tied
+       nets too.
+     - serious
+     - Four tie-lows and one tie-high a group, no tie over 8 pins.
+     - Electrical checks of the four sign-offs; the spare report's ties
+       section
+   * - B5
+     - The RoI port's setup at 160 MHz moves by about 0.1 ns between
+       layouts, so new base layers could take +0.073 ns below 0, and ECO 2
+       may neither move nor resize a cell.
+     - serious
+     - The spares go in after the trees, and release 1.6 holds the RoI
+       port's setup at 160 MHz to at least +0.073 ns, aiming at +0.15 ns.
+     - Slack check of ``roif_top_160`` in the release run
+   * - B6
+     - The plan listed the spares' constant outputs and unread inputs ahead
+       of time, while sign-off may report none of them, or the revision ties
+       too.
+     - minor
+     - The structure check is run on the new netlists first, and only what
+       it reports is listed. It reported nothing of the spares, the clock
+       leaves built for them or the revision ties, so nothing was added.
+     - Structure checks of the four sign-offs
+   * - B7
+     - A stall flop with its reset tied inactive fails the equivalence
+       check's resets item against a patched RTL with a reset.
+     - minor
+     - ECO 2 takes the flop's reset from a core reset net with room, or
+       writes it without a reset, with the reason.
+     - ECO 2's equivalence check (release 1.7); not run in release 1.6
+   * - B8
+     - A 150 um grid leaves up to 106 um in a straight line but 150 um along
+       x and y.
+     - minor
+     - Reach is counted along x and y, the larger of the two, limit
+       150 um.
+     - The spare report's reach section at both levels
+   * - B9
+     - A metal-only change cannot add a diode, so a long ECO net can break
+       the strict antenna deck.
+     - minor
+     - Each group holds two unconnected antenna diodes.
+     - The spare report's group section; the strict antenna run on ECO 2's
+       merged GDS (release 1.7)

@@ -572,7 +572,8 @@ reset leaves them and their counts unchanged.
      - R
      - Bits 3:0: engine drained (held, with no RoI in it or on its way).
        Bit 4: an event is sealed. Bit 5: the writer is aligned. Bits 15:8:
-       the sealed event's number, 0 when none is sealed.
+       the sealed event's number, 0 when none is sealed. Bits 31:24:
+       ``REVISION``, the metal revision, ``0x00`` from release 1.6.
    * - ``0x03``
      - ``TABLE_ADDRESS``
      - RW
@@ -628,6 +629,12 @@ reset leaves them and their counts unchanged.
      - Records sent on ``rec_out`` whose status has the clipped bit set.
        Present from release 1.4; release 1.3 answers a read of ``0x18`` with
        bad command, as for any unknown address.
+
+``REVISION`` tells the layers that a die was made with. It is ``0x00`` in
+the base layers of release 1.6 and counts up with each metal-only change to
+them. Each bit comes from a tie-low cell with a tie-high cell beside it, and a
+change of metal alone sets the bit by moving its connection from the tie-low's
+output to the tie-high's. The reset does not touch the field.
 
 Counters are 16 bits wide, wrap at 65,535 and read in bits 15:0.
 ``DISCARDED_WORDS`` counts hit words only. Markers passed over while aligning

@@ -307,7 +307,10 @@ The RoI port is driven and sampled unregistered across the die, so its inputs
 and ``roi_in_ready`` are registered right at the north edge. At 160 MHz its
 1.28 ns hold only the input buffer (``sg13g2_buf_4``) and a short wire to a
 register beside the pin, so no logic stands in front of these registers and
-``roi_in_ready`` has a register of its own.
+``roi_in_ready`` has a register of its own. ``roi_in_valid`` enables the data
+register's clock gate, and that gate's balance delay stands ahead of its clock
+pin (Clock tree), so the enable meets a clock only one gate and a small tree
+ahead of the registers.
 
 Every port budget counts from the mean arrival of its clock at the level's
 registers. That arrival is the clock latency that chip integration must give
@@ -487,13 +490,82 @@ cycle, but put the flat skew over the limit.
 The balance delay is built from chains of ``sg13g2_buf_1``, each of which
 drives a single pin a few microns away. A group behind a clock gate gets its
 chain after the gate, so the chain only switches while the gate is open, and
-the gate's own clock comes earlier, which its enable can afford. The top's
+the gate's own clock comes earlier, which its enable can afford. The RoI data
+register's gate is the exception: an input port enables it, so its chain
+stands ahead of its clock pin. The top's
 trees are built and balanced on the platform's fitted wire capacitance, which
 extraction bears out, and each chain takes the buffer count nearest its aim,
 so a group ends within half a buffer of it on either side. Inside the
 engine the tree builder aims at a clock slew of 0.15 ns at the registers,
 which gives smaller leaf buffers than its own aim and keeps the slew within
 sign-off's limit at every corner.
+
+Spare cells and the metal revision
+----------------------------------
+
+From release 1.6 the base layers of both levels carry spare cells, so that a
+later fix can be made in metal alone. A group holds two inverters, a
+``buf_4``, two 2-input NANDs, two 2-input NORs, an ``a21oi``, an ``o21ai``, a
+2:1 mux, an XOR, a hold delay cell (``dlygate4sd3_1``), a scan flop with
+reset (``sdfrbpq_1``) and two antenna diodes, with four tie-lows and a
+tie-high: 20 cells, 61.4 um of row and 232 um2. Every input is tied, the flop's
+reset to the tie-high, so it stays in reset with its clock and scan enable
+low, and no tie cell drives more than 8 pins, which is the kit's fanout limit
+and holds on tied nets too. No output is connected and the diodes are open. The
+flop is in no chain and on no clock net. Cells are named ``spare_gNN_CELL_K``
+(``spare_g12_nand2_1``).
+
+A metal-only change needs a spare of each kind within reach of the logic it
+mends. Reach is counted along x and y, the larger of the two distances, and
+its limit is 150 um. The groups stand on a grid of tiles of about 150 um over
+the core. Tiles with logic are taken from the fullest down, and a tile gets a
+group when one of its logic cells lies more than 110 um from the groups
+already taken. A group's cells take the free sites nearest its tile's logic
+cell nearest the tile's middle, and spread up to about 30 um from it, which
+the 40 um between 110 and 150 um covers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Level
+     - ``road_engine``
+     - ``roif_top``
+   * - Core
+     - 1041.60 x 559.44 um
+     - 2342.40 x 1784.16 um
+   * - Tiles, with logic
+     - 7 x 4 of 148.8 x 139.9 um, 28
+     - 16 x 12 of 146.4 x 148.7 um, 78
+   * - Groups, cells
+     - 23, 460
+     - 61, 1,220
+
+The top's logic lies in the two channels of the horizontal arm, its west and
+east ends, the crossing and the 240 um vertical arm, which straddle tile
+edges, so the spine takes 61 groups where the plan counted about 45. The
+spares cost leakage only. The groups keep out of the macros' halos and the
+plain channels, where no rows stand, out of the RoI port band and 5 um clear
+of the clock trunk's cells.
+
+A spare flop that a change uses also needs a reset, a place in a chain and a
+clock. The clock comes from an ungated leaf of ``clk`` with fewer than 8
+sinks, because the fanout limit holds on clock nets and a leaf behind a gate
+stops while its registers are idle. Where the tree leaves no such leaf within
+150 um of a group's flop, the spare stage adds one beside the flop, fed from
+the nearest ungated net of the tree with room and held empty for the change.
+
+The spares go in after the clock trees and their repair and before global
+routing. Scan stitching and the tree builder then never see them, the trunk's
+cells are already in place, and the placement that sets the RoI port's margin
+is that of the trees.
+
+``STATUS`` bits 31:24 give ``REVISION``, the metal revision, ``0x00`` in the
+base layers of release 1.6. Each bit is a ``revision_bit``, a tie-high and a
+tie-low side by side with the bit on the tie-low, read through the register
+file's read mux. A change of that one connection sets the bit. The 16 cells
+are kept through synthesis and held from repair, and the spare stage places
+the eight pairs side by side next to the register file's middle.
 
 Power
 -----
@@ -503,11 +575,12 @@ an ungated flip-flop draws about 6 uW at typical from its clock pin alone. So
 both levels put every register group that loads on a few percent of cycles
 behind a clock gate, with its own load condition as the enable, and hold the
 hit data at 0 between transfers, so that idle data inputs don't toggle. The
-RoI data register is clocked in every cycle while ``roi_in_ready`` is high,
-because the RoI port leaves no time at 160 MHz for a gate enable on
-``roi_in_valid``, and its input is held at 0 between transfers. Without that
-mask the register and its loads toggled with the sources' idle data, and the
-filler drew 26.467 mW at 160 MHz.
+RoI data register is clocked only while ``roi_in_valid`` is high, so it stays
+still while the sources change the data between transfers. In release 1.5 it
+was clocked while ``roi_in_ready`` was high, with its input held at 0 between
+transfers, because its gate's clock came too early for an enable from the pin.
+Without that mask the register and its loads toggled with the sources' idle
+data, and the filler drew 26.467 mW at 160 MHz.
 
 The filler's power on the workload (sign-off's power check, typical) is at
 most 21.7 mW at 137 MHz and 25.4 mW at 160 MHz. Release 1.4 drew 20.671 mW at
