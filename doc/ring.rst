@@ -75,6 +75,12 @@ command, the addressed register is read back straight into the response FIFO,
 so a write returns the value after the write. Counter increments go on during
 a command, and a counter read returns its value in that cycle.
 
+``STATUS`` bits 31:24 (``REVISION``) come from eight ``revision_bit``
+instances in the register file, each a tie-high and a tie-low with the bit on
+the tie-low, read through the same read mux as the other fields. They read
+``0x00`` in the base layers, and a metal-only change sets a bit by moving its
+one connection to the tie-high beside it.
+
 Crossing FIFOs
 --------------
 

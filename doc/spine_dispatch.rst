@@ -51,11 +51,11 @@ A descriptor passes these registers on its way to an engine.
    * - Register
      - Contents
    * - Port registers
-     - ``roi_in_valid``, and ``roi_in_data`` held at 0 while
-       ``roi_in_valid`` is low. The data register loads in every cycle while
-       ready is high, and the skid takes its content only after a transfer.
-       ``roi_in_ready`` is driven by ``port_ready_q``, a copy of the ready
-       register.
+     - ``roi_in_valid``, and ``roi_in_data``, which the data register loads
+       in every cycle with ``roi_in_valid`` high. A word loaded while ready is
+       low loads again when it transfers, and the skid takes the register's
+       content only after a transfer. ``roi_in_ready`` is driven by
+       ``port_ready_q``, a copy of the ready register.
    * - Skid
      - Four entries, written from the port registers when they hold a
        transfer
@@ -120,6 +120,18 @@ top's timing gave these three paths less setup slack at slow than the
 
 Nothing changed at the port, and the top's bench passed unchanged at 6.25 ns
 after each change.
+
+Release 1.5 kept the AND with ``roi_in_valid`` for power, with the data
+register's gate on ready alone, and signed off the top at +0.073 ns at
+160 MHz. Every data bit then paid ``roi_in_valid``'s fanout to 48 AND gates
+(0.33 ns of buffers and the AND's 0.22 ns at slow). In release 1.6
+``roi_in_valid`` enables the data register's gate and the register takes
+``roi_in_data`` straight. The -0.641 ns above came from the gate's balance
+chain, which stood after the gate, so the clock tree stage now puts this
+gate's chain ahead of its clock pin, and the gate's clock comes only one gate
+and a small tree ahead of the registers. The first layout of release 1.6 read
++0.067 ns at sign-off before the change and +0.191 ns after it, with the
+register loading only while the sources offer a word.
 
 Storage and ready
 ~~~~~~~~~~~~~~~~~
