@@ -71,7 +71,7 @@ files = [
   "rtl/top/hit_write_queue.sv", "rtl/top/hit_writer.sv", "rtl/top/mixed_clock_fifo.sv",
   "rtl/top/mixed_clock_fifo_cell.sv", "rtl/top/read_crossbar.sv", "rtl/top/record_merger.sv",
   "rtl/top/record_output.sv", "rtl/top/register_file.sv", "rtl/top/request_queue.sv",
-  "rtl/top/reset_control.sv", "rtl/top/ring_frame_receiver.sv", "rtl/top/ring_node.sv",
+  "rtl/top/reset_control.sv", "rtl/top/revision_bit.sv", "rtl/top/ring_frame_receiver.sv", "rtl/top/ring_node.sv",
   "rtl/top/ring_response_sender.sv", "rtl/top/roi_input.sv", "rtl/top/roif_top.sv",
   "tb/roif_tb_pkg.sv", "tb/roif_directed_tb.sv",
 ]
