@@ -83,14 +83,20 @@ check-floorplan-top: $(TOP_LAYOUT)/6_detail_place.odb $(ENGINE_LEF)
 
 # Pictures of the routed levels for doc/images, drawn by OpenROAD from the final DEFs
 # OpenROAD leaves out cells less than a pixel high, so the top is drawn at 3.74 um a pixel,
-# which keeps each picture near 200 KB. The final DEFs come from engine.mk and top.mk.
-layout-images: $(BUILD)/$(ENGINE)/layout/10_fill.odb $(BUILD)/$(TOP)/layout/12_fill.odb flow/common/picture.tcl
+# which keeps each picture near 200 KB. The final DEFs come from engine.mk and top.mk. The
+# placement pictures with the spare groups marked come from scripts/spare_picture.py, since
+# OpenROAD highlights cells only with a display.
+layout-images: $(BUILD)/$(ENGINE)/layout/10_fill.odb $(BUILD)/$(TOP)/layout/12_fill.odb flow/common/picture.tcl \
+               scripts/spare_picture.py
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(ENGINE_LAYOUT)/10_fill.def IMAGE=doc/images/$(ENGINE)_routed.png \
 	  IMAGE_RESOLUTION=2.04 openroad -no_init -no_splash -exit -threads $(THREADS) flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(TOP_LAYOUT)/12_fill.def IMAGE=doc/images/$(TOP)_routed.png \
 	  IMAGE_RESOLUTION=3.74 BLOCK_LEFS=$(ENGINE_LEF) openroad -no_init -no_splash -exit -threads $(THREADS) \
 	  flow/common/picture.tcl
+	python3 scripts/spare_picture.py --def $(ENGINE_LAYOUT)/10_fill.def --width 900 --out doc/images/$(ENGINE)_spares.png
+	python3 scripts/spare_picture.py --def $(TOP_LAYOUT)/12_fill.def --lef $(ENGINE_LEF) --width 900 \
+	  --out doc/images/$(TOP)_spares.png
 
 # The floorplan check on deliberately wrong inputs made from both placed levels
 test-check-floorplan: $(ENGINE_LAYOUT)/6_detail_place.odb $(TOP_LAYOUT)/6_detail_place.odb $(ENGINE_LEF)
