@@ -16,8 +16,78 @@ layout and every view figure are those of release 1.2. Release 1.4 changed
 the top by ECO 1 without moving a start cell or a pin (section Release 1.4),
 and the figures that it changed are given with the release run of release 1.4
 (ECO 1 and release 1.4, in the run records). Only the clock arrivals of
-section Release 1.5 come from the layout of release 1.5. Positions are in the block's own
+section Release 1.5 come from the layout of release 1.5, and those of section Release 1.6
+from that of release 1.6. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of both levels with spare cells in their base
+layers and the metal revision field ``REVISION`` (``STATUS`` bits 31:24,
+Leafhopper-ROIF interface, Registers), ``0x00`` in these layers. Function,
+grades, outline, pins, pin order, supply grid, memories, partitions, modes
+and chains are those of release 1.5, and the views are one set for both
+grades, as in release 1.5. Release 1.7 is planned as a metal-only change of
+this base, so the base layers of release 1.6 are the ones that later
+releases keep.
+
+The hand-off writes an inventory of each level's spare cells beside its other
+views, ``build/handoff/LEVEL/LEVEL_spares.csv``: one line for each spare and,
+at the top, each revision bit's cell, with its cell, group and lower-left
+place in um in the level's own frame, and its orientation. A group holds two
+inverters, a ``buf_4``, two NAND2, two NOR2, an ``a21oi``, an ``o21ai``, a
+``mux2``, an ``xor2``, a ``dlygate4sd3_1``, an ``sdfrbpq_1`` and two
+``antennanp`` diodes, with their four tie-lows and one tie-high. Every engine
+holds 23 groups and the top 61 (Leafhopper-ROIF specification, Spare cells
+and the metal revision). ``LEVEL_spares.txt`` beside it is the spare report
+of that layout, which lists for each spare flop its nearest ungated leaf of
+``clk`` with fewer than 8 sinks.
+
+A metal-only change on this base keeps every cell in its place, so only
+wires, vias and the connections of existing pins change:
+
+#. Take the cells from the inventory nearest the logic to be mended. A spare
+   input leaves its tie net for the new net, and a tie net keeps at most 8
+   pins.
+#. A spare flop is taken out of reset by moving ``RESET_B`` from its group's
+   tie-high to a core reset net with room, or is left in the tie-high where
+   the patched RTL has no reset for it. Its clock comes from the leaf that the
+   spare report names, which is ungated and has room for it, and its scan
+   pins join a chain of the core domain.
+#. Hold is mended with spare buffers and delay cells, and a long new net
+   takes a group's antenna diode.
+#. ``REVISION`` counts up by moving the output connection of each bit that
+   changes from its tie-low to the tie-high beside it. The eight pairs sit
+   side by side next to the register file's middle.
+#. The changed nets are routed alone and spliced into the routed layout, so
+   that the other wires stay, and an XOR of the two GDS files by layer names
+   the mask layers that changed, metal and via layers only.
+
+The clock arrivals of release 1.6 come from the ``.arrival`` files of its
+release run (section Release run of the run record Spare cells and release
+1.6):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the registers, release 1.6 (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at ``roif_top``
+     - 2.219
+     - 1.386
+     - 0.920
+   * - ``ring_clk`` at ``roif_top``
+     - 0.660
+     - 0.425
+     - 0.293
+   * - ``clk`` at ``road_engine``
+     - 1.195
+     - 0.743
+     - 0.482
 
 Release 1.5
 -----------
