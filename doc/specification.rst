@@ -551,9 +551,15 @@ of the clock trunk's cells.
 A spare flop that a change uses also needs a reset, a place in a chain and a
 clock. The clock comes from an ungated leaf of ``clk`` with fewer than 8
 sinks, because the fanout limit holds on clock nets and a leaf behind a gate
-stops while its registers are idle. Where the tree leaves no such leaf within
-150 um of a group's flop, the spare stage adds one beside the flop, fed from
-the nearest ungated net of the tree with room and held empty for the change.
+stops while its registers are idle. A leaf is a net at the end of the tree,
+whose loads are the clock pins of registers or of clock gates (its clock then
+comes as early as the gates'). Where the tree leaves no such leaf within
+150 um of a group's flop, the spare stage adds one beside the flop and holds
+it empty for the change. These leaves hang from a spare root buffer of their
+own on the clock port's net, which moves every clock alike. Fed from the
+nearest branches of the tree instead, they made the engine's table clock
+later and took its read from +0.27 to +0.06 ns. The engine builds three such
+leaves and the top one.
 
 The spares go in after the clock trees and their repair and before global
 routing. Scan stitching and the tree builder then never see them, the trunk's

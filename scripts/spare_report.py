@@ -519,16 +519,20 @@ class Level:
         return [(inst, pin) for inst, pin in self.loads[net]
                 if inst == "PIN" or self.master(inst) != CELL_OF[DIODE]]
 
+    def is_gate_clock(self, inst, pin):
+        return inst != "PIN" and CLOCK_GATE.match(self.master(inst)) and pin == "CLK"
+
     def is_leaf(self, net):
-        """An end of the tree: registers' clock pins only, or nothing yet (a leaf built for a
-        spare flop). A net into an SRAM or a block runs ahead of the registers, and one into a
-        buffer, inverter or gate is a branch."""
-        return all(self.is_register_clock(inst, pin) for inst, pin in self.sinks(net))
+        """An end of the tree: the clock pins of registers and clock gates only, or nothing yet
+        (a leaf built for a spare flop). A net into an SRAM or a block runs ahead of the
+        registers, and one into a buffer or inverter is a branch."""
+        return all(self.is_register_clock(inst, pin) or self.is_gate_clock(inst, pin)
+                   for inst, pin in self.sinks(net))
 
     def check_clock(self):
         clock = self.clock_nets()
         leaves = {net: gated for net, gated in clock.items() if self.is_leaf(net)}
-        if not any(self.sinks(net) for net in leaves):
+        if not any(self.is_register_clock(*term) for net in leaves for term in self.sinks(net)):
             raise CannotRun(f"no register clock pin below {CLOCK_PORT}")
         ungated = [net for net, gated in leaves.items() if not gated]
         small = sorted(net for net in ungated if len(self.sinks(net)) < LEAF_SINKS)
@@ -555,7 +559,9 @@ class Level:
                 continue
             distance, net, term = best
             sinks = len(self.sinks(net))
-            print(f"  {flop:<22} {distance:>7.1f} {sinks:>5}  {net} at {term[0]} {term[1]}")
+            gates = any(self.is_gate_clock(*term) for term in self.sinks(net))
+            print(f"  {flop:<22} {distance:>7.1f} {sinks:>5}  {net} at {term[0]} {term[1]}"
+                  + ("  (feeds clock gates)" if gates else ""))
             self.figures["clock"]["flops"][flop] = {"net": net, "sinks": sinks, "um": round(distance, 2),
                                                     "pin": list(term)}
             if distance > REACH_UM:

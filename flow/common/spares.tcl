@@ -340,11 +340,12 @@ proc place_spare_groups {pitch cover window keepouts report_file} {
 # A metal-only change clocks a spare flop from an ungated leaf of clk with fewer than 8 sinks,
 # since the fanout limit of 8 holds on clock nets and a leaf behind a gate stops while its own
 # registers are idle. Where no such leaf lies within reach of a group's flop, counted along x
-# and y, a leaf cell goes in beside the flop, fed from the nearest ungated net of the tree with
-# room, in the registers' phase, with an empty net for the flop.
+# and y, a leaf cell goes in beside the flop, fed from a spare root buffer on the clock port's
+# net, with an empty net for the flop.
 
-# Ungated nets below the clock port: {net {phase kind loads}}, kind leaf (registers only, or
-# nothing), branch (feeds buffers, inverters or gates) or macro (feeds a macro's clock)
+# Ungated nets below the clock port: {net {phase kind loads}}, kind leaf (the clock pins of
+# registers and clock gates only, or nothing), branch (feeds buffers or inverters) or macro
+# (feeds a macro's clock)
 proc spare_clock_nets {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -375,10 +376,6 @@ proc spare_clock_nets {port_name} {
         if {$out ne "NULL"} {
           lappend pending [list $out [expr {[string match sg13g2_inv_* $master_name] ? 1 - $phase : $phase}]]
         }
-      } elseif {[string match sg13g2_slgcp* $master_name] || [string match sg13g2_lgcp* $master_name]} {
-        if {$kind ne "macro"} {
-          set kind branch
-        }
       }
     }
     dict set found [$net getName] [list $net $phase $kind $loads]
@@ -404,7 +401,45 @@ proc spare_net_reach {net x y} {
   return $best
 }
 
+# A net of a spare root buffer with room for one more leaf, the buffer fed from the clock
+# port's net and placed next to the port's first cell
+proc spare_root_net {port_name x y window} {
+  global spare_roots
+  set block [ord::get_db_block]
+  foreach net [lreverse $spare_roots] {
+    if {[llength [$net getITerms]] < 8} {
+      return [list $net]
+    }
+  }
+  set port_net [[$block findBTerm $port_name] getNet]
+  set first {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set first [$iterm getInst]
+      break
+    }
+  }
+  set box [expr {$first eq "" ? [[$block findBTerm $port_name] getBBox] : [$first getBBox]}]
+  set name clock_spare_root_[expr {[llength $spare_roots] + 1}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  spare_place_run [list $cell] [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] $window
+  set held [$port_net isDoNotTouch]
+  $port_net setDoNotTouch 0
+  [$cell findITerm A] connect $port_net
+  $port_net setDoNotTouch $held
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$cell findITerm X] connect $net
+  $cell setDoNotTouch 1
+  $net setDoNotTouch 1
+  lappend spare_roots $net
+  return [list $net]
+}
+
 proc spare_clock_leaves {port_name reach window report_file} {
+  global spare_roots
+  set spare_roots {}
   set block [ord::get_db_block]
   set db [ord::get_db]
   set reach [ord::microns_to_dbu $reach]
@@ -440,32 +475,28 @@ proc spare_clock_leaves {port_name reach window report_file} {
       continue
     }
 
-    # A new leaf from the nearest branch with room
-    set feed {}
-    dict for {net_name entry} $nets {
-      lassign $entry net phase kind loads
-      if {$kind ne "branch" || $loads >= 8 || [$net isDoNotTouch]} continue
-      set distance [spare_net_reach $net $x $y]
-      if {$feed eq "" || $distance < [lindex $feed 0]} {
-        set feed [list $distance $net $phase]
-      }
-    }
-    if {$feed eq ""} {
-      utl::error FLW 149 "no ungated clock net with room to feed a leaf for $name"
-    }
-    lassign $feed distance net phase
+    # A new leaf from the spare root
+    # A new load on the tree itself moves the clocks of the registers and SRAMs below it: in
+    # the engine, leaves fed from the nearest branches took the table's read from +0.27 to
+    # +0.06 ns. The leaves built here hang from a root buffer of their own on the clock port's
+    # net, which shifts every clock alike, so they arrive one buffer after the port's first.
+    set feed [spare_root_net $port_name $x $y $window]
+    set net [lindex $feed 0]
+    set distance [spare_net_reach $net $x $y]
+    set phase 0
     set master [$db findMaster [expr {$phase ? "sg13g2_inv_2" : "sg13g2_buf_2"}]]
     set leaf_name [format clock_leaf_g%02d $number]
     set cell [odb::dbInst_create $block $master $leaf_name]
     spare_place_run [list $cell] $x $y $window
+    $net setDoNotTouch 0
     [$cell findITerm A] connect $net
+    $net setDoNotTouch 1
     set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
     $leaf_net setSigType CLOCK
     [$cell findITerm [expr {$phase ? "Y" : "X"}]] connect $leaf_net
     $cell setDoNotTouch 1
     $leaf_net setDoNotTouch 1
     dict set nets ${leaf_name}_net [list $leaf_net 0 leaf 0]
-    dict set nets [$net getName] [list $net $phase branch [expr {[lindex [dict get $nets [$net getName]] 3] + 1}]]
     puts $out [format "%-22s %-28s %8.1f %6d  from %s, %.1f um" $name ${leaf_name}_net \
       [ord::dbu_to_microns [spare_net_reach $leaf_net $x $y]] 0 [$net getName] [ord::dbu_to_microns $distance]]
     incr built
