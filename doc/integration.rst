@@ -77,17 +77,17 @@ release run (section Release run of the run record Spare cells and release
      - typical
      - fast
    * - ``clk`` at ``roif_top``
-     - 2.219
-     - 1.386
-     - 0.920
+     - 2.166
+     - 1.356
+     - 0.904
    * - ``ring_clk`` at ``roif_top``
-     - 0.660
-     - 0.425
-     - 0.293
+     - 0.662
+     - 0.426
+     - 0.294
    * - ``clk`` at ``road_engine``
-     - 1.195
-     - 0.743
-     - 0.482
+     - 1.206
+     - 0.752
+     - 0.493
 
 Release 1.5
 -----------
