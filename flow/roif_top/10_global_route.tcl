@@ -79,17 +79,18 @@ set trunk_nets [get_nets {clock_root_net clock_centre_net clock_spine_net clock_
   clock_branch_west_net clock_branch_east_net clock_tap_engine*}]
 keep_nets_on_layers $clock_trunk_layers $trunk_nets
 
-# Diodes at the trunk's gates
+# Diodes at the trunk's small gates
 # Antenna repair leaves the trunk's held nets alone, and a leg on Metal5 into the gate of a
-# balance chain's first buffer broke the ratio (760 against 200), so each cell input on the
-# trunk gets a diode beside it.
+# balance chain's first buffer broke the ratio (760 against 200), so each chain buffer on the
+# trunk gets a diode beside it. The trunk's own buffers have gates large enough, and a diode
+# at each of them moved the taps apart (flat skew 0.572 ns against 0.494 ns).
 set trunk_diodes 0
 foreach name [lmap net $trunk_nets { get_full_name $net }] {
   set net [$block findNet $name]
   set held [$net isDoNotTouch]
   $net setDoNotTouch 0
   foreach load [$net getITerms] {
-    if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+    if {![$load isInputSignal] || ![string match clock_delay* [[$load getInst] getName]]} continue
     set inst [odb::dbInst_create $block $diode trunk_diode_$trunk_diodes]
     [$inst findITerm A] connect $net
     nearest_site $inst {*}[lrange [$load getAvgXY] 1 2]
