@@ -340,12 +340,12 @@ proc place_spare_groups {pitch cover window keepouts report_file} {
 # A metal-only change clocks a spare flop from an ungated leaf of clk with fewer than 8 sinks,
 # since the fanout limit of 8 holds on clock nets and a leaf behind a gate stops while its own
 # registers are idle. Where no such leaf lies within reach of a group's flop, counted along x
-# and y, a leaf cell goes in beside the flop, fed from a spare root buffer on the clock port's
-# net, with an empty net for the flop.
+# and y, a leaf cell goes in between the flop and the nearest ungated net with room, in the
+# registers' phase, with an empty net for the flop.
 
 # Ungated nets below the clock port: {net {phase kind loads}}, kind leaf (the clock pins of
-# registers and clock gates only, or nothing), branch (feeds buffers or inverters) or macro
-# (feeds a macro's clock)
+# registers and clock gates only, or nothing), branch (feeds buffers or inverters), macro
+# (feeds a macro's clock) or macro_path (a branch with a macro's clock below it)
 proc spare_clock_nets {port_name} {
   set block [ord::get_db_block]
   set port [$block findBTerm $port_name]
@@ -353,11 +353,13 @@ proc spare_clock_nets {port_name} {
     utl::error FLW 148 "no net on port $port_name"
   }
   set found [dict create]
-  set pending [list [list [$port getNet] 0]]
+  set parents [dict create]
+  set pending [list [list [$port getNet] 0 ""]]
   while {[llength $pending]} {
     set pending [lassign $pending entry]
-    lassign $entry net phase
+    lassign $entry net phase parent
     if {[dict exists $found [$net getName]]} continue
+    dict set parents [$net getName] $parent
     set kind leaf
     set loads 0
     foreach iterm [$net getITerms] {
@@ -374,13 +376,44 @@ proc spare_clock_nets {port_name} {
         }
         set out [[lindex [lmap term [$inst getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }] 0] getNet]
         if {$out ne "NULL"} {
-          lappend pending [list $out [expr {[string match sg13g2_inv_* $master_name] ? 1 - $phase : $phase}]]
+          lappend pending [list $out [expr {[string match sg13g2_inv_* $master_name] ? 1 - $phase : $phase}] \
+            [$net getName]]
         }
       }
     }
     dict set found [$net getName] [list $net $phase $kind $loads]
   }
+
+  # Branches above a macro's clock
+  dict for {name entry} $found {
+    if {[lindex $entry 2] ne "macro"} continue
+    for {set up [dict get $parents $name]} {$up ne ""} {set up [dict get $parents $up]} {
+      set above [dict get $found $up]
+      if {[lindex $above 2] eq "branch"} {
+        dict set found $up [lreplace $above 2 2 macro_path]
+      }
+    }
+  }
   return $found
+}
+
+# The net's pin nearest to (x, y), counted as the larger of the distances along x and y:
+# {distance x y}
+proc spare_net_nearest {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    if {!$ok} {
+      set box [[$iterm getInst] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set distance [expr {max(abs($pin_x - $x), abs($pin_y - $y))}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  return $best
 }
 
 # Largest of the distances along x and y from (x, y) to the net's pins
@@ -401,45 +434,7 @@ proc spare_net_reach {net x y} {
   return $best
 }
 
-# A net of a spare root buffer with room for one more leaf, the buffer fed from the clock
-# port's net and placed next to the port's first cell
-proc spare_root_net {port_name x y window} {
-  global spare_roots
-  set block [ord::get_db_block]
-  foreach net [lreverse $spare_roots] {
-    if {[llength [$net getITerms]] < 8} {
-      return [list $net]
-    }
-  }
-  set port_net [[$block findBTerm $port_name] getNet]
-  set first {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set first [$iterm getInst]
-      break
-    }
-  }
-  set box [expr {$first eq "" ? [[$block findBTerm $port_name] getBBox] : [$first getBBox]}]
-  set name clock_spare_root_[expr {[llength $spare_roots] + 1}]
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
-  spare_place_run [list $cell] [expr {([$box xMin] + [$box xMax]) / 2}] \
-    [expr {([$box yMin] + [$box yMax]) / 2}] $window
-  set held [$port_net isDoNotTouch]
-  $port_net setDoNotTouch 0
-  [$cell findITerm A] connect $port_net
-  $port_net setDoNotTouch $held
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$cell findITerm X] connect $net
-  $cell setDoNotTouch 1
-  $net setDoNotTouch 1
-  lappend spare_roots $net
-  return [list $net]
-}
-
 proc spare_clock_leaves {port_name reach window report_file} {
-  global spare_roots
-  set spare_roots {}
   set block [ord::get_db_block]
   set db [ord::get_db]
   set reach [ord::microns_to_dbu $reach]
@@ -475,30 +470,55 @@ proc spare_clock_leaves {port_name reach window report_file} {
       continue
     }
 
-    # A new leaf from the spare root
-    # A new load on the tree itself moves the clocks of the registers and SRAMs below it: in
-    # the engine, leaves fed from the nearest branches took the table's read from +0.27 to
-    # +0.06 ns. The leaves built here hang from a root buffer of their own on the clock port's
-    # net, which shifts every clock alike, so they arrive one buffer after the port's first.
-    set feed [spare_root_net $port_name $x $y $window]
-    set net [lindex $feed 0]
-    set distance [spare_net_reach $net $x $y]
-    set phase 0
-    set master [$db findMaster [expr {$phase ? "sg13g2_inv_2" : "sg13g2_buf_2"}]]
+    # A new leaf, as little wire from the tree as reach allows
+    # The leaf cell goes on the line from the flop to the nearest pin of an ungated net with
+    # room, stub_reach from the flop, so that its stub from the tree is as short as it can be.
+    # It aims 10 um inside reach first, and where the free sites lie too far from that point,
+    # a window inside.
+    # A stub to the flop itself toggled up to 0.04 mW in each engine, and stubs of several
+    # hundred um on the pattern table's clock branch took its read from +0.27 to +0.06 ns, so
+    # a branch above a macro's clock counts 200 um more.
+    set stub_reach [expr {$reach - $window}]
+    set macro_path_stub [ord::microns_to_dbu 200]
+    set feed {}
+    dict for {net_name entry} $nets {
+      lassign $entry net phase kind loads
+      if {$kind eq "macro" || $loads >= 8 || [$net isDoNotTouch] || [string match clock_leaf_* $net_name]} continue
+      lassign [spare_net_nearest $net $x $y] distance pin_x pin_y
+      set stub [expr {max(0, $distance - $stub_reach) + ($kind eq "macro_path" ? $macro_path_stub : 0)}]
+      if {$feed eq "" || $stub < [lindex $feed 0]} {
+        set feed [list $stub $distance $net $phase $pin_x $pin_y]
+      }
+    }
+    if {$feed eq ""} {
+      utl::error FLW 149 "no ungated clock net with room to feed a leaf for $name"
+    }
+    lassign $feed stub distance net phase pin_x pin_y
+    set master [$db findMaster [expr {$phase ? "sg13g2_inv_1" : "sg13g2_buf_1"}]]
     set leaf_name [format clock_leaf_g%02d $number]
     set cell [odb::dbInst_create $block $master $leaf_name]
-    spare_place_run [list $cell] $x $y $window
-    $net setDoNotTouch 0
+    foreach aim [list [expr {$reach - [ord::microns_to_dbu 10]}] $stub_reach] {
+      set share [expr {$distance > $aim ? double($aim) / $distance : 1.0}]
+      spare_place_run [list $cell] [expr {int($x + ($pin_x - $x) * $share)}] \
+        [expr {int($y + ($pin_y - $y) * $share)}] $window
+      set box [$cell getBBox]
+      set apart [expr {max(abs(([$box xMin] + [$box xMax]) / 2 - $x), abs(([$box yMin] + [$box yMax]) / 2 - $y))}]
+      if {$apart <= $reach} break
+    }
+    if {$apart > $reach} {
+      utl::error FLW 152 "$leaf_name lies over [ord::dbu_to_microns $reach] um from $name"
+    }
+    set stub [lindex [spare_net_nearest $net {*}[lrange [[$cell findITerm A] getAvgXY] 1 2]] 0]
     [$cell findITerm A] connect $net
-    $net setDoNotTouch 1
     set leaf_net [odb::dbNet_create $block ${leaf_name}_net]
     $leaf_net setSigType CLOCK
     [$cell findITerm [expr {$phase ? "Y" : "X"}]] connect $leaf_net
     $cell setDoNotTouch 1
     $leaf_net setDoNotTouch 1
     dict set nets ${leaf_name}_net [list $leaf_net 0 leaf 0]
-    puts $out [format "%-22s %-28s %8.1f %6d  from %s, %.1f um" $name ${leaf_name}_net \
-      [ord::dbu_to_microns [spare_net_reach $leaf_net $x $y]] 0 [$net getName] [ord::dbu_to_microns $distance]]
+    dict set nets [$net getName] [list $net $phase branch [expr {[lindex [dict get $nets [$net getName]] 3] + 1}]]
+    puts $out [format "%-22s %-28s %8.1f %6d  from %s, %.1f um away" $name ${leaf_name}_net \
+      [ord::dbu_to_microns [spare_net_reach $leaf_net $x $y]] 0 [$net getName] [ord::dbu_to_microns $stub]]
     incr built
   }
   close $out

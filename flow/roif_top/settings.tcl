@@ -93,8 +93,12 @@ set clock_trunk_layers Metal5-TopMetal1
 # their read data (5.2 ns after the edge) more of the cycle and eases the hold of their
 # inputs (up to 1.0 ns). The flat skew over registers and SRAMs is held to the 160 MHz
 # grade's 0.60 ns, which 0.35 ns keeps while the engine's table has its own leaf (0.43 ns).
+# As in the engine, the builder's slew aim at the registers is cts_max_slew rather than its
+# own, which takes smaller leaf buffers: the top's own clock power fell from 3.83 to 3.48 mW
+# at 137 MHz, and flat skew, taps and clock slew stayed within their limits.
 set cts_cluster_size 8
 set cts_max_skew 0.15
+set cts_max_slew 0.15
 set cts_buffer_distance 400
 set sram_clock_advance 0.35
 set cts_buffer sg13g2_buf_4
@@ -123,9 +127,10 @@ set setup_margin 0.05
 set hold_margin 0.06
 # The RoI inputs' hold pads step down this ladder on the routes, and go at its end, while
 # hold keeps roi_pad_reserve above the margin. Routing the trimmed nets again took up to
-# 0.03 ns of hold at fast, which a reserve of 0.02 ns did not cover.
+# 0.03 ns of hold at fast, which a reserve of 0.02 ns did not cover. With the RoI data straight
+# from the pins, sign-off read 0.054 ns at a reserve of 0.05 ns and 0.070 ns at 0.08 ns.
 set roi_pad_ladder {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_1}
-set roi_pad_reserve 0.05
+set roi_pad_reserve 0.08
 
 # SRAM inputs, against their limit of 0.595 ns at slow with room for the routes' wires
 set sram_input_slew 0.40
