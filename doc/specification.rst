@@ -495,10 +495,11 @@ register's gate is the exception: an input port enables it, so its chain
 stands ahead of its clock pin. The top's
 trees are built and balanced on the platform's fitted wire capacitance, which
 extraction bears out, and each chain takes the buffer count nearest its aim,
-so a group ends within half a buffer of it on either side. Inside the
-engine the tree builder aims at a clock slew of 0.15 ns at the registers,
-which gives smaller leaf buffers than its own aim and keeps the slew within
-sign-off's limit at every corner.
+so a group ends within half a buffer of it on either side. At both levels
+(at the top from release 1.6) the tree builder aims at a clock slew of 0.15 ns
+at the registers, which gives smaller leaf buffers than its own aim and keeps
+the slew within sign-off's limit at every corner. At the top that took 0.4 mW
+off the clock power at 137 MHz.
 
 Spare cells and the metal revision
 ----------------------------------
@@ -554,12 +555,15 @@ sinks, because the fanout limit holds on clock nets and a leaf behind a gate
 stops while its registers are idle. A leaf is a net at the end of the tree,
 whose loads are the clock pins of registers or of clock gates (its clock then
 comes as early as the gates'). Where the tree leaves no such leaf within
-150 um of a group's flop, the spare stage adds one beside the flop and holds
-it empty for the change. These leaves hang from a spare root buffer of their
-own on the clock port's net, which moves every clock alike. Fed from the
-nearest branches of the tree instead, they made the engine's table clock
-later and took its read from +0.27 to +0.06 ns. The engine builds three such
-leaves and the top one.
+150 um of a group's flop, the spare stage adds one and holds it empty for the
+change. The new leaf cell stands on the line from the flop to the nearest
+ungated net with room, 10 um inside reach, so that its stub from the tree is
+as short as it can be, because the leaf toggles in every cycle. Leaves beside
+the flops cost each engine 0.037 mW, and long stubs on the branch above the
+pattern table made its clock later and took its read from +0.27 to +0.06 ns,
+so a branch above a macro's clock counts 200 um more. The engine builds five
+such leaves and the top one, and each engine's clock power is 0.020 mW above
+release 1.5's.
 
 The spares go in after the clock trees and their repair and before global
 routing. Scan stitching and the tree builder then never see them, the trunk's
