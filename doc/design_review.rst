@@ -432,7 +432,7 @@ plan. B7 and B9 bear on ECO 2 and are covered when it is run.
      - serious
      - The spare report gives each spare flop's nearest ungated leaf with
        fewer than 8 sinks, and where none lies within 150 um the spare stage
-       builds one beside the flop.
+       builds one on a short stub from the nearest ungated net with room.
      - The spare report of both levels (clock section) in the release run;
        ECO 2's bench with ``rec_out_ready`` held low
    * - B3

@@ -77,17 +77,17 @@ release run (section Release run of the run record Spare cells and release
      - typical
      - fast
    * - ``clk`` at ``roif_top``
-     - 2.166
-     - 1.356
-     - 0.904
+     - 2.174
+     - 1.351
+     - 0.890
    * - ``ring_clk`` at ``roif_top``
-     - 0.662
-     - 0.426
-     - 0.294
+     - 0.680
+     - 0.432
+     - 0.291
    * - ``clk`` at ``road_engine``
-     - 1.206
-     - 0.752
-     - 0.493
+     - 1.186
+     - 0.739
+     - 0.479
 
 Release 1.5
 -----------
