@@ -4,7 +4,7 @@ Applied with patch -p1 to a copy of the sources, and the top's bench must fail o
 diff -ruN a/rtl/top/register_file.sv b/rtl/top/register_file.sv
 --- a/rtl/top/register_file.sv
 +++ b/rtl/top/register_file.sv
-@@ -363,13 +363,15 @@
+@@ -364,13 +364,15 @@
      .count     (discarded_words_count)
    );
  
@@ -25,5 +25,5 @@ diff -ruN a/rtl/top/register_file.sv b/rtl/top/register_file.sv
 +    end
 +  end
  
-   // Read back
-   always_comb begin
+   // Metal revision, 0x00 in the base layers; a metal-only change sets a bit by moving its
+   // connection from the tie-low to the tie-high beside it (revision_bit)
