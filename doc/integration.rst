@@ -39,7 +39,7 @@ place in um in the level's own frame, and its orientation. A group holds two
 inverters, a ``buf_4``, two NAND2, two NOR2, an ``a21oi``, an ``o21ai``, a
 ``mux2``, an ``xor2``, a ``dlygate4sd3_1``, an ``sdfrbpq_1`` and two
 ``antennanp`` diodes, with their four tie-lows and one tie-high. Every engine
-holds 23 groups and the top 61 (Leafhopper-ROIF specification, Spare cells
+holds 23 groups and the top 62 (Leafhopper-ROIF specification, Spare cells
 and the metal revision). ``LEVEL_spares.txt`` beside it is the spare report
 of that layout, which lists for each spare flop its nearest ungated leaf of
 ``clk`` with fewer than 8 sinks.

@@ -537,14 +537,14 @@ the 40 um between 110 and 150 um covers.
      - 2342.40 x 1784.16 um
    * - Tiles, with logic
      - 7 x 4 of 148.8 x 139.9 um, 28
-     - 16 x 12 of 146.4 x 148.7 um, 78
+     - 16 x 12 of 146.4 x 148.7 um, 79
    * - Groups, cells
      - 23, 460
-     - 61, 1,220
+     - 62, 1,240
 
 The top's logic lies in the two channels of the horizontal arm, its west and
 east ends, the crossing and the 240 um vertical arm, which straddle tile
-edges, so the spine takes 61 groups where the plan counted about 45. The
+edges, so the spine takes 62 groups where the plan counted about 45. The
 spares cost leakage only. The groups keep out of the macros' halos and the
 plain channels, where no rows stand, out of the RoI port band and 5 um clear
 of the clock trunk's cells.

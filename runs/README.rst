@@ -389,3 +389,42 @@ commands, the report lines and what was not run.
      - figures equal to the record's; mutants 27 of 30 and 19 of 20
        (engine), 28 of 30 and 20 of 20 (top); 24.826 and 21.630 mW
 
+   * - Layout runs of the spare cells, the revision bits and their fixes,
+       about twenty (Spare cells and release 1.6)
+     - 8d3db06 to 8721d7a, working copies
+     - both levels to the final report, with sign-off's slack, clock,
+       electrical, antenna and power checks, flat timing, the clock figures
+       and the spare report on the deciding ones
+     - engine +0.058 to +0.276 (final report); top +0.067 to +0.196
+       (sign-off)
+     - 0
+     - +0.054 to +0.076 (top, fast)
+     - 0
+     - 0
+     - top power at 137 MHz 21.67 to 21.82 mW before the top's slew aim,
+       21.31 mW after it; flat skew 0.494 to 0.583 ns
+   * - Sign-off record of both grades, four whole runs with ``--record``
+       (Spare cells and release 1.6)
+     - 8721d7a layouts, recorded at bbf4c19
+     - both levels to GDS at 6.25 ns; SIGNOFF PASS for ``road_engine_160``,
+       ``road_engine``, ``roif_top_160`` and ``roif_top``
+     - +0.267, +1.317, +0.162, +1.212
+     - 0
+     - +0.096, +0.070
+     - 0
+     - 0
+     - 10,505 and 13,391 cells at synthesis, 76,812 placed; 24.494 mW at
+       160 MHz, 21.349 mW at 137 MHz
+   * - Release 1.6, ``make release`` on a clean clone (Spare cells and
+       release 1.6)
+     - bbf4c19
+     - both levels to GDS, four whole sign-offs with the release bars:
+       SIGNOFF PASS at all four; every project check and the spare report
+       passed; 43 minutes
+     - +0.267, +1.317, +0.162, +1.212
+     - 0
+     - +0.096, +0.070
+     - 0
+     - 0
+     - figures equal to the record's; mutants 27 of 30 and 19 of 20 at
+       both levels; 24.494 and 21.349 mW; 23 and 62 spare groups

@@ -10,46 +10,49 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results, from the release run of version 1.5:
-`make release THREADS=8` on a clean clone of commit 5010be8 with an empty
+Targets against measured results, from the release run of version 1.6:
+`make release THREADS=8` on a clean clone of commit bbf4c19 with an empty
 build folder. One set of layouts, built at 6.25 ns, is signed off at both
 speed grades (Leafhopper-ROIF specification, Speed grades). E160, T160, E and
 T are that run's whole sign-offs of `road_engine_160`, `roif_top_160`,
-`road_engine` and `roif_top`, all with the release bars (`--release`), and F
-the project's own checks in the same run, at 6.25 ns. The figures of release
-1.4 (commit 21ab5ef, 137 MHz only) stand beside them (record: Speed grade of
-160 MHz and release 1.5, in `runs/`).
+`road_engine` and `roif_top`, all with the release bars (`--release`), F the
+project's own checks in the same run, at 6.25 ns, and S its spare report. The
+figures of release 1.5 (commit 5010be8) stand beside them (record: Spare cells
+and release 1.6, in `runs/`).
 
-| Target | Limit, 160 MHz / 137 MHz | 1.5 at 160 MHz | 1.5 at 137 MHz | 1.4 (137 MHz) | Run |
-|---|---|---|---|---|---|
-| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS at the engine, 1.3's top and the ECO's top | E160, T160, E, T |
-| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.826 mW | 21.630 mW | 20.671 mW | T160, T |
-| Engine's power on its own workload run, typical | | 3.681 mW | 3.152 mW | 3.071 mW | E160, E |
-| Setup at slow, engine / top | +0.15 ns | +0.272 / +0.073 ns (top: open, see Release 1.5) | +1.322 / +1.123 ns | +0.548 / +0.536 ns | E160, T160, E, T |
-| Hold, worst mode and corner, engine / top | +0.05 ns | +0.113 / +0.066 ns | +0.113 / +0.066 ns | +0.106 / +0.075 ns | as above |
-| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.031 / +0.770 ns | (built at 6.25 ns) | +0.485 / +1.568 ns | F |
-| Flat hold at slow / fast | +0.05 ns | +0.210 / +0.066 ns | | +0.191 / +0.073 ns | F |
-| Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | F |
-| Engine tap spread at slow | 150 ps | 10 ps | | 14 ps | F |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.391 ns | | 2.305 ns | F |
-| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.431 ns | | 0.485 ns | F |
-| Hold-buffer share of cell area | 10% | 1.24% | | 1.06% | F |
-| Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64.00 | E160, E |
-| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | T160, T |
-| Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
-| Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | years (textbook table) | `make mtbf` (Leafhopper-ROIF specification, Clocks, resets and modes) |
-| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,450 | same netlists | 10,271 / 13,419 | E160, T160 |
-| Placed cells, both levels | about 78,000 | 73,909 | same layouts | 72,774 | E160, T160 |
-| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | E160, T160 |
-| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.193% | 0.032% / 0.164% | 0.020% / 0.115% | E160, T160, E, T |
-| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.158 / 0.379 | | 0.108 / 0.233 | F |
-| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
-| Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | F |
-| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass | F |
-| Four-state simulation, no control output unknown after reset | pass | pass | | pass | F |
-| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.8% | E160, T160 |
-| Mutants caught, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 28 of 30 / 20 of 20 | same draw | 27 of 30 / 19 of 20, 29 of 30 / 18 of 20 | E160, T160 |
-| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 7, 12, 21, 98; top 5); the top's survivor 2 is not equivalent (Release 1.5) | | all but the top's 91 | F (`make prove-survivors`) |
+| Target | Limit, 160 MHz / 137 MHz | 1.6 at 160 MHz | 1.6 at 137 MHz | 1.5 at 160 MHz | 1.5 at 137 MHz | Run |
+|---|---|---|---|---|---|---|
+| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, T160, E, T |
+| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.494 mW | 21.349 mW | 24.826 mW | 21.630 mW | T160, T |
+| Engine's power on its own workload run, typical | | 3.705 mW | 3.172 mW | 3.681 mW | 3.152 mW | E160, E |
+| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least 1.5's +0.073 ns | +0.267 / +0.162 ns | +1.317 / +1.212 ns | +0.272 / +0.073 ns | +1.322 / +1.123 ns | E160, T160, E, T |
+| Hold, worst mode and corner, engine / top | +0.05 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.113 / +0.066 ns | +0.113 / +0.066 ns | as above |
+| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.123 / +0.804 ns | (built at 6.25 ns) | +0.031 / +0.770 ns | | F |
+| Flat hold at slow / fast | +0.05 ns | +0.206 / +0.068 ns | | +0.210 / +0.066 ns | | F |
+| Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | | F |
+| Engine tap spread at slow | 150 ps | 4 ps | | 10 ps | | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.427 ns | | 2.391 ns | | F |
+| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.489 ns | | 0.431 ns | | F |
+| Hold-buffer share of cell area | 10% | 1.26% | | 1.24% | | F |
+| Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64 | 64 | E160, E |
+| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | T160, T |
+| Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
+| Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | 2.7e32 years | 1.4e41 years | `make mtbf` at 1.5 (the synchronizers are unchanged) |
+| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,391 | same netlists | 10,505 / 13,450 | same | E160, T160 |
+| Placed cells, both levels | about 78,000 | 76,812 | same layouts | 73,909 | same | E160, T160 |
+| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, T160 |
+| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.154% | 0.033% / 0.132% | 0.038% / 0.193% | 0.032% / 0.164% | E160, T160, E, T |
+| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.160 / 0.452 | | 0.158 / 0.379 | | F |
+| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
+| Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | | F |
+| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass | | F |
+| Four-state simulation, no control output unknown after reset | pass | pass | | pass | | F |
+| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.9% | same | E160, T160 |
+| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 27 of 30 / 19 of 20 | same draw | 27 of 30 / 19 of 20, 28 of 30 / 19 of 20 | same draw | E160, T160 |
+| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 7, 12, 21, 98; top 5, 12); the top's survivors 2 and 91 have none (Release 1.6) | | all that have a proof case | | F (`make prove-survivors`) |
+| Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 62 groups, 460 / 1,240 cells | same layouts | none | | S |
+| Largest distance from a logic cell to a spare of each function, along x and y, engine / top | 150 um | 97.0 / 105.8 um | same | | | S |
+| Spare flops with an ungated leaf of fewer than 8 sinks within 150 um, engine / top | all | 23 of 23 (farthest 147.1 um), 62 of 62 (131.5 um) | same | | | S |
 
 ## Releases
 
@@ -61,6 +64,7 @@ the project's own checks in the same run, at 6.25 ns. The figures of release
 | 1.3 | 2e8a0a0 | `v1.3` | SIGNOFF PASS at both levels | Release 1.3 |
 | 1.4 | 21ab5ef | `v1.4` | SIGNOFF PASS at both levels and at the ECO's top | ECO 1 and release 1.4 |
 | 1.5 | 5010be8 | `v1.5` | SIGNOFF PASS at both levels and both grades | Speed grade of 160 MHz and release 1.5 |
+| 1.6 | bbf4c19 | `v1.6` | SIGNOFF PASS at both levels and both grades | Spare cells and release 1.6 |
 
 Each release is rebuilt from its own commit with `make all`, and signed off
 with `make release`. Release 1.4's top is the ECO on release 1.3's routed
@@ -90,8 +94,84 @@ in 1.2. Release 1.4 leaves `rtl/`, `flow/`, `constraints/`, `model/`,
 `eco/`. Release 1.5 merges the ECO into `rtl/`, `model/` and `tb/` and changes
 the RTL of both levels for 6.25 ns, each change with the timing report that
 called for it (record: Speed grade of 160 MHz and release 1.5); the locked
-bench passes unchanged. Open items would stand in `tb/pending`, the one list
+bench passes unchanged. Release 1.6 adds the `REVISION` field for the plan
+review of the spare cells, and clocks the RoI data register on
+`roi_in_valid` for the RoI port's setup at 160 MHz (record: Spare cells and
+release 1.6); the locked bench passes unchanged. Open items would stand in `tb/pending`, the one list
 that sign-off takes since the bench was locked again, and it is empty.
+
+## Release 1.6
+
+Release 1.6 is commit bbf4c19, tagged `v1.6`. It readies both levels for
+metal-only changes: spare cells in the base layers and a metal-programmable
+`REVISION` field in `STATUS` bits 31:24, `0x00` in these layers
+(Leafhopper-ROIF specification, Spare cells and the metal revision). Release
+1.7 is planned as a metal-only change on this base, so this is the last
+release in which cells can change or move.
+
+* A stage after the clock trees (`7_spares`, `9_spares`) puts groups of 20
+  spare cells on a grid of about 150 um: 23 in each engine, 62 at the top. It
+  builds a clock leaf with room near every spare flop that has no ungated leaf
+  of fewer than 8 sinks within 150 um (5 in each engine, 1 at the top).
+* `make spare-report` checks groups, ties, reach and clock leaves on the
+  routed levels and fails on a miss; `make signoff` and `make release` run it,
+  and `make handoff` writes each level's spare inventory beside its views.
+* The RoI data register is clocked while `roi_in_valid` is high and takes the
+  data straight, its gate's balance chain ahead of its clock pin: the top's
+  setup at 160 MHz is +0.162 ns, against 1.5's +0.073 ns.
+* The top's clock tree takes the engine's slew aim, the clock trunk's chain
+  buffers get antenna diodes, and the RoI hold pads keep 0.08 ns above the
+  margin.
+
+The release run, `make release THREADS=8` on a clean clone of it with an
+empty build folder, ended with exit 0 after 43 minutes (05:37 to 06:20). The verdict lines of its checks, with
+repeats merged:
+
+```
+SIGNOFF PASS road_engine_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS road_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS roif_top_160: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+PASS engine_tap_spread          0.004 ns  (limit 0.150) at slow
+PASS insertion_delay            2.427 ns  (limit 5.1) at slow
+PASS skew                       0.489 ns  (limit 0.60) at slow over 15789 registers and 14 SRAM clock pins
+PASS hold_buffer_share          1.258 %   (limit 10.0)
+FLAT TIMING PASS (slow and fast, 6.25 ns)
+SCAN SHIFT PASS (engine and top, all 21 chains)
+FOUR STATE PASS
+ELECTROMIGRATION PASS road_engine_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.160
+ELECTROMIGRATION PASS roif_top_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.452
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
+SURVIVOR PROOFS PASS
+spare_report road_engine: PASS (0 faults, 1 s)
+spare_report roif_top: PASS (0 faults, 4 s)
+```
+
+Closed: spare cells and the revision field in the base layers of both levels,
+the spare report with its wrong inputs, both grades signed off with the release
+bars, the top's setup at 160 MHz at +0.162 ns (the +0.15 ns that 1.5 missed),
+power at 24.494 mW (160 MHz) and 21.349 mW (137 MHz) against 25.4 and 21.7 mW,
+and every other figure of release 1.5 held.
+
+Open, and stated where they apply:
+
+* The CI floorplan check does not hold the spares' counts, reach and keep-outs,
+  which the plan gives to it: CI stays as in release 1.5 and reaches only
+  detailed placement. The spare report holds them on every `make signoff`.
+* Each engine's clock power is 0.020 mW above 1.5's, for the clock leaves built
+  for its spare flops, which toggle in every cycle.
+* Flat skew is 0.489 ns against the 0.60 ns limit (0.431 ns in 1.5); the top's
+  trees vary by about 0.1 ns of skew and 0.1 mW of clock power from layout to
+  layout.
+* The top's survivor 2 (a bit of engine 3's histogram stuck at 0) is still not
+  equivalent and still not caught by the top's bench (Release 1.5). The top's
+  control survivor 91 (`!score_near_end` stuck at 1 in engine 2's fetch) is
+  caught by the top's directed bench, which a release does not count, and has
+  no proof case.
+* The wrong-counter case `wrong_counter_ring_reset` no longer applied to the
+  release commit's register file; it is made again in commit 013c292, after
+  the release commit, and CI passes there.
+* Release 1.5's other open items stand as it lists them.
 
 ## Release 1.5
 
@@ -349,10 +429,11 @@ The project needs the machine's installed tools: the sign-off command
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the wrong-counter runner, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
-| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures |
+| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures, with the spare cells marked in `doc/images/LEVEL_spares.png` |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
-| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty and SPEF for slow, typical and fast, an integration SDC for each grade and corner, and the top's clock taps at each corner |
+| `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty and SPEF for slow, typical and fast, an integration SDC for each grade and corner, the top's clock taps at each corner, and the spare-cell inventory `LEVEL_spares.csv` |
+| `make spare-report`, `make test-spare-report` | The spare-cell report of both routed levels (groups, ties, reach, clock leaves for the spare flops; fails on a miss), and its seven wrong inputs |
 | `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command on all four configurations and the project's own scripts |
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
