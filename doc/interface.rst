@@ -571,9 +571,10 @@ reset leaves them and their counts unchanged.
      - ``STATUS``
      - R
      - Bits 3:0: engine drained (held, with no RoI in it or on its way).
-       Bit 4: an event is sealed. Bit 5: the writer is aligned. Bits 15:8:
-       the sealed event's number, 0 when none is sealed. Bits 31:24:
-       ``REVISION``, the metal revision, ``0x00`` from release 1.6.
+       Bit 4: an event is sealed. Bit 5: the writer is aligned. Bit 6:
+       ``RECORD_STALLED``, present from release 1.7. Bits 15:8: the sealed
+       event's number, 0 when none is sealed. Bits 31:24: ``REVISION``, the
+       metal revision, ``0x00`` in release 1.6 and ``0x01`` in release 1.7.
    * - ``0x03``
      - ``TABLE_ADDRESS``
      - RW
@@ -630,11 +631,29 @@ reset leaves them and their counts unchanged.
        Present from release 1.4; release 1.3 answers a read of ``0x18`` with
        bad command, as for any unknown address.
 
+``RECORD_STALLED`` reads 1 when the record output offered a beat that
+``rec_out_ready`` held back, that is, when ``rec_out_valid`` was high and
+``rec_out_ready`` low as sampled on the ``clk`` edge just before the edge on
+which the core takes the read's value. It is not sticky: it shows that one
+sampled cycle and nothing before it. A read of ``STATUS`` during a long stall
+therefore returns 1, and a read while records flow with ``rec_out_ready``
+held high, or with no record offered, returns 0. Release 1.6 has no such bit
+and reads 0 there. As with every ``STATUS`` bit, the data are 0 unless the
+response status is done, so a write to ``STATUS`` is answered with bad command
+and data 0 whatever the record output does.
+
+A ring read spans many ``clk`` cycles from the command's first byte to the
+response's last (about 90 at 160 MHz in the top's testbench), and the edge on
+which the core takes the value can't be told from the ring. A reader who
+wants the bit to tell a stall from a flowing output must therefore hold
+``rec_out_ready`` constant over the whole read.
+
 ``REVISION`` tells the layers that a die was made with. It is ``0x00`` in
-the base layers of release 1.6 and counts up with each metal-only change to
-them. Each bit comes from a tie-low cell with a tie-high cell beside it, and a
-change of metal alone sets the bit by moving its connection from the tie-low's
-output to the tie-high's. The reset does not touch the field.
+the base layers of release 1.6, ``0x01`` after the metal-only change of
+release 1.7, and counts up with each metal-only change to them. Each bit
+comes from a tie-low cell with a tie-high cell beside it, and a change of
+metal alone sets the bit by moving its connection from the tie-low's output
+to the tie-high's. The reset does not touch the field.
 
 Counters are 16 bits wide, wrap at 65,535 and read in bits 15:0.
 ``DISCARDED_WORDS`` counts hit words only. Markers passed over while aligning
