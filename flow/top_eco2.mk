@@ -220,9 +220,15 @@ ci-eco2: $(ECO2_STAMP) $(ECO2_NETLIST)
 eco2: route-eco2 gds-eco2 handoff-eco2 layout-image-eco2
 
 eco2-checks: clock-metrics-eco2 flat-timing-eco2 scan-shift-eco2 four-state-eco2 electromigration-eco2 \
-             antenna-strict-eco2 spare-report-eco gds-compare test-gds-compare test-eco2-bench
+             antenna-strict-eco2 spare-report-eco gds-compare test-gds-compare test-eco2-bench test-eco2-scripts
 
 # Setup and hold through the ECO's nets on the final report's wires
 $(ECO2_LAYOUT)/reports/eco_paths.rpt: $(ECO2_LAYOUT)/13_final_report.rpt flow/$(ECO2_LEVEL)/4_paths.tcl
 	$(call layout_stage,$(ECO2_LEVEL),4_paths,$(eco2_env))
 route-eco2: $(ECO2_LAYOUT)/reports/eco_paths.rpt
+
+# The connection and splice scripts on wrong inputs made from the ECO's own files
+.PHONY: test-eco2-scripts
+test-eco2-scripts: $(ECO2_CONNECTIONS) $(ECO2_LAYOUT)/2_route.def
+	BUILD=$(BUILD) OLD=$(TOP_NETLIST) NEW=$(ECO2_NETLIST) LAYOUT=$(ECO2_LAYOUT) LIBERTY="$(ECO2_LIBERTY)" \
+	  sh scripts/test_eco_scripts.sh
