@@ -59,10 +59,10 @@ handoff-top: $(HANDOFF)/$(TOP)/$(TOP)_spares.csv
 
 $(HANDOFF)/$(ENGINE)/$(ENGINE)_spares.csv: $(ENGINE_FINAL).odb scripts/spare_report.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_report.py --level $(ENGINE) --def $(ENGINE_FINAL).def --inventory $@ > $(@D)/$(ENGINE)_spares.txt \
+	python3 scripts/spare_report.py --pending $(SPARE_PENDING) --level $(ENGINE) --def $(ENGINE_FINAL).def --inventory $@ > $(@D)/$(ENGINE)_spares.txt \
 	  || { rm -f $@; cat $(@D)/$(ENGINE)_spares.txt; exit 1; }
 
 $(HANDOFF)/$(TOP)/$(TOP)_spares.csv: $(TOP_FINAL).odb $(ENGINE_LEF) scripts/spare_report.py
 	@mkdir -p $(@D)
-	python3 scripts/spare_report.py --level $(TOP) --def $(TOP_FINAL).def --lef $(ENGINE_LEF) --inventory $@ > $(@D)/$(TOP)_spares.txt \
+	python3 scripts/spare_report.py --pending $(SPARE_PENDING) --level $(TOP) --def $(TOP_FINAL).def --lef $(ENGINE_LEF) --inventory $@ > $(@D)/$(TOP)_spares.txt \
 	  || { rm -f $@; cat $(@D)/$(TOP)_spares.txt; exit 1; }

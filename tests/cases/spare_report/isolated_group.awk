@@ -1,6 +1,6 @@
-# Prints the number of the spare group that lies farthest from its nearest neighbour, the
-# larger of |dx| and |dy| between the groups' tie-highs. Its cells are the likeliest to lose
-# every spare within reach when the group is taken out.
+# Prints the number of the spare group that lies farthest from its nearest neighbour, along x
+# plus y between the groups' tie-highs as the report counts reach. Its cells are the likeliest to
+# lose every spare within reach when the group is taken out.
 /^COMPONENTS /, /^END COMPONENTS/ {
   if (match($0, /^ *- spare_g[0-9]+_tiehi_1 /)) {
     count++
@@ -25,7 +25,7 @@ END {
       dy = y[i] - y[j]
       if (dx < 0) dx = -dx
       if (dy < 0) dy = -dy
-      distance = dx > dy ? dx : dy
+      distance = dx + dy
       if (nearest < 0 || distance < nearest) nearest = distance
     }
     if (nearest > best) {
