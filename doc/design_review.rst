@@ -404,7 +404,7 @@ The plan of release 1.6, which adds spare cells to the base layers of both
 levels and the metal revision field (Leafhopper-ROIF specification, Spare
 cells and the metal revision), and of the metal-only ECO 2 that follows it,
 was reviewed before either was started, and each fault was corrected in the
-plan. B7 and B9 bear on ECO 2 and are covered when it is run.
+plan. B7 and B9 bear on ECO 2 and are covered by its runs.
 
 .. list-table::
    :header-rows: 1
@@ -475,19 +475,108 @@ plan. B7 and B9 bear on ECO 2 and are covered when it is run.
        check's resets item against a patched RTL with a reset.
      - minor
      - ECO 2 takes the flop's reset from a core reset net with room, or
-       writes it without a reset, with the reason.
-     - ECO 2's equivalence check (release 1.7); not run in release 1.6
+       writes it without a reset, with the reason. In the event ECO 2 needed
+       no flop (C1), so no reset was joined.
+     - Equivalence checks of ``roif_top_160_eco2`` and ``roif_top_eco2`` in
+       the release run of release 1.7
    * - B8
      - A 150 um grid leaves up to 106 um in a straight line but 150 um along
        x and y.
      - minor
-     - Reach is counted along x and y, the larger of the two, limit
-       150 um.
-     - The spare report's reach section at both levels
+     - Reach is counted along x plus y (``|dx| + |dy|``), the wire that a
+       metal change lays, limit 150 um. Release 1.6's stage and report
+       counted the larger of the two, which C7 found, and the report now
+       gives that figure beside it.
+     - The spare report's reach section at both levels and on ECO 2's
+       database
    * - B9
      - A metal-only change cannot add a diode, so a long ECO net can break
        the strict antenna deck.
      - minor
-     - Each group holds two unconnected antenna diodes.
-     - The spare report's group section; the strict antenna run on ECO 2's
-       merged GDS (release 1.7)
+     - Each group holds two unconnected antenna diodes. ECO 2's nets
+       needed none of them.
+     - The spare report's group section; the router's antenna check in
+       ECO 2's final stage and the strict antenna run on its merged GDS in
+       the release run of release 1.7
+
+ECO 2 plan review
+-----------------
+
+The plan of ECO 2 (release 1.7, ``RECORD_STALLED`` and ``REVISION`` ``0x01``
+on release 1.6's routed top, Leafhopper-ROIF specification, Metal-only ECO 2)
+was read against the requirements, release 1.6 as it landed and the record
+output's RTL, and cases were worked through at both grades. C7 comes from the
+reading of release 1.6 itself. Each fault was corrected in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The record output's port registers sit behind clock gates whose
+       balance chains follow them, and a net into gate clock pins counts as
+       a leaf. A stall flop sampling ``rec_out_ready`` on such a leaf
+       arrives 0.8 to 1.4 ns early, fails the clock check's port registers
+       and takes the flat skew over 0.8 ns.
+     - serious
+     - The term comes from the record output's own free-clock registers,
+       ``valid_seen_q & !ready_q``, through one spare mux. The bit is
+       sampled one edge before the value is taken, so no flop was added.
+     - Clocks checks of ``roif_top_160_eco2`` and ``roif_top_eco2``, and
+       ``make clock-metrics-eco2`` (skew), in the release run
+   * - C2
+     - A ring read takes many core cycles, the locked ``read_status`` fails
+       any read with bits 7:6 set, and the random-ready runs hold beats back
+       in many cycles, so a bench that predicts bit 6 edge by edge fails at
+       random.
+     - minor
+     - The bench judges bit 6 only when ``rec_out_ready`` was held constant
+       from the command's first byte to the response's last, and accepts
+       either value otherwise. The new checks are in the ``stall`` and reset
+       runs. The edge is settled by the equivalence checks.
+     - Bench checks of both ECO configurations; ``make test-eco2-bench``
+       (the wrong patches, in CI)
+   * - C3
+     - The group's ``a21oi`` inverts, so alone it inverts bit 6 of every
+       read (``ID`` reads ``0x524F4906``), and joined after the done gating
+       a write to ``STATUS`` during a stall answers data ``0x40``.
+     - minor
+     - An ``a21oi`` and an inverter, with the term qualified by a ``STATUS``
+       read whose status is done.
+     - ``make test-eco2-bench``: the wrong patch with bit 6 inverted into
+       every read fails; the write to ``STATUS`` during a stall in the
+       ``stall`` run; equivalence checks of both ECO configurations
+   * - C4
+     - The report faults every used spare on its ties, and a line of groups
+       that gives up its ``buf_4`` leaves parts of the queue channel over
+       150 um from the next one.
+     - minor
+     - The report names the used spares, holds the 150 um limit on the base
+       layers only and gives the reach of the rest as a figure.
+     - ``make spare-report-eco`` in the release run
+   * - C5
+     - The top's one built clock leaf stands about 140 um from its spare
+       flop, and a diagonal stub of up to 280 um gives about 0.2 ns of slew.
+     - minor
+     - The ECO uses no flop, so no leaf was joined.
+     - Electrical checks of both ECO configurations
+   * - C6
+     - A stall flop kept out of the chains breaks full scan.
+     - minor
+     - No flop was added, so the chains are release 1.6's.
+     - ``make scan-shift-eco2``: all 21 chains shifted on the ECO's netlist
+   * - C7
+     - The spare stage and report counted reach per axis, the larger of
+       ``|dx|`` and ``|dy|``, so release 1.6's 97.0 um (engine) and
+       105.8 um (top) could mean up to about 210 um of wire.
+     - serious
+     - The report counts reach along x plus y on both databases, with the
+       per-axis figure beside it. A miss on release 1.6's base layers is
+       listed with its figure and cause, since ECO 2 can't move a cell.
+     - The spare report of the release run (``make spare-report`` and
+       ``make spare-report-eco``); README, Release 1.7

@@ -20,6 +20,47 @@ section Release 1.5 come from the layout of release 1.5, and those of section Re
 from that of release 1.6. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
 
+Release 1.7
+-----------
+
+Release 1.7 is release 1.6 with a metal-only change of the top, ECO 2
+(Leafhopper-ROIF specification, Metal-only ECO 2). Its cells, their places,
+fill, pins, pin order, outline and supply grid are release 1.6's, and only
+the wires and vias of 34 of the top's nets differ. The engine is release 1.6's
+layout, so its views are unchanged. The top's views of release 1.7 come from
+the ECO's database and stand in ``build/handoff/roif_top_eco2/`` beside those
+of release 1.6 in ``build/handoff/roif_top/``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Release 1.7 against release 1.6
+   * - GDS
+     - From the ECO's DEF. The mask layers that changed are listed in
+       ``roif_top_changed_layers.txt``, metal and via layers from Metal1 to
+       TopMetal1 only.
+   * - LEF
+     - The same pins, shapes and obstructions, with the supply pins written
+       first
+   * - Netlist
+     - The spare cells and the revision tie that the change joined
+   * - Liberty, SPEF, SDC, arrivals and taps
+     - From the ECO's extracted wires. The mean clock arrival at slow moves
+       by 1 ps.
+   * - ``roif_top_spares.csv``
+     - The spare inventory after the change, with a column that marks the
+       15 spares that it used
+
+A reader of ``STATUS`` sees the release in ``REVISION``: ``0x00`` on dies of
+release 1.6's layers and ``0x01`` on those of release 1.7. On release 1.6 bit 6
+always reads 0. On release 1.7 it reads 1 when ``rec_out_valid`` was high and
+``rec_out_ready`` low on the ``clk`` edge just before the core took the
+read's value (Leafhopper-ROIF interface, Registers), so software that wants
+to see a stall holds ``rec_out_ready`` steady over the read. Every other bit
+and register reads as in release 1.6.
+
 Release 1.6
 -----------
 

@@ -517,9 +517,11 @@ flop is in no chain and on no clock net. Cells are named ``spare_gNN_CELL_K``
 (``spare_g12_nand2_1``).
 
 A metal-only change needs a spare of each kind within reach of the logic it
-mends. Reach is counted along x and y, the larger of the two distances, and
-its limit is 150 um. The groups stand on a grid of tiles of about 150 um over
-the core. Tiles with logic are taken from the fullest down, and a tile gets a
+mends. Release 1.6 counted reach along x and y, the larger of the two
+distances, against a limit of 150 um. The wire that a metal change lays runs
+along x plus y, so from release 1.7 the spare report counts ``|dx| + |dy|``
+against the 150 um, and release 1.6's base layers miss it (section Metal-only
+ECO 2). The groups stand on a grid of tiles of about 150 um over the core. Tiles with logic are taken from the fullest down, and a tile gets a
 group when one of its logic cells lies more than 110 um from the groups
 already taken. A group's cells take the free sites nearest its tile's logic
 cell nearest the tile's middle, and spread up to about 30 um from it, which
@@ -576,6 +578,91 @@ tie-low side by side with the bit on the tie-low, read through the register
 file's read mux. A change of that one connection sets the bit. The 16 cells
 are kept through synthesis and held from repair, and the spare stage places
 the eight pairs side by side next to the register file's middle.
+
+Metal-only ECO 2
+----------------
+
+Release 1.7 adds ``STATUS`` bit 6, ``RECORD_STALLED``, and sets ``REVISION``
+to ``0x01`` (Leafhopper-ROIF interface, Registers) as a change of metal alone
+on the routed top of release 1.6. No cell is added, removed, moved or resized,
+and the engines' layouts are those of release 1.6.
+
+The record output already holds what the bit needs. ``ready_q`` and
+``valid_seen_q`` take ``rec_out_ready`` and ``rec_out_valid`` on every ``clk``
+edge, on the free clock, and the core reset clears them. Their term
+``valid_seen_q & !ready_q`` comes from one spare mux beside them, with its
+select on ``ready_q``, its first input on ``valid_seen_q`` and its second left
+on its tie-low. Ten spare ``buf_4`` carry it west along the horizontal arm's
+queue channel and down the vertical arm to the register file, about 1.6 mm of
+wire in hops of 120 to 270 um along x plus y. There a spare ``a21oi`` ORs it into
+bit 6 of the response word, the net that both response FIFO cells take, and a
+spare inverter after it restores the polarity, since the ``a21oi`` alone would
+invert bit 6 of every read. Its other AND input is the ``STATUS`` decode with
+the done status, from a spare NAND and inverter on the two nets that the read
+mux already has, so that a write to ``STATUS`` during a stall still answers
+bad command with data 0. The decode net that the read mux uses itself drives 8
+pins already, the fanout limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Spare
+     - Use
+   * - ``spare_g14_mux2_1``
+     - ``valid_seen_q & !ready_q``, beside the record output
+   * - ``spare_g25``, ``g24``, ``g23``, ``g22``, ``g30``, ``g29``, ``g13``,
+       ``g08``, ``g06``, ``g05`` ``_buf_1``
+     - The stall term's repeaters, in that order
+   * - ``spare_g05_nand2_1``, ``spare_g05_inv_2``
+     - ``STATUS`` read with status done
+   * - ``spare_g05_a21oi_1``, ``spare_g05_inv_1``
+     - Bit 6 of the response word
+
+The response FIFO cell takes the response word on the ``clk`` edge on which
+the core takes the read's value, and the term is combinational from registers
+that sampled the port on the edge before. So the bit shows the record output
+as sampled exactly one edge before the value is taken, which is the rule that
+the interface gives, and no second flop is needed. The path from ``ready_q``
+through the eleven spares to the FIFO cells has 2.58 ns of setup slack at
+slow and 6.25 ns and 0.91 ns of hold at fast in the layout's own timing. No
+clock leaf, reset, scan chain or hold pad changes, and the top's built clock
+leaf stays unused.
+
+Revision bit 0 moves the read mux's input from its tie-low to the tie-high
+beside it. The tie-low keeps a net of its own, as the tie-high had.
+
+The connections are derived, not drawn by hand. The patched RTL goes through
+the top's synthesis unchanged, and a script compares that netlist with release
+1.6's under random values at the registers, engines and ports, which keep
+their names. It finds the revision tie whose load moved, and then, for the one
+register input that still differs, the smallest product of release 1.6's nets
+whose ones the new function adds. Nets that the tie move changed and nets
+without room under the fanout limit are left out of the product, and the
+product is checked again under a second seed. The layout stage maps the
+product's two literals far from the changed net onto the mux and its local
+ones onto the NAND, and chooses the repeaters as the cheapest chain of free
+spare buffers, where each hop costs its length and its square over 150 um.
+
+The router moves neighbouring wires and the clock trunk even on held nets, so
+the 34 changed nets are routed alone. Every other net becomes a special net in
+a scratch session, with its wires as special shapes that the router only
+avoids, and the changed nets' new wiring is spliced into the connected DEF.
+The changed nets are the term's 15 new nets, the five old nets that gained or
+lost a pin, the revision net and the 13 tie nets whose spare inputs left
+them. The router found no violation and no antenna on them, so no spare diode
+was needed, and fill stays as it was.
+
+Counted along x plus y, release 1.6's base layers miss the 150 um reach:
+164.6 um in the engine and 183.4 um at the top at worst, against 97.0 and
+105.8 um per axis. The spare stage took a new group wherever a logic cell lay
+over 110 um per axis from the groups already taken, which covers a square,
+while 150 um along x plus y is a diamond, so cells that lie diagonally between
+groups miss. Seven of the engine's spare flops and three of the top's also
+lie over 150 um along x plus y from a leaf with room. A metal-only change
+can't move a cell, so these stand as open items of the spare report, and the
+next change of base layers must place groups and leaves by the distance along
+x plus y.
 
 Power
 -----

@@ -192,7 +192,8 @@ ci-eco2: $(ECO2_STAMP) $(ECO2_NETLIST)
 eco2: route-eco2 gds-eco2 handoff-eco2 layout-image-eco2
 
 eco2-checks: clock-metrics-eco2 flat-timing-eco2 scan-shift-eco2 four-state-eco2 electromigration-eco2 \
-             antenna-strict-eco2 spare-report-eco gds-compare test-gds-compare test-eco2-bench test-eco2-scripts
+             antenna-strict-eco2 spare-report-eco gds-compare test-gds-compare test-eco2-bench test-eco2-scripts \
+             prove-survivors-eco2
 
 # Setup and hold through the ECO's nets on the final report's wires
 $(ECO2_LAYOUT)/reports/eco_paths.rpt: $(ECO2_LAYOUT)/13_final_report.rpt flow/$(ECO2_LEVEL)/4_paths.tcl
@@ -204,3 +205,16 @@ route-eco2: $(ECO2_LAYOUT)/reports/eco_paths.rpt
 test-eco2-scripts: $(ECO2_CONNECTIONS) $(ECO2_LAYOUT)/2_route.def
 	BUILD=$(BUILD) OLD=$(TOP_NETLIST) NEW=$(ECO2_NETLIST) LAYOUT=$(ECO2_LAYOUT) LIBERTY="$(ECO2_LIBERTY)" \
 	  sh scripts/test_eco_scripts.sh
+
+# Proofs behind the ECO's mutant survivors: the draw of roif_top_160_eco2 leaves the arbiter's
+# index bit, the lookup's bin gate and the judge's verdict reset (the last proved equivalent by
+# sign-off too). Their units are files that the ECO's patches leave as they are, so the proofs
+# run on rtl/.
+.PHONY: prove-survivors-eco2
+ECO2_SURVIVORS := arbiter_wrap_index lookup_bin_gates_open judge_verdict_newer_reset
+
+prove-survivors-eco2:
+	for file in rtl/top/bank_arbiter.sv rtl/engine/engine_lookup.sv rtl/top/head_judge.sv; do \
+	  cmp -s $$file $(ECO2_SRC)/$$file || { echo "$$file differs in the ECO's sources"; exit 2; }; \
+	done
+	$(prove_survivors) $(ECO2_SURVIVORS)
