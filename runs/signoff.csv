@@ -55,3 +55,33 @@ roif_top_160,setup_slack_ns,0.161745
 roif_top_160,synth_cells,13391
 roif_top_160,timed_endpoints,20636
 roif_top_160,wire_length_um,2.47341e+06
+roif_top_160_eco2,bench_fresh_interval_cycles,48.18
+roif_top_160_eco2,bench_roi_interval_cycles,16.21
+roif_top_160_eco2,cell_area_um2,434217
+roif_top_160_eco2,core_area_um2,4.17922e+06
+roif_top_160_eco2,die_area_um2,4.21413e+06
+roif_top_160_eco2,excepted_endpoints,348
+roif_top_160_eco2,exceptions,12
+roif_top_160_eco2,hold_slack_ns,0.070194
+roif_top_160_eco2,max_delays_ns,6.25
+roif_top_160_eco2,period_ns,6.25
+roif_top_160_eco2,power_mw,24.4981
+roif_top_160_eco2,setup_slack_ns,0.160709
+roif_top_160_eco2,synth_cells,13426
+roif_top_160_eco2,timed_endpoints,20636
+roif_top_160_eco2,wire_length_um,2.47514e+06
+roif_top_eco2,bench_fresh_interval_cycles,48.15
+roif_top_eco2,bench_roi_interval_cycles,16.21
+roif_top_eco2,cell_area_um2,434217
+roif_top_eco2,core_area_um2,4.17922e+06
+roif_top_eco2,die_area_um2,4.21413e+06
+roif_top_eco2,excepted_endpoints,348
+roif_top_eco2,exceptions,12
+roif_top_eco2,hold_slack_ns,0.070194
+roif_top_eco2,max_delays_ns,7.3
+roif_top_eco2,period_ns,7.3
+roif_top_eco2,power_mw,21.3518
+roif_top_eco2,setup_slack_ns,1.21071
+roif_top_eco2,synth_cells,13426
+roif_top_eco2,timed_endpoints,20636
+roif_top_eco2,wire_length_um,2.47514e+06
