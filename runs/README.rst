@@ -428,3 +428,42 @@ commands, the report lines and what was not run.
      - 0
      - figures equal to the record's; mutants 27 of 30 and 19 of 20 at
        both levels; 24.494 and 21.349 mW; 23 and 62 spare groups
+
+   * - ECO 2 on release 1.6's top, the stages and a sign-off of the checks
+       that it could move (Metal-only ECO 2 and release 1.7)
+     - 52d8a57 to a8d74bc, working copies
+     - connections, changed nets routed alone, final report, GDS; frozen,
+       slack, electrical, structure, routing, antenna and equiv checks of
+       ``roif_top_160_eco2``
+     - +0.161 (top at 160 MHz)
+     - 0
+     - +0.070 (fast)
+     - 0
+     - 0
+     - 0 cells added, removed, moved or resized; 34 nets routed again; stall
+       path +2.579 ns
+   * - Sign-off record of ECO 2, whole runs with ``--record`` (Metal-only ECO 2
+       and release 1.7)
+     - recorded at e7618b7
+     - SIGNOFF PASS for ``roif_top_160_eco2`` and ``roif_top_eco2``
+     - +0.161, +1.211
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 13,426 cells at synthesis, 76,812 placed; 24.498 mW at 160 MHz,
+       21.352 mW at 137 MHz
+   * - Release 1.7, ``make release`` on a clean clone (Metal-only ECO 2 and
+       release 1.7)
+     - e7618b7
+     - release 1.6's levels and the ECO to GDS, six whole sign-offs with the
+       release bars: SIGNOFF PASS at all six; every project check passed, the
+       spare report open on release 1.6's base layers; 63 minutes
+     - +0.267, +1.317, +0.161, +1.211 (engine, ECO's top)
+     - 0
+     - +0.096, +0.070
+     - 0
+     - 0
+     - figures equal to the record's; ECO's top mutants 28 of 30 and 18 of 20
+       by its own bench; 11 mask layers changed, Metal1 to TopMetal1
+

@@ -10,49 +10,57 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results, from the release run of version 1.6:
-`make release THREADS=8` on a clean clone of commit bbf4c19 with an empty
-build folder. One set of layouts, built at 6.25 ns, is signed off at both
-speed grades (Leafhopper-ROIF specification, Speed grades). E160, T160, E and
-T are that run's whole sign-offs of `road_engine_160`, `roif_top_160`,
-`road_engine` and `roif_top`, all with the release bars (`--release`), F the
-project's own checks in the same run, at 6.25 ns, and S its spare report. The
-figures of release 1.5 (commit 5010be8) stand beside them (record: Spare cells
-and release 1.6, in `runs/`).
+Targets against measured results, from the release run of version 1.7:
+`make release THREADS=8` on a clean clone of commit e7618b7 with an empty
+build folder. Release 1.7 is release 1.6 with a metal-only change on the top,
+ECO 2 (Leafhopper-ROIF specification, Metal-only ECO 2), and its engines are
+release 1.6's layout. One set of layouts, built at 6.25 ns, is signed off at
+both speed grades. E160 and E are that run's whole sign-offs of
+`road_engine_160` and `road_engine`, X160 and X those of the ECO's top,
+`roif_top_160_eco2` and `roif_top_eco2`, and T160 and T those of release
+1.6's top, `roif_top_160` and `roif_top`, in the same run, all with the
+release bars (`--release`). F is the project's own checks on the ECO's top in
+the same run, at 6.25 ns, S its spare report and G its GDS comparison. The
+figures of release 1.6 (commit bbf4c19, its release run) stand beside them
+(record: Metal-only ECO 2 and release 1.7, in `runs/`).
 
-| Target | Limit, 160 MHz / 137 MHz | 1.6 at 160 MHz | 1.6 at 137 MHz | 1.5 at 160 MHz | 1.5 at 137 MHz | Run |
+| Target | Limit, 160 MHz / 137 MHz | 1.7 at 160 MHz | 1.7 at 137 MHz | 1.6 at 160 MHz | 1.6 at 137 MHz | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, T160, E, T |
-| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.494 mW | 21.349 mW | 24.826 mW | 21.630 mW | T160, T |
-| Engine's power on its own workload run, typical | | 3.705 mW | 3.172 mW | 3.681 mW | 3.152 mW | E160, E |
-| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least 1.5's +0.073 ns | +0.267 / +0.162 ns | +1.317 / +1.212 ns | +0.272 / +0.073 ns | +1.322 / +1.123 ns | E160, T160, E, T |
-| Hold, worst mode and corner, engine / top | +0.05 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.113 / +0.066 ns | +0.113 / +0.066 ns | as above |
-| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.123 / +0.804 ns | (built at 6.25 ns) | +0.031 / +0.770 ns | | F |
-| Flat hold at slow / fast | +0.05 ns | +0.206 / +0.068 ns | | +0.210 / +0.066 ns | | F |
+| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, X160, E, X (1.6's top: T160, T) |
+| Metal-only change: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (34 nets routed again) | same layout | | | X160, X (frozen check) |
+| Mask layers changed, against 1.6 | none below Metal1, not TopVia2 or TopMetal2, no cell | Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1 | same layout | | | G |
+| `STATUS`: `REVISION`, bit 6 `RECORD_STALLED` | 0x01, present | 0x01, present | same | 0x00, reads 0 | same | X160, X (bench, equivalence) |
+| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.498 mW | 21.352 mW | 24.494 mW | 21.349 mW | X160, X |
+| Engine's power on its own workload run, typical | | 3.705 mW | 3.172 mW | 3.705 mW | 3.172 mW | E160, E |
+| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least +0.073 ns | +0.267 / +0.161 ns | +1.317 / +1.211 ns | +0.267 / +0.162 ns | +1.317 / +1.212 ns | E160, X160, E, X |
+| Setup through the ECO's new nets at slow, 6.25 ns | >= 0 | +2.579 ns | | | | `reports/eco_paths.rpt` of the ECO's layout |
+| Hold, worst mode and corner, engine / top | +0.05 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | as above |
+| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.122 / +0.804 ns | (built at 6.25 ns) | +0.123 / +0.804 ns | | F |
+| Flat hold at slow / fast | +0.05 ns | +0.206 / +0.069 ns | | +0.206 / +0.068 ns | | F |
 | Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | | F |
-| Engine tap spread at slow | 150 ps | 4 ps | | 10 ps | | F |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.427 ns | | 2.391 ns | | F |
-| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.489 ns | | 0.431 ns | | F |
-| Hold-buffer share of cell area | 10% | 1.26% | | 1.24% | | F |
+| Engine tap spread at slow | 150 ps | 4 ps | | 4 ps | | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.427 ns | | 2.427 ns | | F |
+| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.489 ns | | 0.489 ns | | F |
+| Hold-buffer share of cell area | 10% | 1.26% | | 1.26% | | F |
 | Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64 | 64 | E160, E |
-| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | T160, T |
+| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | X160, X |
 | Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
 | Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | 2.7e32 years | 1.4e41 years | `make mtbf` at 1.5 (the synchronizers are unchanged) |
-| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,391 | same netlists | 10,505 / 13,450 | same | E160, T160 |
-| Placed cells, both levels | about 78,000 | 76,812 | same layouts | 73,909 | same | E160, T160 |
-| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, T160 |
-| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.154% | 0.033% / 0.132% | 0.038% / 0.193% | 0.032% / 0.164% | E160, T160, E, T |
-| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.160 / 0.452 | | 0.158 / 0.379 | | F |
-| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
+| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,426 (resynthesized) | same netlists | 10,505 / 13,391 | same | E160, X160 |
+| Placed cells, both levels | about 78,000 | 76,812 | same layouts | 76,812 | same | E160, X160 |
+| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, X160 |
+| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.154% | 0.033% / 0.132% | 0.038% / 0.154% | 0.033% / 0.132% | E160, X160, E, X |
+| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.160 / 0.453 | | 0.160 / 0.452 | | F |
+| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, X160, E, X |
 | Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | | F |
-| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass | | F |
-| Four-state simulation, no control output unknown after reset | pass | pass | | pass | | F |
-| Coverage, lines / branches, engine / top, each by its own bench | 90% | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.9% | same | E160, T160 |
-| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 27 of 30 / 19 of 20 | same draw | 27 of 30 / 19 of 20, 28 of 30 / 19 of 20 | same draw | E160, T160 |
-| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 7, 12, 21, 98; top 5, 12); the top's survivors 2 and 91 have none (Release 1.6) | | all that have a proof case | | F (`make prove-survivors`) |
-| Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 62 groups, 460 / 1,240 cells | same layouts | none | | S |
-| Largest distance from a logic cell to a spare of each function, along x and y, engine / top | 150 um | 97.0 / 105.8 um | same | | | S |
-| Spare flops with an ungated leaf of fewer than 8 sinks within 150 um, engine / top | all | 23 of 23 (farthest 147.1 um), 62 of 62 (131.5 um) | same | | | S |
+| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass on the ECO's netlist | | all 21 pass | | F |
+| Four-state simulation, no control output unknown after reset | pass | pass (patched sources) | | pass | | F |
+| Coverage, lines / branches, engine / top, each by its own bench | 90%, the new lines covered | 100 / 100%, 99.8 / 98.9%, no new line uncovered | same | 100 / 100%, 99.8 / 98.9% | same | E160, X160 |
+| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 28 of 30 / 18 of 20 (patched bench) | same draw | 27 of 30 / 19 of 20, 27 of 30 / 19 of 20 | same draw | E160, X160 |
+| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (top 5, 12 and 110 of the ECO's draw); survivor 2 has none | | all that have a proof case | | F (`make prove-survivors-eco2`) |
+| Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 62 groups, 460 / 1,240 cells; 15 used at the top | same layouts | 23 / 62 groups, 460 / 1,240 cells | same | S |
+| Largest distance from a logic cell to a spare of each function, along x plus y (per axis), engine / top | 150 um | 164.6 (85.2) / 183.4 (105.8) um, open: release 1.6's base layers | same | the same base layers (97.0 / 105.8 um per axis, as 1.6 counted it) | same | S |
+| Spare flops with an ungated leaf of fewer than 8 sinks within 150 um along x plus y, engine / top | all | 16 of 23 (farthest 213.1 um), 59 of 62 (180.5 um), open: release 1.6's base layers | same | the same base layers (all, per axis) | same | S |
 
 ## Releases
 
@@ -65,11 +73,14 @@ and release 1.6, in `runs/`).
 | 1.4 | 21ab5ef | `v1.4` | SIGNOFF PASS at both levels and at the ECO's top | ECO 1 and release 1.4 |
 | 1.5 | 5010be8 | `v1.5` | SIGNOFF PASS at both levels and both grades | Speed grade of 160 MHz and release 1.5 |
 | 1.6 | bbf4c19 | `v1.6` | SIGNOFF PASS at both levels and both grades | Spare cells and release 1.6 |
+| 1.7 | e7618b7 | `v1.7` | SIGNOFF PASS at both levels, both grades and the ECO's top at both grades | Metal-only ECO 2 and release 1.7 |
 
 Each release is rebuilt from its own commit with `make all`, and signed off
 with `make release`. Release 1.4's top is the ECO on release 1.3's routed
-top, built at 21ab5ef; from 1.5 on, the counter is in the sources and main
-holds no ECO stages.
+top, built at 21ab5ef; from 1.5 on, the counter is in the sources. Release
+1.7's top is ECO 2 on release 1.6's routed top: `make all` builds release
+1.6's databases, byte for byte those of 1.6's release run, and then the ECO
+from `eco/` and `flow/roif_top_eco2` beside them.
 
 A fresh checkout may come without tags; the commits above are the releases.
 The layouts of 1.0, 1.1 and 1.2 build again from their commits and equal
@@ -97,8 +108,113 @@ called for it (record: Speed grade of 160 MHz and release 1.5); the locked
 bench passes unchanged. Release 1.6 adds the `REVISION` field for the plan
 review of the spare cells, and clocks the RoI data register on
 `roi_in_valid` for the RoI port's setup at 160 MHz (record: Spare cells and
-release 1.6); the locked bench passes unchanged. Open items would stand in `tb/pending`, the one list
-that sign-off takes since the bench was locked again, and it is empty.
+release 1.6); the locked bench passes unchanged. Release 1.7 leaves `rtl/`,
+`model/`, `designs/` and `tb/` and the stages of release 1.6 as they are and
+makes its change as a metal-only ECO from patches in `eco/`, with the bench's
+changes in `eco/tb.patch` (record: Metal-only ECO 2 and release 1.7). Open
+items of sign-off would stand in `tb/pending`, the one list that sign-off
+takes since the bench was locked again, and it is empty. Sign-off refuses a
+`signoff/pending` beside it, and the locked list takes only `tool:` rows, so
+the open items of the project's own checks stand in `signoff/project_pending`.
+
+## Release 1.7
+
+Release 1.7 is commit e7618b7, tagged `v1.7`. It is release 1.6 with a
+metal-only change on the top, ECO 2: `STATUS` bit 6, `RECORD_STALLED`, reads
+1 when `rec_out_valid` was high and `rec_out_ready` low on the `clk` edge just
+before the core takes the read's value, and `REVISION` reads `0x01`
+(Leafhopper-ROIF interface, Registers; specification, Metal-only ECO 2). No
+cell is added, removed, moved or resized, and only 34 of the top's nets have
+new wires.
+
+* `eco/` holds the RTL, model and bench changes as patches, which make applies
+  to a copy in `build/eco2/src`. The patched RTL goes through the top's
+  synthesis unchanged, and `scripts/eco_connections.py` derives the
+  connections from it and release 1.6's netlist: one revision tie to move and
+  one term to OR into bit 6 of the response word.
+* `flow/roif_top_eco2` makes them with 15 spares (a mux beside the record
+  output, ten `buf_4` across 1.6 mm, a NAND, an `a21oi` and two inverters at
+  the register file) and the revision tie, routes the changed nets alone with
+  every other wire held, and splices their wiring into release 1.6's DEF.
+  The bit needs no new flop, clock leaf, reset, chain or diode.
+* `roif_top_160_eco2` and `roif_top_eco2` sign the ECO off at both grades,
+  with the frozen check against release 1.6's final DEF (ports, base layers,
+  pins, pin order, outline, TopMetal2 and TopVia2, nothing excepted) and goals
+  of 0 cells added, removed, moved and resized.
+* The patched bench checks the new bit wherever `rec_out_ready` is held over a
+  read, and `REVISION` in every `STATUS` read, in the existing runs; four
+  wrong patches each fail their run in CI (`tests/eco2/README.rst`).
+* `make gds-compare` lists the mask layers that changed, and
+  `make spare-report-eco` names the used spares and the revision field on the
+  ECO's database. The hand-off writes the ECO's views in
+  `build/handoff/roif_top_eco2/` beside release 1.6's.
+
+The release run, `make release THREADS=8` on a clean clone of it with an
+empty build folder, ended with exit 0 after 63 minutes (08:27 to 09:30). Its
+release 1.6 databases equal those of 1.6's release run to the byte, and the
+ECO's final DEF equals that of the recording runs. The verdict lines of its
+checks, with repeats merged:
+
+```
+SIGNOFF PASS road_engine_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS road_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS roif_top_160: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS roif_top_160_eco2: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS roif_top_eco2: 32 passed; not applicable: rebuilt, faults
+PASS skew                       0.489 ns  (limit 0.60) at slow over 15789 registers and 14 SRAM clock pins (ECO's top)
+FLAT TIMING PASS (1.6's top and the ECO's, slow and fast, 6.25 ns)
+SCAN SHIFT PASS (engine, 1.6's top and the ECO's, all 21 chains)
+FOUR STATE PASS (1.6's and the patched sources)
+ELECTROMIGRATION PASS roif_top_160_eco2 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.453, margin 54.7% of the limit
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read (1.6's top and the ECO's)
+SURVIVOR PROOFS PASS (1.6's draws and the ECO's)
+spare_report road_engine: OPEN (17 faults held open under spare_report:road_engine:leaf, spare_report:road_engine:reach, 2 s)
+spare_report roif_top: OPEN (14 faults held open under spare_report:roif_top:leaf, spare_report:roif_top:reach, 7 s)
+spare_report roif_top: OPEN (14 faults held open under spare_report:roif_top:leaf, spare_report:roif_top:reach, 13 s) (the ECO's)
+gds_compare roif_top: PASS (0 faults, 11 layers changed, 5.2 s)
+run_wrong_patches: correct copy passes, every wrong patch fails its run
+test_eco_scripts: 6 caught, 0 missed
+```
+
+CI, `.ci/run` with an empty `HOME` on a clean clone of e7618b7, passed in
+9 minutes (08:27 to 08:36).
+
+Closed: ECO 2 as a metal-only change, signed off at both grades with the
+release bars beside release 1.6's four configurations, every figure of
+release 1.6 held on the ECO's top (setup at 160 MHz +0.161 ns against
++0.162 ns, power 24.498 and 21.352 mW against 24.494 and 21.349 mW), the
+frozen check and GDS comparison clean, and the review's C1 to C7 in the
+design review's table.
+
+Open, and stated where they apply:
+
+* Release 1.6's base layers miss the spare reach of 150 um counted along x
+  plus y, the wire that a metal change lays: 164.6 um in the engine and
+  183.4 um at the top at worst (97.0 and 105.8 um per axis, which 1.6
+  counted), and 7 of the engine's 23 spare flops and 3 of the top's 62 lie
+  over 150 um from a leaf with room (213.1 and 180.5 um at worst). The spare
+  stage took a group wherever a logic cell lay over 110 um per axis from the
+  groups already taken, which covers a square, not the diamond of 150 um
+  along x plus y. A metal-only change can't move a cell, so these stand open
+  in `signoff/project_pending`, which the spare report reads, and the next
+  change of base layers must place by x plus y. After the ECO the unused
+  `buf_4` reach 325.9 um along x plus y at worst.
+* The bench's wrong patch that takes the bit from `rec_out_valid` alone is
+  caught in one of four reads while records flow, since valid is high on fewer
+  than half of the edges there, so another timing could let it pass; no bench
+  check pins the sampled edge, which the equivalence checks settle.
+* The top's survivor 2 (a bit of engine 3's histogram stuck at 0) is still
+  not equivalent and not caught by the top's bench, as in releases 1.5 and
+  1.6. One control mutant of the ECO's draw is caught only by the directed
+  bench, so the ECO's top counts 18 of 20 control mutants by its own bench.
+* `flow/spares.mk` and `flow/views.mk` of release 1.6 changed for the spare
+  report's arguments only; the release run's 1.6 databases equal those of
+  1.6's own release run.
+* The ECO's LEF holds the same pins and shapes as release 1.6's with the
+  supply pins written first, and its clock arrival at slow is 1 ps later.
+* Not run: the kit's density and extra DRC rules, electromigration at
+  137 MHz, the synchronizer MTBF (the synchronizers are release 1.5's).
 
 ## Release 1.6
 
@@ -417,6 +533,7 @@ see [Leafhopper-ROIF integration](doc/integration.rst).
 | Hit writer and bank fabric, Dispatcher and record merger, Ring node | `doc/spine_banks.rst`, `doc/spine_dispatch.rst`, `doc/ring.rst` | The top's units |
 | Design review | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
 | Runs | `runs/` | The table of runs and a record of each run that decided something |
+| ECO 2 | `eco/README.rst`, `tests/eco2/README.rst` | The change's patches and stages, and the bench's checks of the new bit and field |
 | Tools | `tools/README.rst` | The team tools, their versions, and which one runs each step |
 
 ## Building and testing
@@ -428,13 +545,16 @@ The project needs the machine's installed tools: the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the wrong-counter runner, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
-| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures, with the spare cells marked in `doc/images/LEVEL_spares.png` |
+| `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the wrong-counter runner, ECO 2's patched model, its bench, its four wrong patches and its constraints on the resynthesized netlist (`roif_top_160_eco2`), the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
+| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures, with the spare cells marked in `doc/images/LEVEL_spares.png`, then ECO 2 on the top (`make eco2`) |
+| `make eco2` | ECO 2 on release 1.6's routed top: the patched sources, their synthesis, the derived connections, the stages of `flow/roif_top_eco2` to GDS, the ECO's hand-off views in `build/handoff/roif_top_eco2/` and the picture of the stall bit's path |
+| `make signoff-eco2`, `make eco2-checks` | The ECO's sign-off at both grades, and its project checks: clock figures, flat timing, scan shift, four-state, electromigration, strict antenna, spare report, GDS comparison, survivor proofs, and the bench's and scripts' wrong inputs |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
 | `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty and SPEF for slow, typical and fast, an integration SDC for each grade and corner, the top's clock taps at each corner, and the spare-cell inventory `LEVEL_spares.csv` |
-| `make spare-report`, `make test-spare-report` | The spare-cell report of both routed levels (groups, ties, reach, clock leaves for the spare flops; fails on a miss), and its seven wrong inputs |
-| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command on all four configurations and the project's own scripts |
+| `make spare-report`, `make spare-report-eco`, `make test-spare-report` | The spare-cell report of both routed levels (groups, ties, reach along x plus y, clock leaves for the spare flops; fails on a miss that `signoff/project_pending` does not hold open), the same on the ECO's top against release 1.6's, and its fourteen wrong inputs |
+| `make gds-compare`, `make test-gds-compare` | Release 1.6's and the ECO's merged top GDS compared layer by layer, and six wrong copies |
+| `make signoff` | Both levels and the ECO from a clean checkout to GDS, then the sign-off command on all six configurations and the project's own scripts |
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
 | `make mtbf` | The synchronizers' MTBF at both grades from a SPICE characterization of their flop (about five minutes, outside CI) |
