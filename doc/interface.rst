@@ -409,9 +409,15 @@ RoI descriptors and the dispatcher
 
 Descriptors are taken strictly in arrival order. The descriptor queue holds 64
 of them, and four more wait in registers at its input and head, so 68
-descriptors can wait for a sequence number. ``roi_in_ready`` falls only when
-all 68 places are full. Only the descriptor at
-the head of the queue is judged, against the sealed event:
+descriptors can wait for a sequence number. ``roi_in_ready`` is decided one
+edge ahead without ``roi_in_valid``, so it counts a transfer on every edge on
+which it was high. It falls when that count would fill the 68 places. With 67
+waiting and none offered it alternates low and high, and with a descriptor
+offered on every edge all 68 places fill.
+
+Only the descriptor at the head of the queue is judged, against the sealed
+event. Event numbers are compared modulo 256 as marker numbers are, so a
+descriptor exactly 128 from the sealed event is older.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +471,8 @@ Engine assignment
 
 A dispatched RoI goes to an engine that can take one (its input slot is free)
 and is not held, chosen round-robin starting after the engine that got the
-previous RoI. An RoI is never split between engines. If every engine is busy
+previous RoI. After a core reset the choice starts at engine 0. An RoI is
+never split between engines. If every engine is busy
 or held, the head waits.
 
 Records
@@ -535,7 +542,8 @@ of the command's last byte.
      - Done
    * - ``0x01``
      - Not ready: the core is in reset, or a table access was refused.
-       Nothing was changed and the data bytes are 0.
+       Nothing was changed, except by a table write that a core reset met
+       (section Clocks and resets), and the data bytes are 0.
    * - ``0x02``
      - Bad command: an unknown command byte, an unknown address, a write to a
        read-only register or a frame of the wrong length. Nothing was changed
@@ -671,6 +679,10 @@ without the record, and a read taken later returns it with the record. A
 read whose command's first byte is sampled on ``ring_in`` after beat 1 was
 taken therefore returns the count with the record.
 
+``DESCRIPTORS`` steps on the second ``clk`` edge after the edge on which the
+descriptor is taken, and a read sees it as a read of ``RECORDS`` sees a
+record.
+
 Pattern table access
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -680,8 +692,9 @@ no RoI on its way to it, and it has finished every RoI it was given. Any other
 table command is answered with status not ready and changes nothing. A
 write of any value other than 1 or 2 to ``TABLE_COMMAND`` is also answered
 not ready and changes nothing. A held
-engine gets no new RoI. While every engine is held, the head descriptor waits.
-The table contents are kept through both resets. A table write is seen by
+engine gets no new RoI. While every engine is held, a head that needs an
+engine waits. Stale and empty records are still made, and a newer head still
+ends the sealed event. The table contents are kept through both resets. A table write is seen by
 every RoI dispatched after the response.
 
 Clocks and resets
@@ -704,9 +717,12 @@ clock after the pin rises.
        and its counters. Descriptors, hits and records in flight are lost.
        While the core is in reset, ``roi_in_ready``, ``hit_a_ready``,
        ``hit_b_ready`` and ``rec_out_valid`` are low. Ring commands are
-       answered with status not ready while the core is in reset and for up
-       to eight ``ring_clk`` cycles after its reset is released, while the
-       crossing reopens.
+       answered with status not ready while the core is in reset, and a
+       command whose last byte is sampled up to eight ``ring_clk`` edges after
+       ``rst_n`` rises may be too, while the crossing reopens. A later command
+       is carried out. A command in flight when ``rst_n`` falls is answered
+       done, with its value, or not ready. A table write answered not ready in
+       this way may have taken effect.
    * - ``ring_rst_n``
      - Clears the ring byte path and both sides of the ring crossing FIFOs.
        A frame being received is lost and a response being sent is cut off.
@@ -984,7 +1000,10 @@ an engine as drained when its hold bit is set, the dispatcher's RoI credit for
 it is present and ``roi_idle`` is high, all sampled on one edge. An
 engine lowers ``roi_idle`` no later than the ``roi_credit`` pulse that frees
 its slot, so that this test can never pass while an RoI is on its way. A
-``cfg_valid`` that meets a busy engine is answered with ``cfg_refused``.
+``cfg_valid`` that meets a busy engine is answered with ``cfg_refused``. On
+the edge that samples ``roi_valid`` or ``res_credit``, and until ``roi_idle``
+rises after the last ``res_credit``, the access may be carried out or refused.
+The register file sends ``cfg_valid`` only to a drained engine.
 ``cfg_rdata`` is 0 with the answer to a write or a refused access.
 
 Engine port budgets
