@@ -66,3 +66,12 @@ $(HANDOFF)/$(TOP)/$(TOP)_spares.csv: $(TOP_FINAL).odb $(ENGINE_LEF) scripts/spar
 	@mkdir -p $(@D)
 	python3 scripts/spare_report.py --pending $(SPARE_PENDING) --level $(TOP) --def $(TOP_FINAL).def --lef $(ENGINE_LEF) --inventory $@ > $(@D)/$(TOP)_spares.txt \
 	  || { rm -f $@; cat $(@D)/$(TOP)_spares.txt; exit 1; }
+
+.PHONY: check-handoff-clocks test-check-handoff-clocks
+# Every integration SDC of the hand-off loaded on its level's netlist: each *_io clock with
+# its clock's period, and the core clock at the grade's period
+check-handoff-clocks:
+	bash scripts/check_handoff_clocks.sh $(HANDOFF)
+
+test-check-handoff-clocks:
+	BUILD=$(BUILD) bash scripts/test_check_handoff_clocks.sh

@@ -81,7 +81,11 @@ foreach line [split $text "\n"] {
     if {![dict exists $arrivals $clock]} {
       utl::error FLW 142 "$sdc_file: at_mean_arrival of $clock, which is not among CLOCKS"
     }
-    set period [get_property [get_clocks $clock] period]
+    # The virtual clock takes its clock's period as the constraints write it, so that it
+    # follows the grade's core period in each file
+    if {![regexp -line "^create_clock -name $clock -period (\\S+) " $text -> period]} {
+      utl::error FLW 146 "$sdc_file: no create_clock line of $clock with its period"
+    }
     set latency [format %.3f [dict get $arrivals $clock]]
     lappend lines "# Registers of $clock are clocked $latency ns after the $clock pin at $corner, on the mean."
     lappend lines "create_clock -name ${clock}_io -period $period"
