@@ -9,9 +9,10 @@ include tools/tools.mk
 .PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff release
 
 # Every result from the committed files: both levels to GDS with their hand-off views
-# (flow/views.mk) and the layout pictures, then ECO 2 on the top (flow/top_eco2.mk)
+# (flow/views.mk) and the layout pictures, then ECO 2 on the top (flow/top_eco2.mk) and ECO 3
+# on ECO 2's (flow/top_eco3.mk)
 # The engine's views come first, so that the top is synthesized against them as in a release
-all: abstract-engine handoff layout-images eco2
+all: abstract-engine handoff layout-images eco2 eco3
 
 ENGINE := road_engine
 TOP := roif_top
@@ -126,20 +127,22 @@ early-top: $(TOP_NETLIST)
 # Layout stages: floorplan-engine, place-engine, abstract-engine, floorplan-top, place-top
 -include $(sort $(wildcard flow/*.mk))
 
-# Sign-off of both levels and of ECO 2 from a clean checkout
+# Sign-off of release 1.8 from a clean checkout: the engine and ECO 3's top at both grades
 # The engine's whole run comes first, since the top's levels check reads it, and only one
-# whole run goes at a time. The project's own checks follow: hand-off views, clock figures,
-# flat timing, scan shift, four-state reset, electromigration, the strict antenna reading, the
-# proofs behind the mutant survivors and the spare-cell report, then the same for the ECO
-# with its GDS comparison and the bench's wrong patches.
+# whole run goes at a time. The project's own checks follow: hand-off views and their clocks,
+# the engine's scan shift and electromigration, the proofs behind the mutant survivors and the
+# spare-cell report, then the top's clock figures, flat timing, reset timing into the pattern
+# tables, scan shift, four-state reset, electromigration, strict antenna reading, spare report,
+# GDS comparison and the table reset bench on ECO 3's layout.
+# Release 1.6's top and ECO 2 are still built, as ECO 3's base, and are signed off at their own
+# release commits (README, Releases).
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) signoff-eco2 || status=1; \
-	$(MAKE) -k handoff clock-metrics-top flat-timing-top verify antenna-strict-top prove-survivors spare-report \
-	  handoff-eco2 eco2-checks || status=1; \
+	$(MAKE) signoff-eco3 || status=1; \
+	$(MAKE) -k handoff handoff-eco2 handoff-eco3 check-handoff-clocks scan-shift-engine electromigration-engine \
+	  test-check-handoff-clocks prove-survivors spare-report-engine eco3-checks || status=1; \
 	exit $$status
 
 # A release applies the sign-off's release bars, in which an open item fails
@@ -158,7 +161,7 @@ clean-synth:
 CI := $(BUILD)/ci
 CI_ENGINE_NETLIST := $(CI)/$(ENGINE)_stitched.v
 
-ci: ci-model ci-latency ci-bench ci-wrong-counters ci-eco2 ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-latency ci-bench ci-wrong-counters ci-eco2 ci-eco3 ci-flow ci-equiv ci-early ci-floorplan
 
 ci-model:
 	python3 model/test_model.py
