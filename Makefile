@@ -9,10 +9,9 @@ include tools/tools.mk
 .PHONY: all synth synth-engine synth-top equiv-engine early-engine early-top clean-synth signoff release
 
 # Every result from the committed files: both levels to GDS with their hand-off views
-# (flow/views.mk) and the layout pictures, then ECO 2 on the top (flow/top_eco2.mk) and ECO 3
-# on ECO 2's (flow/top_eco3.mk)
+# (flow/views.mk) and the layout pictures
 # The engine's views come first, so that the top is synthesized against them as in a release
-all: abstract-engine handoff layout-images eco2 eco3
+all: abstract-engine handoff layout-images
 
 ENGINE := road_engine
 TOP := roif_top
@@ -52,6 +51,24 @@ SYNTH_DONT_USE := sg13g2_sdf* sg13g2_dl* sg13g2_lgcp_1 sg13g2_sighold sg13g2_ebu
 RTL_COMMON := $(sort $(wildcard rtl/common/*.sv))
 RTL_ENGINE := $(sort $(wildcard rtl/engine/*.sv))
 RTL_TOP := $(sort $(wildcard rtl/top/*.sv))
+
+# The top's bench
+# tb/ holds the bench as locked at release 1.4. The changes since, the checks of
+# RECORD_STALLED and REVISION 0x02, are kept as tests/bench/roif_tb.patch and applied to a copy
+# under build/bench, which the top's design files name.
+BENCH_PATCH := tests/bench/roif_tb.patch
+BENCH_DIR := $(BUILD)/bench
+BENCH_STAMP := $(BENCH_DIR)/tb/patched.txt
+
+.PHONY: bench-src
+bench-src: $(BENCH_STAMP)
+
+$(BENCH_STAMP): $(BENCH_PATCH) $(wildcard tb/*)
+	@rm -rf $(BENCH_DIR)/tb
+	@mkdir -p $(BENCH_DIR)
+	cp -r tb $(BENCH_DIR)/
+	patch -p1 -s --fuzz=0 -d $(BENCH_DIR) < $(BENCH_PATCH)
+	@echo "$(BENCH_PATCH)" > $@
 
 # Constraints, one file for each level and mode
 ENGINE_SDC_FUNC := constraints/$(ENGINE)_func.sdc
@@ -127,22 +144,19 @@ early-top: $(TOP_NETLIST)
 # Layout stages: floorplan-engine, place-engine, abstract-engine, floorplan-top, place-top
 -include $(sort $(wildcard flow/*.mk))
 
-# Sign-off of release 1.8 from a clean checkout: the engine and ECO 3's top at both grades
+# Sign-off of both levels from a clean checkout
 # The engine's whole run comes first, since the top's levels check reads it, and only one
 # whole run goes at a time. The project's own checks follow: hand-off views and their clocks,
-# the engine's scan shift and electromigration, the proofs behind the mutant survivors and the
-# spare-cell report, then the top's clock figures, flat timing, reset timing into the pattern
-# tables, scan shift, four-state reset, electromigration, strict antenna reading, spare report,
-# GDS comparison and the table reset bench on ECO 3's layout.
-# Release 1.6's top and ECO 2 are still built, as ECO 3's base, and are signed off at their own
-# release commits (README, Releases).
+# clock figures, flat timing, the reset's timing into the pattern tables, scan shift,
+# four-state reset, electromigration, the strict antenna reading, the proofs behind the mutant
+# survivors, the spare-cell report and the table reset bench.
 # Every step runs, and the target fails if any of them failed.
 signoff:
 	status=0; \
 	$(MAKE) signoff-engine || status=1; \
-	$(MAKE) signoff-eco3 || status=1; \
-	$(MAKE) -k handoff handoff-eco2 handoff-eco3 check-handoff-clocks scan-shift-engine electromigration-engine \
-	  test-check-handoff-clocks prove-survivors spare-report-engine eco3-checks || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k handoff check-handoff-clocks test-check-handoff-clocks clock-metrics-top flat-timing-top \
+	  reset-timing-top verify antenna-strict-top prove-survivors spare-report test-table-reset || status=1; \
 	exit $$status
 
 # A release applies the sign-off's release bars, in which an open item fails
@@ -161,7 +175,7 @@ clean-synth:
 CI := $(BUILD)/ci
 CI_ENGINE_NETLIST := $(CI)/$(ENGINE)_stitched.v
 
-ci: ci-model ci-latency ci-bench ci-wrong-counters ci-eco2 ci-eco3 ci-flow ci-equiv ci-early ci-floorplan
+ci: ci-model ci-latency ci-bench ci-wrong-counters test-table-reset ci-flow ci-equiv ci-early ci-floorplan
 
 ci-model:
 	python3 model/test_model.py
@@ -182,14 +196,15 @@ traffic:
 	bash tests/traffic/run.sh
 
 # The benches of each grade's configuration, and coverage and mutants at the 160 MHz grade
-ci-bench:
+ci-bench: $(BENCH_STAMP)
 	signoff run signoff/$(ENGINE)_160.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(ENGINE)_160
 	signoff run signoff/$(TOP)_160.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/bench-$(TOP)_160
 	signoff run signoff/$(ENGINE).toml -j $(THREADS) --only lock,design,bench --out $(CI)/bench-$(ENGINE)
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(CI)/bench-$(TOP)
 
-# The CLIPPED_RECORDS checks of the top's bench, on the sources and on four wrong counters
-ci-wrong-counters:
+# The CLIPPED_RECORDS, RECORD_STALLED and REVISION checks of the top's bench, on the sources and
+# on eight wrong sources
+ci-wrong-counters: $(BENCH_STAMP)
 	bash tests/eco/run_wrong_counters.sh
 
 ci-flow: $(BUILD)/$(ENGINE)/layout/5_scan_stitch.odb

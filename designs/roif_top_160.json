@@ -73,12 +73,12 @@
  "bench": {
   "top": "roif_tb",
   "files": [
-   "tb/roif_tb_pkg.sv",
-   "tb/roif_tb.sv"
+   "build/bench/tb/roif_tb_pkg.sv",
+   "build/bench/tb/roif_tb.sv"
   ],
   "inc": [
-   "tb/roif_tb_harness.svh",
-   "tb/roif_tb_scenarios.svh"
+   "build/bench/tb/roif_tb_harness.svh",
+   "build/bench/tb/roif_tb_scenarios.svh"
   ],
   "data": [
    "tests/cases"

@@ -4,7 +4,7 @@
 # checks in verify.mk, the layouts are not prerequisites: a missing DEF stops the report. A fault
 # under a row of signoff/project_pending is printed OPEN and passes, and a row with nothing under it fails.
 
-.PHONY: spare-report spare-report-engine spare-report-top spare-report-eco test-spare-report
+.PHONY: spare-report spare-report-engine spare-report-top test-spare-report
 
 SPARE_REPORT := $(BUILD)/spare_report
 SPARE_PENDING := signoff/project_pending
@@ -21,15 +21,6 @@ spare-report-top:
 	@mkdir -p $(SPARE_REPORT)
 	$(spare_report) --level $(TOP) --def $(TOP_FINAL).def --lef $(ENGINE_LEF) --json $(SPARE_REPORT)/$(TOP).json \
 	  > $(SPARE_REPORT)/$(TOP).txt; status=$$?; cat $(SPARE_REPORT)/$(TOP).txt; exit $$status
-
-# The top's metal-only change of release 1.7 against release 1.6's final DEF
-SPARE_ECO_DEF := $(BUILD)/roif_top_eco2/layout/12_fill.def
-
-spare-report-eco:
-	@mkdir -p $(SPARE_REPORT)
-	$(spare_report) --level $(TOP) --def $(SPARE_ECO_DEF) --base $(TOP_FINAL).def --lef $(ENGINE_LEF) \
-	  --json $(SPARE_REPORT)/roif_top_eco2.json --inventory $(SPARE_REPORT)/roif_top_eco2.csv \
-	  > $(SPARE_REPORT)/roif_top_eco2.txt; status=$$?; cat $(SPARE_REPORT)/roif_top_eco2.txt; exit $$status
 
 test-spare-report:
 	BUILD=$(BUILD) sh scripts/test_spare_report.sh

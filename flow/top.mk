@@ -3,7 +3,7 @@
 # The stages run as those of layout.mk (layout_stage, top_env), each from the previous
 # stage's database.
 
-.PHONY: cts-top spares-top global-route-top route-top gds-top signoff-top signoff-slack-top \
+.PHONY: reset-timing-top test-table-reset cts-top spares-top global-route-top route-top gds-top signoff-top signoff-slack-top \
         clock-metrics-top flat-timing-top
 
 TOP_FINAL := $(TOP_LAYOUT)/12_fill
@@ -91,11 +91,41 @@ flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.t
 	  grep -E "^(CANNOT|case:|\[INFO FLT-0002\])" $(TOP_FLAT)/flat_timing_$$corner.log; \
 	done; exit $$worst
 
+# How the core reset reaches the pattern tables' inputs, through the registers' clear arcs;
+# scripts/reset_timing.tcl fails where a reset pin reaches a table input through a register
+# that is not behind the engine's idle term
+reset-timing-top: $(TOP_FLAT_VIEWS) scripts/reset_timing.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
+	@worst=0; for corner in slow fast; do \
+	  $(flat_env) FLAT_CORNER=$$corner $(PNR) scripts/reset_timing.tcl > $(TOP_FLAT)/reset_timing_$$corner.log 2>&1; \
+	  status=$$?; [ $$status -gt $$worst ] && worst=$$status; \
+	  grep -E "^(PASS|FAIL|CANNOT|corner|  )" $(TOP_FLAT)/reset_timing_$$corner.log; \
+	done; exit $$worst
+
+# The pattern tables through resets between clk edges, in the top's RTL with its bench
+# (tests/table_reset/README.rst): the bench must pass on the sources and fail on each wrong
+# source of tests/cases/table_reset
+TABLE_RESET := $(BUILD)/table_reset
+TABLE_RESET_WRONG := wrong_table_registers_async wrong_table_to_busy_engine
+
+test-table-reset: $(BENCH_STAMP)
+	@rm -rf $(TABLE_RESET)/sources
+	@mkdir -p $(TABLE_RESET)/sources
+	cp -r rtl $(BENCH_DIR)/tb $(TABLE_RESET)/sources/
+	bash tests/table_reset/run.sh $(TABLE_RESET)/sources
+	@status=0; for wrong in $(TABLE_RESET_WRONG); do \
+	  rm -rf $(TABLE_RESET)/$$wrong; cp -r $(TABLE_RESET)/sources $(TABLE_RESET)/$$wrong; \
+	  patch -p1 -s --fuzz=0 -d $(TABLE_RESET)/$$wrong < tests/cases/table_reset/$$wrong.patch || { status=2; continue; }; \
+	  bash tests/table_reset/run.sh $(TABLE_RESET)/$$wrong > $(TABLE_RESET)/$$wrong.log 2>&1; code=$$?; \
+	  tail -n 1 $(TABLE_RESET)/$$wrong.log; \
+	  if [ $$code -ne 1 ]; then echo "$$wrong: exit $$code, where the bench must fail with 1"; status=1; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "test-table-reset: the sources pass, every wrong source fails"; exit $$status
+
 # Sign-off of the routed top at both speed grades
 # Each grade's levels check needs the engine's whole run of that grade to have passed first,
 # and only one whole run goes at a time on the machine. The slack, electrical and clock checks
 # alone serve between layouts.
-signoff-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT) $(TOP_GDS)
+signoff-top: $(TOP_FINAL).odb $(TOP_FINAL_REPORT) $(TOP_GDS) $(BENCH_STAMP)
 	status=0; \
 	for config in $(TOP)_160 $(TOP); do \
 	  signoff run signoff/$$config.toml --out $(BUILD)/signoff/$$config -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -13,9 +13,9 @@ STATUS_EMPTY = 2
 STATUS_STALE = 4
 STATUS_OVERFLOW = 8
 
-# Metal revision: STATUS bits 31:24, 0x00 in the base layers of release 1.6. A metal-only
-# change sets a bit by moving its connection from a tie-low cell to the tie-high beside it.
-REVISION = 0x00
+# Metal revision: STATUS bits 31:24, 0x02 on release 1.8's layers. A metal-only change sets a
+# bit by moving its connection between a tie-low cell and the tie-high beside it.
+REVISION = 0x02
 
 COUNTER_NAMES = (
     "EVENTS",
@@ -263,10 +263,12 @@ def unpack_record(beat0, beat1):
 # Registers
 
 def status_word(engine_drained, event_sealed, writer_aligned, event_number,
-                revision=REVISION):
+                revision=REVISION, record_stalled=False):
     """The STATUS register (0x02): drained engines in bits 3:0, EVENT_SEALED in 4,
-    WRITER_ALIGNED in 5, the sealed event's number in 15:8 and REVISION in 31:24."""
+    WRITER_ALIGNED in 5, RECORD_STALLED in 6, the sealed event's number in 15:8 and
+    REVISION in 31:24."""
     word = (engine_drained & 0xF) | (int(event_sealed) << 4) | (int(writer_aligned) << 5)
+    word |= int(record_stalled) << 6
     if event_sealed:
         word |= (event_number & 0xFF) << 8
     return word | ((revision & 0xFF) << 24)

@@ -239,11 +239,12 @@ def test_waiting_descriptor():
 
 
 def test_status_word():
-    # The ring node bench's two STATUS reads, and the revision field of the base
-    assert model.status_word(0b1010, False, True, 0x3C) == 0x0000002A
-    assert model.status_word(0b1010, True, True, 0x3C) == 0x00003C3A
-    assert model.REVISION == 0x00
-    assert model.status_word(0, False, False, 0, revision=0x01) == 0x01000000
+    # The ring node bench's two STATUS reads, the revision field of release 1.8 and the stall bit
+    assert model.status_word(0b1010, False, True, 0x3C) == 0x0200002A
+    assert model.status_word(0b1010, True, True, 0x3C) == 0x02003C3A
+    assert model.REVISION == 0x02
+    assert model.status_word(0, False, False, 0, revision=0x00) == 0x00000000
+    assert model.status_word(0, False, False, 0, record_stalled=True) == 0x02000040
 
 
 def main():

@@ -57,7 +57,7 @@ reason = "a response word is loaded by the ring side only after its cell's put p
 # and coverage checks.
 [[extra_bench]]
 top = "roif_directed_tb"
-inc = ["tb/roif_tb_harness.svh", "tb/roif_tb_scenarios.svh"]
+inc = ["build/bench/tb/roif_tb_harness.svh", "build/bench/tb/roif_tb_scenarios.svh"]
 files = [
   "rtl/common/clock_gate.sv", "rtl/common/reset_sync.sv", "rtl/common/sync_cell.sv",
   "rtl/common/sram_256x32.sv", "rtl/common/sram_256x64.sv", "rtl/common/sram_64x64.sv",
@@ -73,6 +73,6 @@ files = [
   "rtl/top/record_output.sv", "rtl/top/register_file.sv", "rtl/top/request_queue.sv",
   "rtl/top/reset_control.sv", "rtl/top/revision_bit.sv", "rtl/top/ring_frame_receiver.sv", "rtl/top/ring_node.sv",
   "rtl/top/ring_response_sender.sv", "rtl/top/roi_input.sv", "rtl/top/roif_top.sv",
-  "tb/roif_tb_pkg.sv", "tb/roif_directed_tb.sv",
+  "build/bench/tb/roif_tb_pkg.sv", "build/bench/tb/roif_directed_tb.sv",
 ]
 plusargs = ["+test=roads", "+test=assign", "+test=pressure", "+test=judge", "+test=ring_start"]

@@ -22,7 +22,8 @@ module record_merger (
   input  logic         rec_out_ready,
   output logic [63:0]  rec_out_data,
   output logic         record_done,
-  output logic         record_clipped
+  output logic         record_clipped,
+  output logic         record_stalled
 );
 
   logic [4:0]   pending_q;
@@ -294,7 +295,8 @@ module record_merger (
     .rec_out_ready (rec_out_ready),
     .rec_out_data  (rec_out_data),
     .record_done   (record_done),
-    .record_clipped (record_clipped)
+    .record_clipped (record_clipped),
+    .record_stalled (record_stalled)
   );
 
 endmodule

@@ -16,7 +16,8 @@ module record_output (
   input  logic        rec_out_ready,
   output logic [63:0] rec_out_data,
   output logic        record_done,
-  output logic        record_clipped
+  output logic        record_clipped,
+  output logic        record_stalled
 );
 
   logic [1:0]  held_q;
@@ -64,6 +65,9 @@ module record_output (
   assign sent = ready_q && valid_seen_q;
   assign output_room = (held_q != 2'd3);
   assign record_done = record_done_q;
+
+  // A beat offered and held back, as sampled on the last edge
+  assign record_stalled = valid_seen_q && !ready_q;
 
   // Clipped records (release 1.4)
   // The clipped bit of the status (beat 0, bit 12) is seen one edge late as the

@@ -25,6 +25,7 @@ module register_file (
   input  logic         descriptors_inc,
   input  logic         records_inc,
   input  logic         clipped_records_inc,
+  input  logic         record_stalled,
   input  logic [1:0]   dropped_hits_inc,
   input  logic         protocol_errors_inc,
   input  logic         marker_mismatches_inc,
@@ -372,10 +373,11 @@ module register_file (
     .count     (clipped_records_count)
   );
 
-  // Metal revision, 0x00 in the base layers; a metal-only change sets a bit by moving its
-  // connection from the tie-low to the tie-high beside it (revision_bit)
+  // Metal revision, 0x02 in release 1.8's base layers (revision_bit)
   for (genvar i = 0; i < 8; i++) begin : gen_revision
-    revision_bit u_bit (
+    revision_bit #(
+      .VALUE (i == 1)
+    ) u_bit (
       .value (revision[i])
     );
   end
@@ -390,6 +392,7 @@ module register_file (
         read_value[3:0]  = engine_drained;
         read_value[4]    = event_sealed;
         read_value[5]    = writer_aligned;
+        read_value[6]    = record_stalled;
         read_value[15:8] = event_sealed ? event_number : 8'd0;
         read_value[31:24] = revision;
       end

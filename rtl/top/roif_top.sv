@@ -52,6 +52,7 @@ module roif_top (
   logic         descriptors_inc;
   logic         records_inc;
   logic         clipped_records_inc;
+  logic         record_stalled;
   logic [1:0]   dropped_hits_inc;
   logic         protocol_errors_inc;
   logic         marker_mismatches_inc;
@@ -199,7 +200,8 @@ module roif_top (
     .rec_out_ready     (rec_out_ready),
     .rec_out_data      (rec_out_data),
     .record_done       (records_inc),
-    .record_clipped    (clipped_records_inc)
+    .record_clipped    (clipped_records_inc),
+    .record_stalled    (record_stalled)
   );
 
   ring_node u_ring (
@@ -221,6 +223,7 @@ module roif_top (
     .descriptors_inc       (descriptors_inc),
     .records_inc           (records_inc),
     .clipped_records_inc   (clipped_records_inc),
+    .record_stalled        (record_stalled),
     .dropped_hits_inc      (dropped_hits_inc),
     .protocol_errors_inc   (protocol_errors_inc),
     .marker_mismatches_inc (marker_mismatches_inc),

@@ -1,5 +1,6 @@
 #!/bin/bash
-# CLIPPED_RECORDS checks of the top's bench on the sources and on each wrong counter
+# CLIPPED_RECORDS, RECORD_STALLED and REVISION checks of the top's bench on the sources and on
+# each wrong source
 set -uo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -8,13 +9,28 @@ design=designs/roif_top.json
 sram=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 runs=(stall core_reset ring_reset ring)
 
-# Each wrong counter and the run that must catch it
-variants=(wrong_counter_beat0 wrong_counter_stall_cycles wrong_counter_ring_reset wrong_counter_core_reset)
+# Each wrong source, the folder of tests/cases that holds it, and the run that must catch it
+variants=(wrong_counter_beat0 wrong_counter_stall_cycles wrong_counter_ring_reset wrong_counter_core_reset
+          wrong_stall_sticky wrong_stall_valid_only wrong_stall_inverted wrong_revision_zero)
+declare -A case_folder=(
+  [wrong_counter_beat0]=eco
+  [wrong_counter_stall_cycles]=eco
+  [wrong_counter_ring_reset]=eco
+  [wrong_counter_core_reset]=eco
+  [wrong_stall_sticky]=bench
+  [wrong_stall_valid_only]=bench
+  [wrong_stall_inverted]=bench
+  [wrong_revision_zero]=bench
+)
 declare -A catching_run=(
   [wrong_counter_beat0]=stall
   [wrong_counter_stall_cycles]=stall
   [wrong_counter_ring_reset]=ring_reset
   [wrong_counter_core_reset]=core_reset
+  [wrong_stall_sticky]=stall
+  [wrong_stall_valid_only]=stall
+  [wrong_stall_inverted]=stall
+  [wrong_revision_zero]=core_reset
 )
 run_seconds=${RUN_SECONDS:-120}
 parallel=4
@@ -32,8 +48,8 @@ for file in "$design" "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"; do
   fi
 done
 for variant in "${variants[@]}"; do
-  if [ ! -f "tests/cases/eco/$variant.patch" ]; then
-    echo "run_wrong_counters: tests/cases/eco/$variant.patch is missing"
+  if [ ! -f "tests/cases/${case_folder[$variant]}/$variant.patch" ]; then
+    echo "run_wrong_counters: tests/cases/${case_folder[$variant]}/$variant.patch is missing"
     exit 2
   fi
 done
@@ -141,7 +157,7 @@ if ! make_copy "$work/correct"; then
   copies=()
 fi
 for variant in "${variants[@]}"; do
-  if make_copy "$work/$variant" "tests/cases/eco/$variant.patch"; then
+  if make_copy "$work/$variant" "tests/cases/${case_folder[$variant]}/$variant.patch"; then
     copies+=("$variant")
   else
     status=2
@@ -208,7 +224,7 @@ for copy in correct "${variants[@]}"; do
 done
 
 if [ "$status" -eq 0 ]; then
-  echo "run_wrong_counters: correct copy passes, every wrong counter fails its run" | tee -a "$results"
+  echo "run_wrong_counters: correct copy passes, every wrong source fails its run" | tee -a "$results"
 else
   echo "run_wrong_counters: FAILED (exit $status), logs in $work" | tee -a "$results"
 fi

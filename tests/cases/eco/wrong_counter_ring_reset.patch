@@ -25,5 +25,5 @@ diff -ruN a/rtl/top/register_file.sv b/rtl/top/register_file.sv
 +    end
 +  end
  
-   // Metal revision, 0x00 in the base layers; a metal-only change sets a bit by moving its
-   // connection from the tie-low to the tie-high beside it (revision_bit)
+   // Metal revision, 0x02 in release 1.8's base layers (revision_bit)
+   for (genvar i = 0; i < 8; i++) begin : gen_revision
