@@ -1,8 +1,7 @@
 # The core reset into the pattern tables, through the registers' clear arcs, on the flat routed
-# design at one corner. A table macro's inputs may change only after clk edges, so no path may
-# run from a reset pin to them without a clk register between, and every path from a clk
-# register through a clear arc to them must meet the macro's setup (slow) or hold (fast).
-# Exit 0 passes, 1 fails, 2 cannot run.
+# design at one corner. The reset falls at any point of the cycle and a table macro's inputs
+# may change only after clk edges, so no table input may hang on an engine register's
+# asynchronous clear. Exit 0 passes, 1 fails, 2 cannot run.
 source scripts/flat_design.tcl
 
 set_propagated_clock [all_clocks]
@@ -22,24 +21,14 @@ if {[llength $inputs] != 4 * (3 + 8 + 64)} {
 }
 puts "corner $scene, $check, [llength $inputs] pattern table inputs"
 
-# Reset pins straight into the tables
 set failed 0
-set resets [get_ports {rst_n ring_rst_n}]
-set direct [find_timing_paths -from $resets -to $inputs -unconstrained -path_delay $side -group_path_count 10 \
-  -endpoint_path_count 1]
-foreach path $direct {
-  puts [format "FAIL %s reaches %s with no clk register between" \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  set failed 1
-}
 
-# Paths through a clear arc, from the register that launches the reset
-# Every RESET_B pin in the engines is a through point, but for the registers behind the
-# engine's idle term. Those reach the tables only through table_go (cfg_valid_q and the idle
-# term), and a reset can change the idle term only from 0 to 1. cfg_valid_q is 1 only on a
-# drained engine, whose idle term is already 1, so the term cannot move table_go then, and
-# while cfg_valid_q is 0 it cannot move it at all. The table reset bench asserts that
-# cfg_valid_q implies the idle term on every edge. Their worst path is printed, not judged.
+# Engine registers with a clear, and those behind the engine's idle term
+# The idle-term registers reach the tables only through table_cfg_go, the AND of table_cfg_q
+# and the idle term, and a reset can only raise the idle term. table_cfg_q is high only on a
+# drained engine, whose idle term is already high, so the term cannot move table_cfg_go then,
+# and while table_cfg_q is low it cannot move it at all. The table reset bench asserts that
+# table_cfg_q implies the idle term on every edge. Their paths are printed, not judged.
 set idle_cone {roi_valid_q u_fetch.slot_full u_fetch.fetch_active u_fetch.assigned u_fetch.full u_packer.open_records}
 set clears {}
 set idle_clears {}
@@ -56,33 +45,45 @@ foreach pin [get_pins -hierarchical */RESET_B] {
 if {![llength $clears] || [llength $idle_clears] != 4 * 9} {
   fail_to_run "[llength $clears] RESET_B pins in the engines, [llength $idle_clears] behind the idle term (not 36)"
 }
-proc worst_through {pins} {
-  upvar side side
-  upvar inputs inputs
-  find_timing_paths -through $pins -to $inputs -path_delay $side -group_path_count 1 -sort_by_slack
-}
-set through [worst_through $clears]
-if {![llength $through]} {
-  puts "FAIL no timed path through the engines' clear arcs into the tables at $scene"
+
+# No table input may hang on another engine register's clear
+set through [find_timing_paths -through $clears -to $inputs -unconstrained -path_delay $side \
+  -group_path_count 10 -endpoint_path_count 1]
+foreach path $through {
+  puts [format "FAIL %s reaches %s through an engine register's clear" \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   set failed 1
-} else {
-  set path [lindex $through 0]
-  set slack [get_property $path slack]
-  puts [format "  worst %s through a clear arc %.3f ns: %s -> %s" $check $slack \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
-  if {$slack < 0} {
-    puts "FAIL $check through a clear arc into the tables at $scene"
-    set failed 1
+}
+
+# The idle term's paths, which must be found, or the clear arcs were not timed
+set idle_paths [find_timing_paths -through $idle_clears -to $inputs -unconstrained -path_delay $side \
+  -group_path_count 1 -sort_by_slack]
+if {![llength $idle_paths]} {
+  fail_to_run "no path through the idle term's clears into the tables: the clear arcs were not timed"
+}
+set path [lindex $idle_paths 0]
+puts [format "  behind the idle term, not judged: %s %.3f ns, %s -> %s" $check [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+# The table-side input registers, which take the reset on an edge or none: their setup slack
+# into the tables is what a register made metastable by a falling reset has to resolve
+set table_side {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[regexp {^u_engine[0-9]+/(table_hit_q|table_cfg_q|hit_fields_q|cfg_write_q|cfg_addr_q|cfg_wdata_q)(\[[0-9]+\])?\$} \
+      [get_full_name $pin]]} {
+    lappend table_side $pin
   }
-  report_checks -path_delay $side -through $clears -to $inputs -format full_clock_expanded -digits 3 \
-    > $::env(FLAT_DIR)/reset_timing_$scene.rpt
 }
-set idle_paths [worst_through $idle_clears]
-if {[llength $idle_paths]} {
-  set path [lindex $idle_paths 0]
-  puts [format "  behind the idle term, not judged: %s %.3f ns, %s -> %s" $check [get_property $path slack] \
-    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+if {[llength $table_side] != 4 * (1 + 1 + 20 + 1 + 8 + 64)} {
+  fail_to_run "[llength $table_side] table-side input registers, not [expr {4 * 95}]"
 }
+set side_paths [find_timing_paths -from $table_side -to $inputs -path_delay $side -group_path_count 1 -sort_by_slack]
+if {![llength $side_paths]} {
+  fail_to_run "no path from the table-side input registers into the tables"
+}
+set path [lindex $side_paths 0]
+puts [format "  table-side registers into the tables: %s %.3f ns, %s -> %s" $check [get_property $path slack] \
+  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
 if {!$failed} {
   puts "PASS reset into the pattern tables at $scene"
 }

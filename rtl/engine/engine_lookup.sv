@@ -21,6 +21,8 @@ module engine_lookup #(
   input  logic [12:0]      unpack_z,
 
   input  logic             table_go,
+  input  logic             table_hit_q,
+  input  logic             table_cfg_go,
   input  logic             cfg_write_q,
   input  logic [7:0]       cfg_addr_q,
   input  logic [63:0]      cfg_wdata_q,
@@ -57,9 +59,9 @@ module engine_lookup #(
   // Pattern table
   sram_256x64 u_table (
     .clk    (clk),
-    .enable (hit_valid_q || table_go),
-    .write  (table_go && cfg_write_q),
-    .addr   (table_go ? cfg_addr_q : table_addr),
+    .enable (table_hit_q || table_cfg_go),
+    .write  (table_cfg_go && cfg_write_q),
+    .addr   (table_cfg_go ? cfg_addr_q : table_addr),
     .wdata  (cfg_wdata_q),
     .rdata  (table_rdata)
   );

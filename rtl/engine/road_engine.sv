@@ -64,6 +64,9 @@ module road_engine #(
   logic [19:0]         hit_fields_q;
   logic                res_credit_q;
   logic                cfg_valid_q;
+  logic                table_hit_q;
+  logic                table_cfg_q;
+  logic                table_cfg_go;
   logic                cfg_write_q;
   logic [7:0]          cfg_addr_q;
   logic [63:0]         cfg_wdata_q;
@@ -154,6 +157,26 @@ module road_engine #(
     end
   end
 
+  // Pattern table's copies of the valids
+  // The table outlives the reset, and a clear between edges would move the macro's inputs
+  // inside its setup and hold windows. So the macro's enable, write and address select come
+  // from copies of the valids that take the reset on a clk edge, and its address and data from
+  // payload registers with no reset. The engine's own logic keeps the cleared valids, which
+  // also clear with the clock stopped.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_hit_q <= 1'b0;
+      table_cfg_q <= 1'b0;
+    end else begin
+      table_hit_q <= hit_valid;
+      table_cfg_q <= cfg_valid;
+    end
+  end
+
+  // A reset can only raise the idle term, and cfg_valid comes only to a drained engine, whose
+  // term is already high, so the term never moves table_cfg_go in a reset.
+  assign table_cfg_go = table_cfg_q && engine_idle;
+
   // Port payload registers
   // A payload is used only while its captured valid is high, so each one
   // loads only with its valid. Only the hit fields that road finding uses are captured
@@ -187,12 +210,8 @@ module road_engine #(
     .gated_clk   (hit_clk)
   );
 
-  always_ff @(posedge hit_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_fields_q <= '0;
-    end else begin
-      hit_fields_q <= hit_data[27:8];
-    end
+  always_ff @(posedge hit_clk) begin
+    hit_fields_q <= hit_data[27:8];
   end
 
   clock_gate u_cfg_gate (
@@ -202,16 +221,10 @@ module road_engine #(
     .gated_clk   (cfg_clk)
   );
 
-  always_ff @(posedge cfg_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_write_q <= 1'b0;
-      cfg_addr_q  <= '0;
-      cfg_wdata_q <= '0;
-    end else begin
-      cfg_write_q <= cfg_write;
-      cfg_addr_q  <= cfg_addr;
-      cfg_wdata_q <= cfg_wdata;
-    end
+  always_ff @(posedge cfg_clk) begin
+    cfg_write_q <= cfg_write;
+    cfg_addr_q  <= cfg_addr;
+    cfg_wdata_q <= cfg_wdata;
   end
 
   // Fetch
@@ -283,6 +296,8 @@ module road_engine #(
     .unpack_layer  (unpack_layer),
     .unpack_z      (unpack_z),
     .table_go      (table_go),
+    .table_hit_q   (table_hit_q),
+    .table_cfg_go  (table_cfg_go),
     .cfg_write_q   (cfg_write_q),
     .cfg_addr_q    (cfg_addr_q),
     .cfg_wdata_q   (cfg_wdata_q),

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/../.."
 
 if [ $# -lt 1 ]; then
   echo "usage: tests/table_reset/run.sh SOURCE_TREE [PLUSARGS...]"
-  echo "SOURCE_TREE holds rtl/top and tb, for example build/eco3/src"
+  echo "SOURCE_TREE holds rtl and tb, for example build/table_reset/sources"
   exit 2
 fi
 tree=${1%/}
@@ -34,8 +34,8 @@ done
 for cell in sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo; do
   need "tests/models/$cell.v"
 done
-need rtl/engine/road_engine.sv
-need rtl/common/sram_256x64.sv
+need "$tree/rtl/engine/road_engine.sv"
+need "$tree/rtl/common/sram_256x64.sv"
 need "$tree/rtl/top/roif_top.sv"
 need "$tree/rtl/top/reset_control.sv"
 need "$tree/tb/roif_tb_pkg.sv"
@@ -56,7 +56,7 @@ if [ -z "$sim" ] || ! command -v "${sim%% *}" > /dev/null; then
   exit 2
 fi
 
-# File list: engine and common RTL of the project, top RTL and bench package
+# File list: the RTL and the bench package
 # of the tree
 mkdir -p "$work"
 {
@@ -68,8 +68,7 @@ mkdir -p "$work"
   for cell in sg13g2_slgcp_1 sg13g2_tiehi sg13g2_tielo; do
     echo "tests/models/$cell.v"
   done
-  ls rtl/common/*.sv rtl/engine/*.sv
-  ls "$tree"/rtl/top/*.sv
+  ls "$tree"/rtl/common/*.sv "$tree"/rtl/engine/*.sv "$tree"/rtl/top/*.sv
   echo "+incdir+$tree/tb"
   echo "$tree/tb/roif_tb_pkg.sv"
   echo "$bench"

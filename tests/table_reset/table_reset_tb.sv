@@ -39,12 +39,12 @@ module table_reset_tb;
 
   // A table access only on an idle engine
   // The reset timing check leaves the idle term's paths into the tables out on this rule: a
-  // reset can move the idle term only from 0 to 1, which changes table_go only while
-  // cfg_valid_q is high on a busy engine.
-  assert property (@(posedge clk) disable iff (!dut.u_engine0.rst_n) dut.u_engine0.cfg_valid_q |-> dut.u_engine0.engine_idle);
-  assert property (@(posedge clk) disable iff (!dut.u_engine1.rst_n) dut.u_engine1.cfg_valid_q |-> dut.u_engine1.engine_idle);
-  assert property (@(posedge clk) disable iff (!dut.u_engine2.rst_n) dut.u_engine2.cfg_valid_q |-> dut.u_engine2.engine_idle);
-  assert property (@(posedge clk) disable iff (!dut.u_engine3.rst_n) dut.u_engine3.cfg_valid_q |-> dut.u_engine3.engine_idle);
+  // reset can move the idle term only from 0 to 1, which changes the table's access only
+  // while table_cfg_q is high on a busy engine.
+  assert property (@(posedge clk) disable iff (!dut.u_engine0.rst_n) dut.u_engine0.table_cfg_q |-> dut.u_engine0.engine_idle);
+  assert property (@(posedge clk) disable iff (!dut.u_engine1.rst_n) dut.u_engine1.table_cfg_q |-> dut.u_engine1.engine_idle);
+  assert property (@(posedge clk) disable iff (!dut.u_engine2.rst_n) dut.u_engine2.table_cfg_q |-> dut.u_engine2.engine_idle);
+  assert property (@(posedge clk) disable iff (!dut.u_engine3.rst_n) dut.u_engine3.table_cfg_q |-> dut.u_engine3.engine_idle);
 
   // Contents of the macro models, read without a clock
   function automatic logic [63:0] macro_word(int engine, int address);
