@@ -60,7 +60,7 @@ place-top: $(TOP_LAYOUT)/6_detail_place.odb
 TOP_SCRIPTS := flow/$(TOP)/settings.tcl flow/$(TOP)/test_ports.tcl $(COMMON_LAYOUT)
 
 $(TOP_LAYOUT)/1_floorplan.odb: $(TOP_NETLIST) $(TOP_SDC_FUNC) $(ENGINE_LEF) $(ENGINE_LIB_SLOW) \
-                               flow/$(TOP)/1_floorplan.tcl $(TOP_SCRIPTS)
+                               flow/$(TOP)/1_floorplan.tcl flow/$(TOP)/pin_places.tcl $(TOP_SCRIPTS)
 	@rm -f $(@D)/logs/times.txt
 	$(call layout_stage,$(TOP),1_floorplan,$(top_env))
 $(TOP_LAYOUT)/2_scan_swap.odb: $(TOP_LAYOUT)/1_floorplan.odb flow/$(TOP)/2_scan_swap.tcl

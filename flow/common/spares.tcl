@@ -137,6 +137,10 @@ proc spare_place_run {insts x y window} {
   lassign $spare_rows($id) row_y row_x0 row_x1 row_height orient
   set at $left
   foreach inst $insts {
+    # A cell placed once already, such as a leaf that a first aim left too far, moves again
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     $inst setOrient $orient
     $inst setLocation $at $row_y
     $inst setPlacementStatus FIRM

@@ -37,6 +37,25 @@ foreach net_name $bare_nets {
   }
 }
 
+# Clock buffers ahead of clock gates
+# The builder sizes a leaf buffer by its loads, and a buf_1 ahead of the bin gate put 0.38 ns
+# before that gate's own tree, so its registers came 0.56 ns after the port registers' mean.
+# A tree buffer that drives a clock gate takes at least the tree's own buffer.
+set upsized 0
+foreach gate [get_cells -filter "ref_name == sg13g2_slgcp_1" *] {
+  foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]] \
+      -filter "direction == output"] {
+    set cell [get_cells -of_objects $driver]
+    if {![string match clkbuf_* [get_full_name $cell]]} continue
+    if {[get_property $cell ref_name] in {sg13g2_buf_1 sg13g2_buf_2}} {
+      replace_cell $cell $cts_buffer
+      incr upsized
+    }
+  }
+}
+utl::info FLW 51 "$upsized tree buffers ahead of clock gates upsized to $cts_buffer"
+detailed_placement
+
 # Repair behind the tree
 # Port budgets count from the mean arrival at the registers, which the constraints can only
 # find once the tree stands, so they are read again. The shift mode's inputs have no least

@@ -123,44 +123,23 @@ check_macros
 # IHP needs no well taps, so cutting the rows around the macros is all this stage does to them.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Ports by interface and edge
+# Ports
 # RoI descriptors enter at the north end of the vertical arm, hits at the west end of the
 # horizontal arm and records leave at its east end. Clocks, resets, the ring and test ports
-# share the south end of the vertical arm, with clk in its middle under the clock trunk.
-set arm_south [expr {$south_y + $engine_height}]
-set arm_north [expr {$arm_south + $arm_height}]
-set centre_x [snap [expr {$die_width / 2}] 0.48]
-place_pin -pin_name clk -layer [lindex $pin_layers_vertical 0] -location [list $centre_x 0] \
-  -force_to_die_boundary
-set port_sides {
-  top    {roi_in_*}
-  left   {hit_a_* hit_b_*}
-  right  {rec_out_*}
-  bottom {ring_in_* ring_out_* rst_n ring_clk ring_rst_n scan_* test_mode}
-}
-set placed_ports {clk}
-dict for {side patterns} $port_sides {
-  if {$side in {top bottom}} {
-    set span $arm_west-$arm_east
-  } else {
-    set span $arm_south-$arm_north
+# share the south end of the vertical arm, with clk in its middle under the clock trunk. The
+# ports keep the places that release 1.6 gave them, to which the die's integration routes,
+# so they are placed from a list read off that layout rather than by the pin placer.
+source flow/roif_top/pin_places.tcl
+set unplaced {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
   }
-  set ports [lmap port [get_ports $patterns] {
-    if {[get_full_name $port] eq "clk"} continue
-    set port
-  }]
-  set_io_pin_constraint -pin_names $ports -region $side:$span
-  lappend placed_ports {*}[lmap port $ports { get_full_name $port }]
 }
-set unplaced [lmap port [get_ports *] {
-  if {[get_full_name $port] in $placed_ports} continue
-  get_full_name $port
-}]
 if {[llength $unplaced]} {
-  utl::error FLW 41 "ports with no side: $unplaced"
+  utl::error FLW 41 "ports with no place: $unplaced"
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-  -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
 # Area
 lassign [cell_and_macro_area] cell_area macro_area

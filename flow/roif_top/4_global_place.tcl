@@ -44,6 +44,31 @@ if {$members != [expr {48 + 3}]} {
   utl::error FLW 45 "$members RoI port registers and gates found, not 51"
 }
 
+# RoI skid registers
+set queue [$block findInst u_dispatch.u_queue.u_queue_sram.u_macro]
+if {$queue eq "NULL"} {
+  utl::error FLW 46 "no descriptor queue SRAM"
+}
+set queue_box [$queue getBBox]
+lassign [lmap value $roi_skid_box { ord::microns_to_dbu $value }] left bottom right top
+set region [odb::dbRegion_create $block roi_skid_registers]
+odb::dbBox_create $region [expr {[$queue_box xMin] + $left}] [expr {[$queue_box yMax] + $bottom}] \
+  [expr {[$queue_box xMin] + $right}] [expr {[$queue_box yMax] + $top}]
+set group [odb::dbGroup_create $region roi_skid_registers]
+set members 0
+foreach inst [$block getInsts] {
+  foreach pattern $roi_skid_registers {
+    if {[string match $pattern [$inst getName]]} {
+      $group addInst $inst
+      incr members
+      break
+    }
+  }
+}
+if {$members != 4 * (48 + 1)} {
+  utl::error FLW 47 "$members RoI skid registers and gates found, not [expr {4 * 49}]"
+}
+
 global_placement -timing_driven -density $place_density
 
 estimate_parasitics -placement

@@ -63,16 +63,17 @@ foreach net_name [concat $gated_nets [list $ring_net]] {
 }
 
 # Clock nets over the fanout limit
-# With buffers far apart the builder can give a root more than 8 loads. Such a net gets a
-# buffer for each 8 of its loads, taken in order along the arm.
+# With buffers far apart the builder can give a root more than 8 loads, and it can hang the
+# ring clock's leaves on the port straight. Such a net gets a buffer for each 8 of its loads,
+# taken in order along the arm.
 proc centroid {points} {
   set count [llength $points]
   list [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 0 }]] / $count}] \
     [expr {[tcl::mathop::+ 0 {*}[lmap point $points { lindex $point 1 }]] / $count}]
 }
 
-foreach net [get_nets -of_objects [get_pins -of_objects [get_cells -quiet {clock_registers_* clock_gates_* clkbuf*}] \
-    -filter "direction == output"]] {
+foreach net [concat [get_nets -of_objects [get_pins -of_objects [get_cells -quiet {clock_registers_* clock_gates_* clkbuf*}] \
+    -filter "direction == output"]] [get_nets $ring_net]] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   if {[llength $loads] <= 8} continue
   set placed [lmap pin $loads {

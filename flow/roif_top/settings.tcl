@@ -67,6 +67,12 @@ set roi_port_registers {
   u_dispatch.u_input.port_ready_q*
   u_dispatch.u_input.u_in_data_gate.*
 }
+# The RoI skid's four entries beside the descriptor queue's SRAM, which they write, from its
+# west edge and top along x and y. Each entry's 48 registers share one clock gate, and a
+# placement that strung a few of them up the vertical arm gave that gate's tree 1 ns, which
+# the tree balancing then gave every register of the spine.
+set roi_skid_registers {u_dispatch.u_input.g_entry*}
+set roi_skid_box {-15.0 0.0 410.0 130.0}
 
 # Scan
 # Chains 0 to 15 run inside the engines.
