@@ -105,6 +105,8 @@ reset-timing-top: $(TOP_FLAT_VIEWS) scripts/reset_timing.tcl scripts/flat_design
 # (tests/table_reset/README.rst): the bench must pass on the sources and fail on each wrong
 # source of tests/cases/table_reset
 TABLE_RESET := $(BUILD)/table_reset
+# Each wrong source must fail for its reason: a table pin that moves between edges, or the
+# bench's assertion of table_cfg_q only on an idle engine
 TABLE_RESET_WRONG := wrong_table_registers_async wrong_table_to_busy_engine
 
 test-table-reset: $(BENCH_STAMP)
@@ -113,13 +115,20 @@ test-table-reset: $(BENCH_STAMP)
 	cp -r rtl $(BENCH_DIR)/tb $(TABLE_RESET)/sources/
 	bash tests/table_reset/run.sh $(TABLE_RESET)/sources
 	@status=0; for wrong in $(TABLE_RESET_WRONG); do \
+	  case $$wrong in \
+	    wrong_table_registers_async) reason="between clk edges" ;; \
+	    *) reason="table_reset_tb.sv:[0-9]+: \[ProcAssertFail\]" ;; \
+	  esac; \
 	  rm -rf $(TABLE_RESET)/$$wrong; cp -r $(TABLE_RESET)/sources $(TABLE_RESET)/$$wrong; \
 	  patch -p1 -s --fuzz=0 -d $(TABLE_RESET)/$$wrong < tests/cases/table_reset/$$wrong.patch || { status=2; continue; }; \
 	  bash tests/table_reset/run.sh $(TABLE_RESET)/$$wrong > $(TABLE_RESET)/$$wrong.log 2>&1; code=$$?; \
 	  tail -n 1 $(TABLE_RESET)/$$wrong.log; \
-	  if [ $$code -ne 1 ]; then echo "$$wrong: exit $$code, where the bench must fail with 1"; status=1; fi; \
+	  if [ $$code -ne 1 ]; then echo "$$wrong: exit $$code, where the bench must fail with 1"; status=1; \
+	  elif ! grep -q -E "$$reason" $(TABLE_RESET)/$$wrong.log; then \
+	    echo "$$wrong: failed, but not with '$$reason'"; status=1; \
+	  else echo "$$wrong: caught, $$(grep -c -E "$$reason" $(TABLE_RESET)/$$wrong.log) lines with '$$reason'"; fi; \
 	done; \
-	[ $$status -eq 0 ] && echo "test-table-reset: the sources pass, every wrong source fails"; exit $$status
+	[ $$status -eq 0 ] && echo "test-table-reset: the sources pass, every wrong source fails for its reason"; exit $$status
 
 # Sign-off of the routed top at both speed grades
 # Each grade's levels check needs the engine's whole run of that grade to have passed first,
