@@ -46,6 +46,35 @@ module table_reset_tb;
   assert property (@(posedge clk) disable iff (!dut.u_engine2.rst_n) dut.u_engine2.table_cfg_q |-> dut.u_engine2.engine_idle);
   assert property (@(posedge clk) disable iff (!dut.u_engine3.rst_n) dut.u_engine3.table_cfg_q |-> dut.u_engine3.engine_idle);
 
+  // The table's copies equal the valids they copy on every edge out of reset, which the
+  // survivor proof of the lookup takes as given
+  for (genvar engine = 0; engine < 4; engine++) begin : g_copies
+    logic hit_valid;
+    logic hit_copy;
+    logic cfg_valid;
+    logic cfg_copy;
+    logic engine_rst_n;
+    case (engine)
+      0: begin
+        assign {hit_valid, hit_copy, cfg_valid, cfg_copy, engine_rst_n} = {dut.u_engine0.hit_valid_q,
+            dut.u_engine0.table_hit_q, dut.u_engine0.cfg_valid_q, dut.u_engine0.table_cfg_q, dut.u_engine0.rst_n};
+      end
+      1: begin
+        assign {hit_valid, hit_copy, cfg_valid, cfg_copy, engine_rst_n} = {dut.u_engine1.hit_valid_q,
+            dut.u_engine1.table_hit_q, dut.u_engine1.cfg_valid_q, dut.u_engine1.table_cfg_q, dut.u_engine1.rst_n};
+      end
+      2: begin
+        assign {hit_valid, hit_copy, cfg_valid, cfg_copy, engine_rst_n} = {dut.u_engine2.hit_valid_q,
+            dut.u_engine2.table_hit_q, dut.u_engine2.cfg_valid_q, dut.u_engine2.table_cfg_q, dut.u_engine2.rst_n};
+      end
+      default: begin
+        assign {hit_valid, hit_copy, cfg_valid, cfg_copy, engine_rst_n} = {dut.u_engine3.hit_valid_q,
+            dut.u_engine3.table_hit_q, dut.u_engine3.cfg_valid_q, dut.u_engine3.table_cfg_q, dut.u_engine3.rst_n};
+      end
+    endcase
+    assert property (@(posedge clk) disable iff (!engine_rst_n) hit_copy == hit_valid && cfg_copy == cfg_valid);
+  end
+
   // Contents of the macro models, read without a clock
   function automatic logic [63:0] macro_word(int engine, int address);
     case (engine)
