@@ -52,6 +52,8 @@ if {$queue eq "NULL"} {
 set queue_box [$queue getBBox]
 lassign [lmap value $roi_skid_box { ord::microns_to_dbu $value }] left bottom right top
 set region [odb::dbRegion_create $block roi_skid_registers]
+# The box binds the skid alone, and the channel's other logic may share it
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {[$queue_box xMin] + $left}] [expr {[$queue_box yMax] + $bottom}] \
   [expr {[$queue_box xMin] + $right}] [expr {[$queue_box yMax] + $top}]
 set group [odb::dbGroup_create $region roi_skid_registers]
@@ -68,6 +70,29 @@ foreach inst [$block getInsts] {
 if {$members != 4 * (48 + 1)} {
   utl::error FLW 47 "$members RoI skid registers and gates found, not [expr {4 * 49}]"
 }
+# The logic that the skid registers drive, two cells deep, which is the read mux towards the
+# queue, joins them, so that it fills the channel above the SRAM as it did in release 1.6
+set drivers 0
+set sources [$group getInsts]
+foreach depth {1 2} {
+  set next {}
+  foreach inst $sources {
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[$load getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]} continue
+        $group addInst $load
+        lappend next $load
+        incr drivers
+      }
+    }
+  }
+  set sources $next
+}
+utl::info FLW 48 "$drivers cells that the RoI skid registers drive placed with them"
 
 global_placement -timing_driven -density $place_density
 

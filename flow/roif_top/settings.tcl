@@ -72,7 +72,7 @@ set roi_port_registers {
 # placement that strung a few of them up the vertical arm gave that gate's tree 1 ns, which
 # the tree balancing then gave every register of the spine.
 set roi_skid_registers {u_dispatch.u_input.g_entry*}
-set roi_skid_box {-15.0 0.0 410.0 130.0}
+set roi_skid_box {0.0 0.0 355.0 150.0}
 
 # Scan
 # Chains 0 to 15 run inside the engines.
