@@ -1,60 +1,60 @@
 name,figure,value
 road_engine,bench_occupancy_cycles,64
-road_engine,cell_area_um2,283286
+road_engine,cell_area_um2,284892
 road_engine,core_area_um2,582713
 road_engine,die_area_um2,596030
 road_engine,excepted_endpoints,0
 road_engine,exceptions,4
-road_engine,hold_slack_ns,0.096432
+road_engine,hold_slack_ns,0.098689
 road_engine,period_ns,7.3
-road_engine,power_mw,3.17228
-road_engine,setup_slack_ns,1.31686
-road_engine,synth_cells,10505
-road_engine,timed_endpoints,18814
-road_engine,wire_length_um,748489
+road_engine,power_mw,3.20387
+road_engine,setup_slack_ns,1.2028
+road_engine,synth_cells,10470
+road_engine,timed_endpoints,18636
+road_engine,wire_length_um,754974
 road_engine_160,bench_occupancy_cycles,64
-road_engine_160,cell_area_um2,283286
+road_engine_160,cell_area_um2,284892
 road_engine_160,core_area_um2,582713
 road_engine_160,die_area_um2,596030
 road_engine_160,excepted_endpoints,0
 road_engine_160,exceptions,4
-road_engine_160,hold_slack_ns,0.096432
+road_engine_160,hold_slack_ns,0.098689
 road_engine_160,period_ns,6.25
-road_engine_160,power_mw,3.70463
-road_engine_160,setup_slack_ns,0.266862
-road_engine_160,synth_cells,10505
-road_engine_160,timed_endpoints,18814
-road_engine_160,wire_length_um,748489
+road_engine_160,power_mw,3.74153
+road_engine_160,setup_slack_ns,0.152795
+road_engine_160,synth_cells,10470
+road_engine_160,timed_endpoints,18636
+road_engine_160,wire_length_um,754974
 roif_top,bench_fresh_interval_cycles,48.15
 roif_top,bench_roi_interval_cycles,16.21
-roif_top,cell_area_um2,434217
+roif_top,cell_area_um2,443017
 roif_top,core_area_um2,4.17922e+06
 roif_top,die_area_um2,4.21413e+06
 roif_top,excepted_endpoints,348
 roif_top,exceptions,12
-roif_top,hold_slack_ns,0.069905
+roif_top,hold_slack_ns,0.079833
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,21.3485
-roif_top,setup_slack_ns,1.21175
-roif_top,synth_cells,13391
+roif_top,power_mw,21.7199
+roif_top,setup_slack_ns,1.11099
+roif_top,synth_cells,13404
 roif_top,timed_endpoints,20636
-roif_top,wire_length_um,2.47341e+06
+roif_top,wire_length_um,2.64974e+06
 roif_top_160,bench_fresh_interval_cycles,48.18
 roif_top_160,bench_roi_interval_cycles,16.21
-roif_top_160,cell_area_um2,434217
+roif_top_160,cell_area_um2,443017
 roif_top_160,core_area_um2,4.17922e+06
 roif_top_160,die_area_um2,4.21413e+06
 roif_top_160,excepted_endpoints,348
 roif_top_160,exceptions,12
-roif_top_160,hold_slack_ns,0.069905
+roif_top_160,hold_slack_ns,0.079833
 roif_top_160,max_delays_ns,6.25
 roif_top_160,period_ns,6.25
-roif_top_160,power_mw,24.4943
-roif_top_160,setup_slack_ns,0.161745
-roif_top_160,synth_cells,13391
+roif_top_160,power_mw,24.921
+roif_top_160,setup_slack_ns,0.060987
+roif_top_160,synth_cells,13404
 roif_top_160,timed_endpoints,20636
-roif_top_160,wire_length_um,2.47341e+06
+roif_top_160,wire_length_um,2.64974e+06
 roif_top_160_eco2,bench_fresh_interval_cycles,48.18
 roif_top_160_eco2,bench_roi_interval_cycles,16.21
 roif_top_160_eco2,cell_area_um2,434217
