@@ -503,7 +503,7 @@ ECO 2 plan review
 -----------------
 
 The plan of ECO 2 (release 1.7, ``RECORD_STALLED`` and ``REVISION`` ``0x01``
-on release 1.6's routed top, Leafhopper-ROIF specification, Metal-only ECO 2)
+on release 1.6's routed top, ``eco/README.rst`` at commit e7618b7)
 was read against the requirements, release 1.6 as it landed and the record
 output's RTL, and cases were worked through at both grades. C7 comes from the
 reading of release 1.6 itself. Each fault was corrected in the plan.

@@ -184,8 +184,17 @@ Reset and clock gating
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every register takes the asynchronous reset ``rst_n``, which the top
-releases on a clock edge. The histograms are therefore clear as soon as the
-reset is asserted. Register groups that load together sit behind
+releases on a clock edge, but for those that drive the pattern table's
+inputs. The table keeps its contents through a reset, and a clear between
+edges would move the macro's inputs inside its setup and hold windows. So
+the macro takes its enable, write and address select from ``table_hit_q`` and
+``table_cfg_q``, copies of ``hit_valid_q`` and ``cfg_valid_q`` that take the
+reset on a ``clk`` edge, and its address and data from the hit fields and the
+``cfg`` payload registers, which take no reset because each is read only with
+its valid. The engine's own logic keeps the cleared valids, so a reset with
+the clock stopped still clears the engine. The histograms are therefore clear
+as soon as the reset is asserted, and the table's inputs change only after
+edges. Register groups that load together sit behind
 ``clock_gate`` instances with ``test_mode`` on their test enable. The reset
 hold register is set by the reset and cleared on the first edge after it, and
 it holds every clock gate open until then. We need this because a simulation

@@ -20,11 +20,60 @@ section Release 1.5 come from the layout of release 1.5, and those of section Re
 from that of release 1.6. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
 
+Release 1.8
+-----------
+
+Release 1.8 is a new layout of both levels. Its function is release 1.7's
+with one change: the pattern tables keep their contents through a core reset
+that falls at any point of the cycle (Leafhopper-ROIF specification, Pattern
+tables through a reset). ``RECORD_STALLED`` is in the RTL, and ``REVISION``
+reads ``0x02``. Grades, outline, pins and their places, pin order, supply
+grid, memories, partitions, modes and chains are those of release 1.6 and
+1.7. The ports are placed from the places of release 1.7's final DEF, so the
+die's routing to the filler stays as it is. The cells, their places and the
+wires are new at both levels, so every mask layer changes, and the views in
+``build/handoff/road_engine/`` and ``build/handoff/roif_top/`` replace release
+1.7's. The clock arrivals change with the trees. Those of release 1.8 come
+from the ``.arrival`` files of the hand-off of its layout (record: Table reset
+and release 1.8, in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the registers, release 1.8 (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at ``roif_top``
+     - 2.515
+     - 1.561
+     - 1.030
+   * - ``ring_clk`` at ``roif_top``
+     - 0.659
+     - 0.422
+     - 0.284
+   * - ``clk`` at ``road_engine``
+     - 1.091
+     - 0.689
+     - 0.458
+
+The integration constraints of every level give ``clk_io`` the core period of
+the file's grade, 7.30 ns in the ``137mhz`` files and 6.25 ns in the ``160mhz``
+files, so that ``clk`` and ``clk_io`` have one common period. The ``137mhz``
+files of earlier hand-offs held ``clk_io`` at 6.25 ns and must not be used.
+``make check-handoff-clocks`` loads each file on its level's netlist and
+compares the periods.
+
+A reader of ``STATUS`` sees ``REVISION`` ``0x02`` on dies of release 1.8. Every
+other bit and register reads as in release 1.7, and a table written before a
+core reset reads back the same after it, as the interface states.
+
 Release 1.7
 -----------
 
 Release 1.7 is release 1.6 with a metal-only change of the top, ECO 2
-(Leafhopper-ROIF specification, Metal-only ECO 2). Its cells, their places,
+(``eco/README.rst``, built at commit e7618b7). Its cells, their places,
 fill, pins, pin order, outline and supply grid are release 1.6's, and only
 the wires and vias of 34 of the top's nets differ. The engine is release 1.6's
 layout, so its views are unchanged. The top's views of release 1.7 come from
@@ -250,7 +299,8 @@ both grades. Those of the filler are in ``build/handoff/roif_top/``:
    * - ``roif_top_GRADE_CORNER.sdc``
      - Integration constraints of the functional mode at one grade
        (``137mhz`` or ``160mhz``), with the grade's core period, and the port
-       budgets counted from the virtual clocks ``clk_io`` and ``ring_clk_io``
+       budgets counted from the virtual clocks ``clk_io`` and ``ring_clk_io``,
+       each with its clock's period (``clk_io`` at the grade's)
      - slow, typ, fast
    * - ``roif_top_CORNER.arrival``
      - The source latencies of ``clk_io`` and ``ring_clk_io``

@@ -247,6 +247,12 @@ well, with 5% on-chip variation.
 ``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Each is
 asserted asynchronously and released through a three-stage synchronizer. The
 engines get a registered copy of the core reset, released one edge later.
+The pattern tables are the only memories whose contents outlive a reset, and
+the top's memories (the banks, the descriptor queue and the merge buffer) hold
+nothing that a reset keeps, since the reset clears their pointers. In each
+engine the registers that drive the table's inputs take no asynchronous
+clear (section Pattern tables through a reset), so a reset that falls between
+edges leaves the table's inputs still until the next edge.
 Each side of a crossing FIFO is cleared by its own domain's reset, and by the
 other domain's reset through a synchronizer as a synchronous clear. The side
 that was reset stays closed until the other side has finished its clear. The
@@ -428,7 +434,20 @@ file, reset synchronizers and test control in its south half. The RoI port
 registers (``in_data_q``, ``in_valid_q``, ``port_ready_q`` and the data
 register's clock gate) are placed as a group in a 30 um band at the north end
 of the vertical arm, next to the RoI pins, because the placer otherwise drew
-them towards their loads at the crossing.
+them towards their loads at the crossing. The RoI skid's four entries, which
+write the descriptor queue's SRAM, are held with the read mux that they drive
+(two cells deep) to a box of 355 x 150 um over that SRAM's west end, in the
+channel below the bank above it, since each entry's 48 registers share one
+clock gate, and a placement that strung some of them up the vertical arm gave
+that gate's tree 1 ns. Other logic may share the box, and the channel must
+hold cells on a quarter of it.
+
+The top's ports keep the places that release 1.6 gave them, to which the
+die's integration routes. The pin placer put them there for release 1.6, and
+for a new netlist it moves them, so the floorplan places each port from
+``flow/roif_top/pin_places.tcl``, which ``scripts/pin_places.py`` wrote from
+release 1.7's final DEF. The engine's pins are placed by the pin placer, since
+only the top routes to them.
 
 Inside an engine the pattern table lies along the edge that faces the
 horizontal arm, with its pins toward the engine's core, and the ports fill the
@@ -499,7 +518,12 @@ so a group ends within half a buffer of it on either side. At both levels
 (at the top from release 1.6) the tree builder aims at a clock slew of 0.15 ns
 at the registers, which gives smaller leaf buffers than its own aim and keeps
 the slew within sign-off's limit at every corner. At the top that took 0.4 mW
-off the clock power at 137 MHz.
+off the clock power at 137 MHz. A tree buffer that drives a clock gate in the
+engine takes at least a ``buf_4``, because a ``buf_1`` that the builder chose
+ahead of the bin gate put its registers 0.56 ns after the mean, over the port
+skew limit. At the top a clock net with more than 8 loads is split, the ring
+clock's port net included, which the builder can leave driving its leaves
+straight.
 
 Spare cells and the metal revision
 ----------------------------------
@@ -520,8 +544,7 @@ A metal-only change needs a spare of each kind within reach of the logic it
 mends. Release 1.6 counted reach along x and y, the larger of the two
 distances, against a limit of 150 um. The wire that a metal change lays runs
 along x plus y, so from release 1.7 the spare report counts ``|dx| + |dy|``
-against the 150 um, and release 1.6's base layers miss it (section Metal-only
-ECO 2). The groups stand on a grid of tiles of about 150 um over the core. Tiles with logic are taken from the fullest down, and a tile gets a
+against the 150 um, which the base layers miss (below). The groups stand on a grid of tiles of about 150 um over the core. Tiles with logic are taken from the fullest down, and a tile gets a
 group when one of its logic cells lies more than 110 um from the groups
 already taken. A group's cells take the free sites nearest its tile's logic
 cell nearest the tile's middle, and spread up to about 30 um from it, which
@@ -542,14 +565,14 @@ the 40 um between 110 and 150 um covers.
      - 16 x 12 of 146.4 x 148.7 um, 79
    * - Groups, cells
      - 23, 460
-     - 62, 1,240
+     - 61, 1,220
 
 The top's logic lies in the two channels of the horizontal arm, its west and
 east ends, the crossing and the 240 um vertical arm, which straddle tile
-edges, so the spine takes 62 groups where the plan counted about 45. The
+edges, so the spine takes 61 groups where the plan counted about 45. The
 spares cost leakage only. The groups keep out of the macros' halos and the
-plain channels, where no rows stand, out of the RoI port band and 5 um clear
-of the clock trunk's cells.
+plain channels, where no rows stand, out of the RoI port band and the RoI
+skid's box, and 5 um clear of the clock trunk's cells.
 
 A spare flop that a change uses also needs a reset, a place in a chain and a
 clock. The clock comes from an ungated leaf of ``clk`` with fewer than 8
@@ -572,97 +595,87 @@ routing. Scan stitching and the tree builder then never see them, the trunk's
 cells are already in place, and the placement that sets the RoI port's margin
 is that of the trees.
 
-``STATUS`` bits 31:24 give ``REVISION``, the metal revision, ``0x00`` in the
-base layers of release 1.6. Each bit is a ``revision_bit``, a tie-high and a
-tie-low side by side with the bit on the tie-low, read through the register
-file's read mux. A change of that one connection sets the bit. The 16 cells
+``STATUS`` bits 31:24 give ``REVISION``, the metal revision, ``0x02`` in the
+base layers of release 1.8 (``0x00`` in release 1.6's and ``0x01`` after
+release 1.7's metal-only change). Each bit is a ``revision_bit``, a tie-high
+and a tie-low side by side with the bit on the one that its ``VALUE`` names,
+read through the register file's read mux. A change of that one connection
+sets the bit. The 16 cells
 are kept through synthesis and held from repair, and the spare stage places
 the eight pairs side by side next to the register file's middle.
 
-Metal-only ECO 2
+Record stall bit
 ----------------
 
-Release 1.7 adds ``STATUS`` bit 6, ``RECORD_STALLED``, and sets ``REVISION``
-to ``0x01`` (Leafhopper-ROIF interface, Registers) as a change of metal alone
-on the routed top of release 1.6. No cell is added, removed, moved or resized,
-and the engines' layouts are those of release 1.6.
-
-The record output already holds what the bit needs. ``ready_q`` and
+``STATUS`` bit 6, ``RECORD_STALLED`` (Leafhopper-ROIF interface, Registers),
+comes from two registers that the record output already has. ``ready_q`` and
 ``valid_seen_q`` take ``rec_out_ready`` and ``rec_out_valid`` on every ``clk``
 edge, on the free clock, and the core reset clears them. Their term
-``valid_seen_q & !ready_q`` comes from one spare mux beside them, with its
-select on ``ready_q``, its first input on ``valid_seen_q`` and its second left
-on its tie-low. Ten spare ``buf_4`` carry it west along the horizontal arm's
-queue channel and down the vertical arm to the register file, about 1.6 mm of
-wire in hops of 120 to 270 um along x plus y. There a spare ``a21oi`` ORs it into
-bit 6 of the response word, the net that both response FIFO cells take, and a
-spare inverter after it restores the polarity, since the ``a21oi`` alone would
-invert bit 6 of every read. Its other AND input is the ``STATUS`` decode with
-the done status, from a spare NAND and inverter on the two nets that the read
-mux already has, so that a write to ``STATUS`` during a stall still answers
-bad command with data 0. The decode net that the read mux uses itself drives 8
-pins already, the fanout limit.
+``valid_seen_q & !ready_q`` goes to the register file, which ORs it into bit 6
+of a ``STATUS`` read. The response FIFO cell takes the response word on the
+``clk`` edge on which the core takes the read's value, and the term is
+combinational from registers that sampled the port on the edge before, so the
+bit shows the record output as sampled exactly one edge before the value is
+taken. Release 1.7 made the bit as a metal-only change on release 1.6's routed
+top, with 15 spare cells (``eco/README.rst``, at commit e7618b7). From release
+1.8 it is in the RTL and in the base layers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+Counted along x plus y, the base layers miss the 150 um reach: 166.9 um in
+the engine and 254.6 um at the top at worst, against 102.1 and 205.2 um per
+axis. At the top the worst cells lie in the RoI skid's box, which the spare
+stage keeps clear as it keeps every placement region. Groups placed inside it
+took sites from the descriptor queue's read path, which then missed setup by
+0.055 ns, so release 1.8 keeps the box clear. Elsewhere the spare stage takes
+a new group wherever a logic cell lies over 110 um per
+axis from the groups already taken, which covers a square, while 150 um along
+x plus y is a diamond, so cells that lie diagonally between groups miss. The
+same holds for the spare flops that lie over 150 um along x plus y from a
+leaf with room. Release 1.8 lays both levels out again with the same stage,
+since it changes nothing but the reset and the hand-off, so these stand as
+open items of the spare report until a change of the stage places groups and
+leaves by the distance along x plus y.
 
-   * - Spare
-     - Use
-   * - ``spare_g14_mux2_1``
-     - ``valid_seen_q & !ready_q``, beside the record output
-   * - ``spare_g25``, ``g24``, ``g23``, ``g22``, ``g30``, ``g29``, ``g13``,
-       ``g08``, ``g06``, ``g05`` ``_buf_1``
-     - The stall term's repeaters, in that order
-   * - ``spare_g05_nand2_1``, ``spare_g05_inv_2``
-     - ``STATUS`` read with status done
-   * - ``spare_g05_a21oi_1``, ``spare_g05_inv_1``
-     - Bit 6 of the response word
+Pattern tables through a reset
+------------------------------
 
-The response FIFO cell takes the response word on the ``clk`` edge on which
-the core takes the read's value, and the term is combinational from registers
-that sampled the port on the edge before. So the bit shows the record output
-as sampled exactly one edge before the value is taken, which is the rule that
-the interface gives, and no second flop is needed. The path from ``ready_q``
-through the eleven spares to the FIFO cells has 2.58 ns of setup slack at
-slow and 6.25 ns and 0.91 ns of hold at fast in the layout's own timing. No
-clock leaf, reset, scan chain or hold pad changes, and the top's built clock
-leaf stays unused.
+A table macro takes ``A_MEN``, ``A_WEN``, ``A_ADDR`` and ``A_DIN`` on the rising
+edge of ``clk``, with a setup of up to 0.46 ns and a hold of up to 0.38 ns at
+slow, and a reset may fall at any point of the cycle. So the registers that
+drive those inputs never take the asynchronous reset. ``A_MEN``, ``A_WEN`` and
+the address select come from ``table_hit_q`` and ``table_cfg_q``, copies of
+the engine's ``hit_valid_q`` and ``cfg_valid_q`` that take ``rst_n`` on a
+``clk`` edge, and the hit fields and the ``cfg`` address, data and write
+registers take no reset, since each is read only with its valid. The engine's
+own logic keeps the cleared valids, so that a reset with the clock stopped
+still clears it. In release 1.7 the table took the cleared valids and payload
+registers, so a core reset that fell between edges while an engine read its
+table moved the macro's inputs inside those windows.
 
-Revision bit 0 moves the read mux's input from its tie-low to the tie-high
-beside it. The tie-low keeps a net of its own, as the tie-high had.
+``table_cfg_go``, the AND of ``table_cfg_q`` and the engine's idle term, gives
+the table's access from the ``cfg`` port. The idle term comes from registers
+that the reset clears at once, but a reset can only raise it, and
+``table_cfg_q`` is high only on a drained engine, whose idle term is already
+high. The term therefore never moves ``table_cfg_go`` in a reset, and the
+table reset bench asserts on every edge that ``table_cfg_q`` implies the idle
+term (tests notes, Table reset bench). ``scripts/reset_timing.tcl`` times the
+flat design with the registers' clear arcs, which timing leaves out by
+default, and fails where a table input hangs on any other engine register's
+clear.
 
-The connections are derived, not drawn by hand. The patched RTL goes through
-the top's synthesis unchanged, and a script compares that netlist with release
-1.6's under random values at the registers, engines and ports, which keep
-their names. It finds the revision tie whose load moved, and then, for the one
-register input that still differs, the smallest product of release 1.6's nets
-whose ones the new function adds. Nets that the tie move changed and nets
-without room under the fanout limit are left out of the product, and the
-product is checked again under a second seed. The layout stage maps the
-product's two literals far from the changed net onto the mux and its local
-ones onto the NAND, and chooses the repeaters as the cheapest chain of free
-spare buffers, where each hop costs its length and its square over 150 um.
+After a reset with the clock stopped, the copies hold what they held, so the
+first edge may repeat an access that was in flight, or at power-on make one
+with whatever the registers start in, while the table holds nothing yet. A
+repeated write is the one that was meant, and a command in flight at a reset
+may take effect (Leafhopper-ROIF interface, Clocks and resets).
 
-The router moves neighbouring wires and the clock trunk even on held nets, so
-the 34 changed nets are routed alone. Every other net becomes a special net in
-a scratch session, with its wires as special shapes that the router only
-avoids, and the changed nets' new wiring is spliced into the connected DEF.
-The changed nets are the term's 15 new nets, the five old nets that gained or
-lost a pin, the revision net and the 13 tie nets whose spare inputs left
-them. The router found no violation and no antenna on them, so no spare diode
-was needed, and fill stays as it was.
-
-Counted along x plus y, release 1.6's base layers miss the 150 um reach:
-164.6 um in the engine and 183.4 um at the top at worst, against 97.0 and
-105.8 um per axis. The spare stage took a new group wherever a logic cell lay
-over 110 um per axis from the groups already taken, which covers a square,
-while 150 um along x plus y is a diamond, so cells that lie diagonally between
-groups miss. Seven of the engine's spare flops and three of the top's also
-lie over 150 um along x plus y from a leaf with room. A metal-only change
-can't move a cell, so these stand as open items of the spare report, and the
-next change of base layers must place groups and leaves by the distance along
-x plus y.
+When ``rst_n`` falls close to an edge, ``table_hit_q`` or ``table_cfg_q`` can
+go metastable, as a payload register can when the top's registers behind it
+clear. Each then has its path's setup slack into the table to resolve before
+the macro's next window, at least 3.113 ns at slow at 160 MHz in the flat
+timing of release 1.8's layout, and 1.05 ns more at 137 MHz. With the
+flop's ``tau`` and ``T_w`` (section Clocks, resets and modes), a reset then
+disturbs a table access with a probability of ``T_w f_clock exp(-t_r / tau)``,
+2e-15 at 160 MHz and 7e-20 at 137 MHz.
 
 Power
 -----

@@ -1,6 +1,17 @@
 ECO 2
 =====
 
+Release 1.8 is a new layout of both levels whose sources hold ECO 2's change
+(README, Release 1.8), so nothing here is built, signed off or run in CI any
+more. The files stay as release 1.7 used them and run at its commit, e7618b7:
+these patches, the make includes in ``make/`` (which sat in ``flow/`` then),
+``flow/roif_top_eco2``, ``designs/roif_top_eco2.json``,
+``designs/roif_top_160_eco2.json``, ``signoff/roif_top_eco2*.toml``,
+``tests/eco2`` with ``tests/cases/eco2``, and ``scripts/eco_connections.py``,
+``scripts/def_splice.py``, ``scripts/eco_picture.py``,
+``scripts/gds_compare.py`` and their tests. What follows describes release
+1.7.
+
 Release 1.7 makes two changes to ``STATUS`` as a metal-only change on the
 routed top of release 1.6 (Leafhopper-ROIF interface, Registers): bit 6,
 ``RECORD_STALLED``, and ``REVISION`` at ``0x01``. ``rtl/``, ``model/`` and

@@ -467,3 +467,37 @@ commands, the report lines and what was not run.
      - figures equal to the record's; ECO's top mutants 28 of 30 and 18 of 20
        by its own bench; 11 mask layers changed, Metal1 to TopMetal1
 
+   * - Metal-only ECO 3 trial: the engines' reset copy taken on a clk edge
+       (Table reset and release 1.8)
+     - 14fb477
+     - the ECO's top; whole run of ``roif_top_160_eco3``
+     - +0.161
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - SIGNOFF FAIL on gatesim: the engines' assertions fire on the first edge
+       from random and all-ones starts; withdrawn
+   * - New layout of both levels, trials (Table reset and release 1.8)
+     - 31adeee to d8f6383
+     - both levels to GDS, sign-off ``--only slack,electrical,clocks`` at
+       160 MHz and the clock figures on each
+     - +0.114 to +0.061 (top)
+     - 0
+     - +0.060 to +0.084
+     - 0
+     - 0
+     - ports kept from 1.7, ring clock split, engine gate buffers, RoI skid
+       box; flat skew 0.922 to 0.548 ns (table in the record)
+   * - Sign-off record of release 1.8, whole runs with ``--record`` (Table
+       reset and release 1.8)
+     - recorded at b2743c2
+     - SIGNOFF PASS for ``road_engine_160``, ``road_engine`` and
+       ``roif_top_160``; SIGNOFF FAIL for ``roif_top`` on its power goal
+     - +0.153, +1.203, +0.061, +1.111
+     - 0
+     - +0.099, +0.080
+     - 0
+     - 0
+     - 10,470 / 13,404 cells at synthesis, 78,360 placed; 24.921 mW at
+       160 MHz, 21.720 mW at 137 MHz (limit 21.7)

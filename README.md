@@ -10,57 +10,57 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results, from the release run of version 1.7:
-`make release THREADS=8` on a clean clone of commit e7618b7 with an empty
-build folder. Release 1.7 is release 1.6 with a metal-only change on the top,
-ECO 2 (Leafhopper-ROIF specification, Metal-only ECO 2), and its engines are
-release 1.6's layout. One set of layouts, built at 6.25 ns, is signed off at
-both speed grades. E160 and E are that run's whole sign-offs of
-`road_engine_160` and `road_engine`, X160 and X those of the ECO's top,
-`roif_top_160_eco2` and `roif_top_eco2`, and T160 and T those of release
-1.6's top, `roif_top_160` and `roif_top`, in the same run, all with the
-release bars (`--release`). F is the project's own checks on the ECO's top in
-the same run, at 6.25 ns, S its spare report and G its GDS comparison. The
-figures of release 1.6 (commit bbf4c19, its release run) stand beside them
-(record: Metal-only ECO 2 and release 1.7, in `runs/`).
+Targets against measured results of release 1.8, commit b2743c2, from its
+layout built by `make all` and the whole sign-off runs with `--record` on it.
+No release run was made: the top at 137 MHz fails its power goal in the whole
+run, so the release bars can't pass (section Release 1.8). Release 1.8 is a
+new layout of both levels with release 1.7's function, the pattern tables kept
+through a core reset between clock edges, and the integration constraints'
+`clk_io` at each grade's period. One set of layouts, built at 6.25 ns, is
+signed off at both speed grades. E160 and E are the whole runs of
+`road_engine_160` and `road_engine`, T160 and T those of `roif_top_160` and
+`roif_top`. F is the project's own checks on the same layout, at 6.25 ns, and
+S its spare report. The figures of release 1.7 (commit e7618b7, its release
+run) stand beside them (record: Table reset and release 1.8, in `runs/`).
 
-| Target | Limit, 160 MHz / 137 MHz | 1.7 at 160 MHz | 1.7 at 137 MHz | 1.6 at 160 MHz | 1.6 at 137 MHz | Run |
+| Target | Limit, 160 MHz / 137 MHz | 1.8 at 160 MHz | 1.8 at 137 MHz | 1.7 at 160 MHz | 1.7 at 137 MHz | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict with the release bars, engine and top | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, X160, E, X (1.6's top: T160, T) |
-| Metal-only change: cells added, removed, moved, resized | 0 each | 0, 0, 0, 0 (34 nets routed again) | same layout | | | X160, X (frozen check) |
-| Mask layers changed, against 1.6 | none below Metal1, not TopVia2 or TopMetal2, no cell | Metal1 to Metal5, Via1 to Via4, TopVia1, TopMetal1 | same layout | | | G |
-| `STATUS`: `REVISION`, bit 6 `RECORD_STALLED` | 0x01, present | 0x01, present | same | 0x00, reads 0 | same | X160, X (bench, equivalence) |
-| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.498 mW | 21.352 mW | 24.494 mW | 21.349 mW | X160, X |
-| Engine's power on its own workload run, typical | | 3.705 mW | 3.172 mW | 3.705 mW | 3.172 mW | E160, E |
-| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least +0.073 ns | +0.267 / +0.161 ns | +1.317 / +1.211 ns | +0.267 / +0.162 ns | +1.317 / +1.212 ns | E160, X160, E, X |
-| Setup through the ECO's new nets at slow, 6.25 ns | >= 0 | +2.579 ns | | | | `reports/eco_paths.rpt` of the ECO's layout |
-| Hold, worst mode and corner, engine / top | +0.05 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | as above |
-| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.122 / +0.804 ns | (built at 6.25 ns) | +0.123 / +0.804 ns | | F |
-| Flat hold at slow / fast | +0.05 ns | +0.206 / +0.069 ns | | +0.206 / +0.068 ns | | F |
+| Sign-off verdict, engine and top (1.7: with the release bars) | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF FAIL (power goal) | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, T160, E, T |
+| Pattern tables through a core reset between clock edges: table inputs that move between edges, table reset bench | 0 | 0 | same RTL | 100 | same RTL | F (`make test-table-reset`) |
+| Engine registers' clears into a table input, outside the idle term | none | none; the table-side registers have +3.113 ns of setup and +0.146 ns of hold into the tables | | `rst_n` reaches all four tables | | F (`make reset-timing-top`) |
+| Integration SDC files with `clk_io` off the grade's core period | 0 | 0 of 12 | | 6 of 12 (every `137mhz` file) | | F (`make check-handoff-clocks`) |
+| `STATUS`: `REVISION`, bit 6 `RECORD_STALLED` | | 0x02, present | same | 0x01, present | same | T160, T (bench, equivalence) |
+| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.921 mW | 21.720 mW, over the limit | 24.498 mW | 21.352 mW | T160, T |
+| Engine's power on its own workload run, typical | | 3.742 mW | 3.204 mW | 3.705 mW | 3.172 mW | E160, E |
+| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least +0.073 ns | +0.153 / +0.061 ns, open: the top's RoI port | +1.203 / +1.111 ns | +0.267 / +0.161 ns | +1.317 / +1.211 ns | E160, T160, E, T |
+| Hold, worst mode and corner, engine / top | +0.05 ns | +0.099 / +0.080 ns | +0.099 / +0.080 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | as above |
+| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.017 / +0.775 ns | (built at 6.25 ns) | +0.122 / +0.804 ns | | F |
+| Flat hold at slow / fast | +0.05 ns | +0.233 / +0.078 ns | | +0.206 / +0.069 ns | | F |
 | Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | | F |
-| Engine tap spread at slow | 150 ps | 4 ps | | 4 ps | | F |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.427 ns | | 2.427 ns | | F |
-| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.489 ns | | 0.489 ns | | F |
-| Hold-buffer share of cell area | 10% | 1.26% | | 1.26% | | F |
+| Engine tap spread at slow | 150 ps | 17 ps | | 4 ps | | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.861 ns | | 2.427 ns | | F |
+| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.583 ns | | 0.489 ns | | F |
+| Hold-buffer share of cell area | 10% | 1.35% | | 1.26% | | F |
 | Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64 | 64 | E160, E |
-| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | X160, X |
+| `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | T160, T |
 | Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
 | Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | 2.7e32 years | 1.4e41 years | `make mtbf` at 1.5 (the synchronizers are unchanged) |
-| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,505 / 13,426 (resynthesized) | same netlists | 10,505 / 13,391 | same | E160, X160 |
-| Placed cells, both levels | about 78,000 | 76,812 | same layouts | 76,812 | same | E160, X160 |
-| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, X160 |
-| Static IR drop, engine / top | 1.5% / 1.5% | 0.038% / 0.154% | 0.033% / 0.132% | 0.038% / 0.154% | 0.033% / 0.132% | E160, X160, E, X |
-| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.160 / 0.453 | | 0.160 / 0.452 | | F |
-| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, X160, E, X |
+| Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,470 / 13,404 | same netlists | 10,505 / 13,426 | same | E160, T160 |
+| Placed cells, both levels | about 78,000 | 78,360 | same layouts | 76,812 | same | E160, T160 |
+| Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, T160 |
+| Top's ports, layers and shapes against release 1.7 | equal | equal (placed from `flow/roif_top/pin_places.tcl`) | same | | | floorplan stage |
+| Static IR drop, engine / top | 1.5% / 1.5% | 0.047% / 0.131% | 0.040% / 0.112% | 0.038% / 0.154% | 0.033% / 0.132% | E160, T160, E, T |
+| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.324 / 0.301 | | 0.160 / 0.453 | | F |
+| DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
 | Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | | F |
-| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass on the ECO's netlist | | all 21 pass | | F |
-| Four-state simulation, no control output unknown after reset | pass | pass (patched sources) | | pass | | F |
-| Coverage, lines / branches, engine / top, each by its own bench | 90%, the new lines covered | 100 / 100%, 99.8 / 98.9%, no new line uncovered | same | 100 / 100%, 99.8 / 98.9% | same | E160, X160 |
-| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 27 of 30 / 19 of 20, 28 of 30 / 18 of 20 (patched bench) | same draw | 27 of 30 / 19 of 20, 27 of 30 / 19 of 20 | same draw | E160, X160 |
-| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (top 5, 12 and 110 of the ECO's draw); survivor 2 has none | | all that have a proof case | | F (`make prove-survivors-eco2`) |
-| Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 62 groups, 460 / 1,240 cells; 15 used at the top | same layouts | 23 / 62 groups, 460 / 1,240 cells | same | S |
-| Largest distance from a logic cell to a spare of each function, along x plus y (per axis), engine / top | 150 um | 164.6 (85.2) / 183.4 (105.8) um, open: release 1.6's base layers | same | the same base layers (97.0 / 105.8 um per axis, as 1.6 counted it) | same | S |
-| Spare flops with an ungated leaf of fewer than 8 sinks within 150 um along x plus y, engine / top | all | 16 of 23 (farthest 213.1 um), 59 of 62 (180.5 um), open: release 1.6's base layers | same | the same base layers (all, per axis) | same | S |
+| Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass on the ECO's netlist | | F |
+| Four-state simulation, no control output unknown after reset | pass | pass | | pass (patched sources) | | F |
+| Coverage, lines / branches, engine / top, each by its own bench | 90%, the new lines covered | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.9% | same | E160, T160 |
+| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 28 of 30 / 17 of 20, 27 of 30 / 20 of 20 | same draw | 27 of 30 / 19 of 20, 28 of 30 / 18 of 20 | same draw | E160, T160 |
+| Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 12, 21, 90, 91, 98; top 5, 12); top survivor 2 has none | | all that have a proof case; top survivor 2 has none | | F (`make prove-survivors`) |
+| Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 61 groups, 460 / 1,220 cells | same layouts | 23 / 62 groups, 460 / 1,240 cells | same | S |
+| Largest distance from a logic cell to a spare of each function, along x plus y (per axis), engine / top | 150 um | 166.9 (102.1) / 254.6 (205.2) um, open | same | 164.6 (85.2) / 183.4 (105.8) um, open | same | S |
+| Spare flops over 150 um along x plus y from an ungated leaf of fewer than 8 sinks, engine / top | none | 5 of 23 (farthest 234.0 um), 6 of 61 (249.1 um), open | same | 7 of 23 (213.1 um), 3 of 62 (180.5 um), open | same | S |
 
 ## Releases
 
@@ -74,13 +74,14 @@ figures of release 1.6 (commit bbf4c19, its release run) stand beside them
 | 1.5 | 5010be8 | `v1.5` | SIGNOFF PASS at both levels and both grades | Speed grade of 160 MHz and release 1.5 |
 | 1.6 | bbf4c19 | `v1.6` | SIGNOFF PASS at both levels and both grades | Spare cells and release 1.6 |
 | 1.7 | e7618b7 | `v1.7` | SIGNOFF PASS at both levels, both grades and the ECO's top at both grades | Metal-only ECO 2 and release 1.7 |
+| 1.8 | b2743c2 | `v1.8` | SIGNOFF PASS at both levels at 160 MHz and the engine at 137 MHz; SIGNOFF FAIL at the top at 137 MHz, on its power goal | Table reset and release 1.8 |
 
 Each release is rebuilt from its own commit with `make all`, and signed off
 with `make release`. Release 1.4's top is the ECO on release 1.3's routed
 top, built at 21ab5ef; from 1.5 on, the counter is in the sources. Release
-1.7's top is ECO 2 on release 1.6's routed top: `make all` builds release
-1.6's databases, byte for byte those of 1.6's release run, and then the ECO
-from `eco/` and `flow/roif_top_eco2` beside them.
+1.7's top is ECO 2 on release 1.6's routed top, built at e7618b7 from `eco/`,
+`eco/make/` (then in `flow/`) and `flow/roif_top_eco2`, which stay in the tree
+outside the build and CI; from 1.8 on, the stall bit is in the sources.
 
 A fresh checkout may come without tags; the commits above are the releases.
 The layouts of 1.0, 1.1 and 1.2 build again from their commits and equal
@@ -111,11 +112,100 @@ review of the spare cells, and clocks the RoI data register on
 release 1.6); the locked bench passes unchanged. Release 1.7 leaves `rtl/`,
 `model/`, `designs/` and `tb/` and the stages of release 1.6 as they are and
 makes its change as a metal-only ECO from patches in `eco/`, with the bench's
-changes in `eco/tb.patch` (record: Metal-only ECO 2 and release 1.7). Open
+changes in `eco/tb.patch` (record: Metal-only ECO 2 and release 1.7). Release
+1.8 merges ECO 2's change into `rtl/` and `model/`, and keeps the bench's
+changes since the lock, ECO 2's and `REVISION` at `0x02`, as
+`tests/bench/roif_tb.patch`, since `tb/` is locked. For the table reset
+defect it takes the engine's table-side input registers off the asynchronous
+reset, with the failing tests that called for it (record: Table reset and
+release 1.8); the locked engine bench passes unchanged. Open
 items of sign-off would stand in `tb/pending`, the one list that sign-off
 takes since the bench was locked again, and it is empty. Sign-off refuses a
 `signoff/pending` beside it, and the locked list takes only `tool:` rows, so
 the open items of the project's own checks stand in `signoff/project_pending`.
+
+## Release 1.8
+
+Release 1.8 is commit b2743c2, tagged `v1.8`. It is a new layout of both levels
+with release 1.7's function, the top's ports in release 1.7's places, and two
+mends (record: Table reset and release 1.8):
+
+* The pattern tables keep their contents through a core reset that falls at
+  any point of the cycle. In each engine the table takes its enable, write and
+  address select from copies of `hit_valid_q` and `cfg_valid_q` that take the
+  reset on a `clk` edge, and its address and data from payload registers with
+  no reset (Leafhopper-ROIF specification, Pattern tables through a reset). In
+  release 1.7 those inputs could move inside the macro's setup and hold
+  windows when `rst_n` fell between edges.
+* Every integration SDC gives `clk_io` the core period of its grade. The
+  `137mhz` files of release 1.7 held it at 6.25 ns.
+* `RECORD_STALLED` is in the RTL, and `REVISION` reads `0x02`.
+
+New checks: `make test-table-reset` (the table reset bench on the sources and
+on two wrong sources, in CI), `make reset-timing-top` (the reset's way into
+the tables through the registers' clear arcs), and `make check-handoff-clocks`
+with `make test-check-handoff-clocks`. Each was seen failing on release 1.7.
+ECO 2's files stay in the tree, outside the build and CI, and run at
+e7618b7 (`eco/README.rst`).
+
+No release run was made: the whole run of `roif_top` at 137 MHz fails its
+power goal, so the release bars can't pass. The whole runs and the project's
+checks on the same layout (record: Table reset and release 1.8):
+
+```
+SIGNOFF PASS road_engine_160: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS road_engine: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS roif_top_160: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF FAIL roif_top (not signed off): 29 passed; failed: goals; not applicable: frozen, rebuilt, faults, record
+        fail power_mw: 21.72 (at most 21.7)
+PASS skew                       0.583 ns  (limit 0.60) at slow over 15797 registers and 14 SRAM clock pins
+FLAT TIMING PASS (slow and fast, 6.25 ns)
+PASS reset into the pattern tables at slow
+PASS reset into the pattern tables at fast
+test-table-reset: the sources pass, every wrong source fails for its reason
+SCAN SHIFT PASS (engine and top, all 21 chains)
+FOUR STATE PASS
+ELECTROMIGRATION PASS road_engine_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.324, margin 67.6% of the limit
+ELECTROMIGRATION PASS roif_top_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.301, margin 69.9% of the limit
+SURVIVOR PROOFS PASS
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
+spare_report road_engine: OPEN (15 faults held open under spare_report:road_engine:leaf, spare_report:road_engine:reach, 4 s)
+spare_report roif_top: OPEN (17 faults held open under spare_report:roif_top:leaf, spare_report:roif_top:reach, 14 s)
+```
+
+CI, `.ci/run` with an empty `HOME` on a clean clone of b2743c2, passed in 17
+minutes.
+
+Closed: the pattern tables through a core reset between clock edges (the
+table reset bench, 0 moves where release 1.7 has 100), the reset's way into
+the tables (no engine register's clear reaches them outside the idle term),
+and every integration SDC with `clk_io` at its grade's period.
+
+Open, and stated where they apply:
+
+* The top at 137 MHz draws 21.720 mW on the sustained workload, 0.020 mW over
+  the limit of 21.7 mW, so its sign-off fails on that goal (release 1.7:
+  21.352 mW). At 160 MHz it draws 24.921 mW against 25.4 mW. The new top's
+  clock tree is balanced to 2.42 ns where release 1.6's was balanced to
+  2.11 ns, and its clock draws 3.623 mW at 137 MHz. The late groups that set
+  that balance (the RoI skid and the queue's gates) were not mended in this
+  release.
+* The top's RoI port has +0.061 ns of setup at 160 MHz, under the +0.073 ns
+  that the plan keeps from release 1.5 (release 1.7: +0.161 ns). Sign-off
+  passes.
+* The top's spare reach is 254.6 um along x plus y and 205.2 um per axis, as
+  no group stands in the RoI skid's box, and 5 of the engine's and 6 of the
+  top's spare flops lie over 150 um from a leaf with room
+  (`signoff/project_pending`).
+* The reset timing check leaves out the engine's idle-term registers on a rule
+  that a bench assertion holds, and the survivor proof of the lookup takes the
+  table's copies as equal to the valids on every edge; a reset with the clock
+  stopped is covered by neither.
+* The top's survivor 2 (a bit of engine 3's histogram stuck at 0) is still
+  not equivalent and not caught by the top's bench.
+* Not run: the table reset bench at gate level or in scan mode, the kit's
+  density and extra DRC rules, electromigration at 137 MHz, the synchronizer
+  MTBF (unchanged synchronizers).
 
 ## Release 1.7
 
@@ -123,9 +213,10 @@ Release 1.7 is commit e7618b7, tagged `v1.7`. It is release 1.6 with a
 metal-only change on the top, ECO 2: `STATUS` bit 6, `RECORD_STALLED`, reads
 1 when `rec_out_valid` was high and `rec_out_ready` low on the `clk` edge just
 before the core takes the read's value, and `REVISION` reads `0x01`
-(Leafhopper-ROIF interface, Registers; specification, Metal-only ECO 2). No
+(Leafhopper-ROIF interface, Registers; `eco/README.rst`). No
 cell is added, removed, moved or resized, and only 34 of the top's nets have
-new wires.
+new wires. The files and targets named below are at that commit; from 1.8 on
+they stand outside the build and CI, and the stall bit is in the sources.
 
 * `eco/` holds the RTL, model and bench changes as patches, which make applies
   to a copy in `build/eco2/src`. The patched RTL goes through the top's
@@ -259,6 +350,7 @@ ELECTROMIGRATION PASS road_engine_160 at fast_1p32V_m40C, limits at 105 C: worst
 ELECTROMIGRATION PASS roif_top_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.452
 ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
 SURVIVOR PROOFS PASS
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
 spare_report road_engine: PASS (0 faults, 1 s)
 spare_report roif_top: PASS (0 faults, 4 s)
 ```
@@ -533,7 +625,8 @@ see [Leafhopper-ROIF integration](doc/integration.rst).
 | Hit writer and bank fabric, Dispatcher and record merger, Ring node | `doc/spine_banks.rst`, `doc/spine_dispatch.rst`, `doc/ring.rst` | The top's units |
 | Design review | `doc/design_review.rst` | Review findings, fixes and the tests that cover them |
 | Runs | `runs/` | The table of runs and a record of each run that decided something |
-| ECO 2 | `eco/README.rst`, `tests/eco2/README.rst` | The change's patches and stages, and the bench's checks of the new bit and field |
+| ECO 2 | `eco/README.rst`, `tests/eco2/README.rst` | Release 1.7's patches and stages, and its bench's checks of the new bit and field, at commit e7618b7 |
+| Table reset bench | `tests/table_reset/README.rst` | The pattern tables through resets between clock edges |
 | Tools | `tools/README.rst` | The team tools, their versions, and which one runs each step |
 
 ## Building and testing
@@ -545,16 +638,17 @@ The project needs the machine's installed tools: the sign-off command
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the wrong-counter runner, ECO 2's patched model, its bench, its four wrong patches and its constraints on the resynthesized netlist (`roif_top_160_eco2`), the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
-| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures, with the spare cells marked in `doc/images/LEVEL_spares.png`, then ECO 2 on the top (`make eco2`) |
-| `make eco2` | ECO 2 on release 1.6's routed top: the patched sources, their synthesis, the derived connections, the stages of `flow/roif_top_eco2` to GDS, the ECO's hand-off views in `build/handoff/roif_top_eco2/` and the picture of the stall bit's path |
-| `make signoff-eco2`, `make eco2-checks` | The ECO's sign-off at both grades, and its project checks: clock figures, flat timing, scan shift, four-state, electromigration, strict antenna, spare report, GDS comparison, survivor proofs, and the bench's and scripts' wrong inputs |
+| `make ci` | The test command: model self-test, fetch latency, lock, design and bench checks of all four configurations with coverage and mutants at 160 MHz, the top's bench on its eight wrong sources, the table reset bench on the sources and its two wrong sources, the engine's flow through global placement with its stops, equivalence of that netlist, early sign-off of all four configurations, and the floorplan check |
+| `make` | Both levels to GDS at 6.25 ns, the hand-off views and the layout pictures, with the spare cells marked in `doc/images/LEVEL_spares.png` |
+| `make bench-src` | The top's bench, `tb/` with `tests/bench/roif_tb.patch`, in `build/bench/tb` |
+| `make test-table-reset` | The table reset bench on the sources, where it must pass, and on `tests/cases/table_reset`'s two wrong sources, where it must fail (about a minute) |
+| `make reset-timing-top` | The core reset's way into the pattern tables through the registers' clear arcs, on the flat routed design at slow and fast |
+| `make check-handoff-clocks`, `make test-check-handoff-clocks` | Every integration SDC of the hand-off loaded on its level's netlist, failing where `clk_io` and `clk` differ in period or `clk` misses the grade, and five wrong copies |
 | `make synth` | Synthesis of both levels |
 | `make place-engine`, `make place-top` | Floorplan, power grid, scan and placement |
 | `make handoff` | Hand-off views in `build/handoff/LEVEL/`: GDS, LEF, netlist, and Liberty and SPEF for slow, typical and fast, an integration SDC for each grade and corner, the top's clock taps at each corner, and the spare-cell inventory `LEVEL_spares.csv` |
-| `make spare-report`, `make spare-report-eco`, `make test-spare-report` | The spare-cell report of both routed levels (groups, ties, reach along x plus y, clock leaves for the spare flops; fails on a miss that `signoff/project_pending` does not hold open), the same on the ECO's top against release 1.6's, and its fourteen wrong inputs |
-| `make gds-compare`, `make test-gds-compare` | Release 1.6's and the ECO's merged top GDS compared layer by layer, and six wrong copies |
-| `make signoff` | Both levels and the ECO from a clean checkout to GDS, then the sign-off command on all six configurations and the project's own scripts |
+| `make spare-report`, `make test-spare-report` | The spare-cell report of both routed levels (groups, ties, reach along x plus y, clock leaves for the spare flops; fails on a miss that `signoff/project_pending` does not hold open), and its fourteen wrong inputs |
+| `make signoff` | Both levels from a clean checkout to GDS, then the sign-off command on all four configurations and the project's own scripts |
 | `make release` | `make signoff` with the sign-off's release bars |
 | `make antenna-strict-top` | The kit's antenna deck, read strictly, on the merged top GDS (about 20 minutes) |
 | `make mtbf` | The synchronizers' MTBF at both grades from a SPICE characterization of their flop (about five minutes, outside CI) |
