@@ -45,17 +45,12 @@ if {$members != [expr {48 + 3}]} {
 }
 
 # RoI skid registers
-set queue [$block findInst u_dispatch.u_queue.u_queue_sram.u_macro]
-if {$queue eq "NULL"} {
-  utl::error FLW 46 "no descriptor queue SRAM"
-}
-set queue_box [$queue getBBox]
-lassign [lmap value $roi_skid_box { ord::microns_to_dbu $value }] left bottom right top
 set region [odb::dbRegion_create $block roi_skid_registers]
-# The box binds the skid alone, and the channel's other logic may share it
+# The box binds the skid alone, and the channel's other logic may share it in global
+# placement. The legalizer keeps every cell outside the group out of it, so the box is taken
+# off before the clock trees (8_clock_tree.tcl).
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {[$queue_box xMin] + $left}] [expr {[$queue_box yMax] + $bottom}] \
-  [expr {[$queue_box xMin] + $right}] [expr {[$queue_box yMax] + $top}]
+odb::dbBox_create $region {*}[roi_skid_area $block]
 set group [odb::dbGroup_create $region roi_skid_registers]
 set members 0
 foreach inst [$block getInsts] {

@@ -16,6 +16,21 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set reports $layout_dir/reports
 
+# The RoI skid's box
+# The box holds the skid's registers and read mux where global placement put them. Kept on,
+# it would keep every other cell, tree buffers too, out of it in each legalization: the trees
+# of the skid's gates then stood round its edges, entry 0's with its root above bank 2 (0.93 ns
+# below the gate, against 0.50 ns for a tree of 48 registers in the open), and that one group
+# set the balance of every group 0.3 ns late. The box goes before the trees are built; the
+# spare stage keeps out of it by the settings.
+set skid_group [$block findGroup roi_skid_registers]
+set skid_region [$block findRegion roi_skid_registers]
+if {$skid_group eq "NULL" || $skid_region eq "NULL"} {
+  utl::error FLW 94 "no RoI skid region in the placed database"
+}
+odb::dbGroup_destroy $skid_group
+odb::dbRegion_destroy $skid_region
+
 # Nets that get a tree
 # The register and gate feeds below each spine tap, every clock gate's output and the ring
 # clock. The trunk above the taps, the engines' and the SRAMs' taps are left as they are.

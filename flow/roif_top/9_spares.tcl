@@ -16,6 +16,9 @@ foreach region [$block getRegions] {
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
+# The RoI skid's box, whose region the clock tree stage took off, stays clear too: spares
+# there broke the descriptor queue's read path.
+lappend keepouts [roi_skid_area $block]
 set clearance [ord::microns_to_dbu $spare_trunk_clearance]
 set trunk_cells 0
 foreach inst [$block getInsts] {
@@ -25,7 +28,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
   incr trunk_cells
 }
-utl::info FLW 145 "[llength [$block getRegions]] regions and $trunk_cells trunk cells kept clear"
+utl::info FLW 145 "[llength [$block getRegions]] regions, the RoI skid's box and $trunk_cells trunk cells kept clear"
 
 # Revision bits
 # Each bit's tie-high and tie-low stand side by side, and the eight pairs go into the free

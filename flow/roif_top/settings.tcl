@@ -74,6 +74,19 @@ set roi_port_registers {
 set roi_skid_registers {u_dispatch.u_input.g_entry*}
 set roi_skid_box {0.0 0.0 355.0 150.0}
 
+# The skid's box in database units, from the descriptor queue's SRAM
+proc roi_skid_area {block} {
+  global roi_skid_box
+  set queue [$block findInst u_dispatch.u_queue.u_queue_sram.u_macro]
+  if {$queue eq "NULL"} {
+    utl::error FLW 46 "no descriptor queue SRAM"
+  }
+  set queue_box [$queue getBBox]
+  lassign [lmap value $roi_skid_box { ord::microns_to_dbu $value }] left bottom right top
+  list [expr {[$queue_box xMin] + $left}] [expr {[$queue_box yMax] + $bottom}] \
+    [expr {[$queue_box xMin] + $right}] [expr {[$queue_box yMax] + $top}]
+}
+
 # Scan
 # Chains 0 to 15 run inside the engines.
 set scan_chains {clk {16 17 18 19} ring_clk {20}}
