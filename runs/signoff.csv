@@ -27,34 +27,34 @@ road_engine_160,timed_endpoints,18636
 road_engine_160,wire_length_um,754974
 roif_top,bench_fresh_interval_cycles,48.15
 roif_top,bench_roi_interval_cycles,16.21
-roif_top,cell_area_um2,443017
+roif_top,cell_area_um2,433261
 roif_top,core_area_um2,4.17922e+06
 roif_top,die_area_um2,4.21413e+06
 roif_top,excepted_endpoints,348
 roif_top,exceptions,12
-roif_top,hold_slack_ns,0.079833
+roif_top,hold_slack_ns,0.068319
 roif_top,max_delays_ns,7.3
 roif_top,period_ns,7.3
-roif_top,power_mw,21.7199
-roif_top,setup_slack_ns,1.11099
+roif_top,power_mw,21.4599
+roif_top,setup_slack_ns,1.20173
 roif_top,synth_cells,13404
 roif_top,timed_endpoints,20636
-roif_top,wire_length_um,2.64974e+06
+roif_top,wire_length_um,2.60073e+06
 roif_top_160,bench_fresh_interval_cycles,48.18
 roif_top_160,bench_roi_interval_cycles,16.21
-roif_top_160,cell_area_um2,443017
+roif_top_160,cell_area_um2,433261
 roif_top_160,core_area_um2,4.17922e+06
 roif_top_160,die_area_um2,4.21413e+06
 roif_top_160,excepted_endpoints,348
 roif_top_160,exceptions,12
-roif_top_160,hold_slack_ns,0.079833
+roif_top_160,hold_slack_ns,0.068319
 roif_top_160,max_delays_ns,6.25
 roif_top_160,period_ns,6.25
-roif_top_160,power_mw,24.921
-roif_top_160,setup_slack_ns,0.060987
+roif_top_160,power_mw,24.6212
+roif_top_160,setup_slack_ns,0.151728
 roif_top_160,synth_cells,13404
 roif_top_160,timed_endpoints,20636
-roif_top_160,wire_length_um,2.64974e+06
+roif_top_160,wire_length_um,2.60073e+06
 roif_top_160_eco2,bench_fresh_interval_cycles,48.18
 roif_top_160_eco2,bench_roi_interval_cycles,16.21
 roif_top_160_eco2,cell_area_um2,434217
