@@ -20,6 +20,44 @@ section Release 1.5 come from the layout of release 1.5, and those of section Re
 from that of release 1.6. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
 
+Release 1.9
+-----------
+
+Release 1.9 is release 1.8 with the top's clock trees built again and
+balanced to an earlier aim (record: Top clock balance and release 1.9, in the
+run records). Function, RTL, netlists, grades, outline, pins and their places,
+supply grid, memories, partitions, modes and chains are release 1.8's, and so
+is the engine's layout, whose views in ``build/handoff/road_engine/`` are
+unchanged. The top's floorplan and placement up to the trees are release
+1.8's; from the trees on, its cells, places and wires are new, so the top's
+views in ``build/handoff/roif_top/`` replace release 1.8's. The top's clock
+comes about 0.3 ns earlier at slow. The mean arrivals come from the
+``.arrival`` files of the hand-off of release 1.9's layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the registers, release 1.9 (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at ``roif_top``
+     - 2.197
+     - 1.363
+     - 0.896
+   * - ``ring_clk`` at ``roif_top``
+     - 0.660
+     - 0.422
+     - 0.284
+   * - ``clk`` at ``road_engine``
+     - 1.091
+     - 0.689
+     - 0.458
+
+``REVISION`` reads ``0x02``, as in release 1.8, and every register reads as in
+release 1.8.
+
 Release 1.8
 -----------
 

@@ -440,7 +440,10 @@ write the descriptor queue's SRAM, are held with the read mux that they drive
 channel below the bank above it, since each entry's 48 registers share one
 clock gate, and a placement that strung some of them up the vertical arm gave
 that gate's tree 1 ns. Other logic may share the box, and the channel must
-hold cells on a quarter of it.
+hold cells on a quarter of it. The box binds placement only: the legalizer
+keeps every cell outside the skid's group out of it, tree buffers too, so the
+clock tree stage takes the box off before it builds the trees, and the trees
+of the skid's gates stand among their registers.
 
 The top's ports keep the places that release 1.6 gave them, to which the
 die's integration routes. The pin placer put them there for release 1.6, and
@@ -596,8 +599,8 @@ cells are already in place, and the placement that sets the RoI port's margin
 is that of the trees.
 
 ``STATUS`` bits 31:24 give ``REVISION``, the metal revision, ``0x02`` in the
-base layers of release 1.8 (``0x00`` in release 1.6's and ``0x01`` after
-release 1.7's metal-only change). Each bit is a ``revision_bit``, a tie-high
+base layers of releases 1.8 and 1.9, which have one RTL (``0x00`` in release
+1.6's and ``0x01`` after release 1.7's metal-only change). Each bit is a ``revision_bit``, a tie-high
 and a tie-low side by side with the bit on the one that its ``VALUE`` names,
 read through the register file's read mux. A change of that one connection
 sets the bit. The 16 cells
@@ -621,17 +624,20 @@ top, with 15 spare cells (``eco/README.rst``, at commit e7618b7). From release
 1.8 it is in the RTL and in the base layers.
 
 Counted along x plus y, the base layers miss the 150 um reach: 166.9 um in
-the engine and 254.6 um at the top at worst, against 102.1 and 205.2 um per
+the engine and 248.0 um at the top at worst, against 102.1 and 190.6 um per
 axis. At the top the worst cells lie in the RoI skid's box, which the spare
-stage keeps clear as it keeps every placement region. Groups placed inside it
-took sites from the descriptor queue's read path, which then missed setup by
-0.055 ns, so release 1.8 keeps the box clear. Elsewhere the spare stage takes
+stage keeps clear by its settings. Groups placed inside it took sites from the
+descriptor queue's read path, which then missed setup by 0.055 ns on release
+1.8's trees. On release 1.9's trees the flow's own timing of such a layout
+passed (sign-off was not run on it), but the reach was still 179.2 um, so the
+box stays clear. Elsewhere the spare stage takes
 a new group wherever a logic cell lies over 110 um per
 axis from the groups already taken, which covers a square, while 150 um along
 x plus y is a diamond, so cells that lie diagonally between groups miss. The
 same holds for the spare flops that lie over 150 um along x plus y from a
-leaf with room. Release 1.8 lays both levels out again with the same stage,
-since it changes nothing but the reset and the hand-off, so these stand as
+leaf with room. Releases 1.8 and 1.9 lay the levels out again with the same
+stage, since they change nothing but the reset, the hand-off and the top's
+clock trees, so these stand as
 open items of the spare report until a change of the stage places groups and
 leaves by the distance along x plus y.
 
@@ -672,7 +678,7 @@ When ``rst_n`` falls close to an edge, ``table_hit_q`` or ``table_cfg_q`` can
 go metastable, as a payload register can when the top's registers behind it
 clear. Each then has its path's setup slack into the table to resolve before
 the macro's next window, at least 3.113 ns at slow at 160 MHz in the flat
-timing of release 1.8's layout, and 1.05 ns more at 137 MHz. With the
+timing of release 1.9's layout, and 1.05 ns more at 137 MHz. With the
 flop's ``tau`` and ``T_w`` (section Clocks, resets and modes), a reset then
 disturbs a table access with a probability of ``T_w f_clock exp(-t_r / tau)``,
 2e-15 at 160 MHz and 7e-20 at 137 MHz.

@@ -1,9 +1,9 @@
 ECO 2
 =====
 
-Release 1.8 is a new layout of both levels whose sources hold ECO 2's change
-(README, Release 1.8), so nothing here is built, signed off or run in CI any
-more. The files stay as release 1.7 used them and run at its commit, e7618b7:
+From release 1.8 on, the sources hold ECO 2's change and each release is a
+new layout (README, Release 1.8), so nothing here is built, signed off or run
+in CI any more. The files stay as release 1.7 used them and run at its commit, e7618b7:
 these patches, the make includes in ``make/`` (which sat in ``flow/`` then),
 ``flow/roif_top_eco2``, ``designs/roif_top_eco2.json``,
 ``designs/roif_top_160_eco2.json``, ``signoff/roif_top_eco2*.toml``,

@@ -501,3 +501,47 @@ commands, the report lines and what was not run.
      - 0
      - 10,470 / 13,404 cells at synthesis, 78,360 placed; 24.921 mW at
        160 MHz, 21.720 mW at 137 MHz (limit 21.7)
+   * - Top's clock tree stage with the RoI skid's box taken off (Top clock
+       balance and release 1.9)
+     - e03c582
+     - top to GDS, flow reports and the project's clock figures
+     - +0.127 (flow's final report)
+     - 0
+     - +0.062 (fast, flow)
+     - 338 entries in the global route's overflow report (1.8: 443)
+     - 0 (flow)
+     - balance aim 2.110 ns (1.8: 2.424), 772 chain buffers (1.8: 1,335);
+       flat skew 0.495 ns
+   * - Spares let into the skid's box, trial (Top clock balance and release
+       1.9)
+     - e03c582, spare stage without the box's keep-out
+     - top to GDS in a folder of its own, flow reports, spare report
+     - +0.130 (flow's final report)
+     - 0
+     - +0.062 (fast, flow)
+     -
+     - not run
+     - reach 179.2 um along x plus y, 7 spare flops over 150 um from a
+       leaf; not taken
+   * - Sign-off record of release 1.9's top, whole runs with ``--record``
+       (Top clock balance and release 1.9)
+     - recorded at 44efa8d, layout of e03c582
+     - SIGNOFF PASS for ``roif_top_160`` and ``roif_top``
+     - +0.152, +1.202
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 23,042 placed cells at the top, 77,082 in all; 24.621 mW at 160 MHz,
+       21.460 mW at 137 MHz (limit 21.7)
+   * - Release run of release 1.9 (Top clock balance and release 1.9)
+     - 44efa8d, clean clone
+     - both levels to GDS, four whole sign-offs with the release bars, the
+       project's checks
+     - +0.153, +1.203, +0.152, +1.202
+     - 0
+     - +0.099, +0.068
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels and both grades; 77,082 placed cells;
+       24.621 mW at 160 MHz, 21.460 mW at 137 MHz

@@ -10,56 +10,60 @@ of the hardened partition `road_engine`. There are 14 SRAM macros.
 
 ![Routed top level: the four engines at the corners and the cross-shaped spine](doc/images/roif_top_routed.png)
 
-Targets against measured results of release 1.8, commit b2743c2, from its
-layout built by `make all` and the whole sign-off runs with `--record` on it.
-No release run was made: the top at 137 MHz fails its power goal in the whole
-run, so the release bars can't pass (section Release 1.8). Release 1.8 is a
-new layout of both levels with release 1.7's function, the pattern tables kept
-through a core reset between clock edges, and the integration constraints'
+Targets against measured results of release 1.9, commit 44efa8d, from its
+release run: `make release THREADS=8` on a clean clone with an empty build
+folder (section Release 1.9). Release 1.9 is release 1.8 with the top's clock
+trees built again and balanced to an earlier aim, which brings the top's power
+at 137 MHz under its limit; release 1.8's whole run had failed it. RTL,
+netlists and the engine's layout are release 1.8's: the pattern tables kept
+through a core reset between clock edges and the integration constraints'
 `clk_io` at each grade's period. One set of layouts, built at 6.25 ns, is
-signed off at both speed grades. E160 and E are the whole runs of
+signed off at both speed grades. E160 and E are the release run's sign-off of
 `road_engine_160` and `road_engine`, T160 and T those of `roif_top_160` and
-`roif_top`. F is the project's own checks on the same layout, at 6.25 ns, and
-S its spare report. The figures of release 1.7 (commit e7618b7, its release
-run) stand beside them (record: Table reset and release 1.8, in `runs/`).
+`roif_top`, all with the release bars. F is the project's own checks in the
+same run, at 6.25 ns, and S its spare report. The figures of release 1.7
+(commit e7618b7, its release run), the last release signed off before 1.9,
+stand beside them; those of release 1.8 are in section Release 1.8 and the
+records (Table reset and release 1.8; Top clock balance and release 1.9, in
+`runs/`).
 
-| Target | Limit, 160 MHz / 137 MHz | 1.8 at 160 MHz | 1.8 at 137 MHz | 1.7 at 160 MHz | 1.7 at 137 MHz | Run |
+| Target | Limit, 160 MHz / 137 MHz | 1.9 at 160 MHz | 1.9 at 137 MHz | 1.7 at 160 MHz | 1.7 at 137 MHz | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict, engine and top (1.7: with the release bars) | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF FAIL (power goal) | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, T160, E, T |
+| Sign-off verdict, engine and top, with the release bars | SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | SIGNOFF PASS, SIGNOFF PASS | E160, T160, E, T |
 | Pattern tables through a core reset between clock edges: table inputs that move between edges, table reset bench | 0 | 0 | same RTL | 100 | same RTL | F (`make test-table-reset`) |
 | Engine registers' clears into a table input, outside the idle term | none | none; the table-side registers have +3.113 ns of setup and +0.146 ns of hold into the tables | | `rst_n` reaches all four tables | | F (`make reset-timing-top`) |
 | Integration SDC files with `clk_io` off the grade's core period | 0 | 0 of 12 | | 6 of 12 (every `137mhz` file) | | F (`make check-handoff-clocks`) |
 | `STATUS`: `REVISION`, bit 6 `RECORD_STALLED` | | 0x02, present | same | 0x01, present | same | T160, T (bench, equivalence) |
-| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.921 mW | 21.720 mW, over the limit | 24.498 mW | 21.352 mW | T160, T |
+| Filler's power on the sustained workload, `power_mw` at typical | 25.4 / 21.7 mW | 24.621 mW | 21.460 mW | 24.498 mW | 21.352 mW | T160, T |
 | Engine's power on its own workload run, typical | | 3.742 mW | 3.204 mW | 3.705 mW | 3.172 mW | E160, E |
-| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least +0.073 ns | +0.153 / +0.061 ns, open: the top's RoI port | +1.203 / +1.111 ns | +0.267 / +0.161 ns | +1.317 / +1.211 ns | E160, T160, E, T |
-| Hold, worst mode and corner, engine / top | +0.05 ns | +0.099 / +0.080 ns | +0.099 / +0.080 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | as above |
-| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.017 / +0.775 ns | (built at 6.25 ns) | +0.122 / +0.804 ns | | F |
-| Flat hold at slow / fast | +0.05 ns | +0.233 / +0.078 ns | | +0.206 / +0.069 ns | | F |
+| Setup at slow, engine / top | +0.15 ns, the top at 160 MHz at least +0.073 ns | +0.153 / +0.152 ns | +1.203 / +1.202 ns | +0.267 / +0.161 ns | +1.317 / +1.211 ns | E160, T160, E, T |
+| Hold, worst mode and corner, engine / top | +0.05 ns | +0.099 / +0.068 ns | +0.099 / +0.068 ns | +0.096 / +0.070 ns | +0.096 / +0.070 ns | as above |
+| Flat setup at slow / fast, both levels at 6.25 ns | >= 0 | +0.089 / +0.805 ns | (built at 6.25 ns) | +0.122 / +0.804 ns | | F |
+| Flat hold at slow / fast | +0.05 ns | +0.211 / +0.064 ns | | +0.206 / +0.069 ns | | F |
 | Failing engine-to-spine and spine-to-engine paths | 0 | 0 | | 0 | | F |
-| Engine tap spread at slow | 150 ps | 17 ps | | 4 ps | | F |
-| Insertion delay to any flop or SRAM | 5.1 ns | 2.861 ns | | 2.427 ns | | F |
-| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.583 ns | | 0.489 ns | | F |
-| Hold-buffer share of cell area | 10% | 1.35% | | 1.26% | | F |
+| Engine tap spread at slow | 150 ps | 21 ps | | 4 ps | | F |
+| Insertion delay to any flop or SRAM | 5.1 ns | 2.447 ns | | 2.427 ns | | F |
+| Clock skew, flat over flops and SRAM pins | 0.60 / 0.7 ns | 0.495 ns | | 0.489 ns | | F |
+| Hold-buffer share of cell area | 10% | 1.16% | | 1.26% | | F |
 | Engine occupancy for 64-hit RoIs back to back, `bench_occupancy_cycles` | 88 cycles | 64 | 64 | 64 | 64 | E160, E |
 | `roi_interval_cycles` (one 64-hit RoI every N cycles) | 20 | 16.21 | 16.21 | 16.21 | 16.21 | T160, T |
 | Fetch latency without contention | 7 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | fetch latency test in CI |
 | Synchronizer MTBF, all twelve of the ring crossing | | 2.7e32 years | 1.4e41 years | 2.7e32 years | 1.4e41 years | `make mtbf` at 1.5 (the synchronizers are unchanged) |
 | Cells at synthesis, engine / top | about 16,000 / 14,000 | 10,470 / 13,404 | same netlists | 10,505 / 13,426 | same | E160, T160 |
-| Placed cells, both levels | about 78,000 | 78,360 | same layouts | 76,812 | same | E160, T160 |
+| Placed cells, both levels | about 78,000 | 77,082 | same layouts | 76,812 | same | E160, T160 |
 | Outline goal, `die_area_um2`, engine / top | 596,100 / 4,214,200 um2 | 596,030 / 4,214,125 um2 | same | 596,030 / 4,214,125 um2 | same | E160, T160 |
 | Top's ports, layers and shapes against release 1.7 | equal | equal (placed from `flow/roif_top/pin_places.tcl`) | same | | | floorplan stage |
-| Static IR drop, engine / top | 1.5% / 1.5% | 0.047% / 0.131% | 0.040% / 0.112% | 0.038% / 0.154% | 0.033% / 0.132% | E160, T160, E, T |
-| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.324 / 0.301 | | 0.160 / 0.453 | | F |
+| Static IR drop, engine / top | 1.5% / 1.5% | 0.047% / 0.126% | 0.040% / 0.108% | 0.038% / 0.154% | 0.033% / 0.132% | E160, T160, E, T |
+| DC electromigration at the fast corner, worst ratio to the LEF limit, engine / top | 1 | 0.324 / 0.304 | | 0.160 / 0.453 | | F |
 | DRC, LVS, both levels | 0, clean | 0, clean | 0, clean | 0, clean | 0, clean | E160, T160, E, T |
 | Antenna markers, kit's deck read strictly on the merged top GDS | 0 | 0 | | 0 | | F |
 | Scan chains (21, at most 1,000 flops) shifted at gate level | all pass | all 21 pass | | all 21 pass on the ECO's netlist | | F |
 | Four-state simulation, no control output unknown after reset | pass | pass | | pass (patched sources) | | F |
 | Coverage, lines / branches, engine / top, each by its own bench | 90%, the new lines covered | 100 / 100%, 99.8 / 98.9% | same | 100 / 100%, 99.8 / 98.9% | same | E160, T160 |
-| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 28 of 30 / 17 of 20, 27 of 30 / 20 of 20 | same draw | 27 of 30 / 19 of 20, 28 of 30 / 18 of 20 | same draw | E160, T160 |
+| Mutants caught by the level's own bench, all / control, engine / top | 26 of 30 / 14 of 20 (85% / 70% at sign-off) | 28 of 30 / 17 of 20, 27 of 30 / 19 of 20 (the design's own bench, as the release bars count) | same draw | 27 of 30 / 19 of 20, 28 of 30 / 18 of 20 | same draw | E160, T160 |
 | Mutant survivors proved equal at their unit's outputs | all | all that have a proof case (engine 12, 21, 90, 91, 98; top 5, 12); top survivor 2 has none | | all that have a proof case; top survivor 2 has none | | F (`make prove-survivors`) |
 | Spare groups and cells, engine / top | about 20 / 45 groups | 23 / 61 groups, 460 / 1,220 cells | same layouts | 23 / 62 groups, 460 / 1,240 cells | same | S |
-| Largest distance from a logic cell to a spare of each function, along x plus y (per axis), engine / top | 150 um | 166.9 (102.1) / 254.6 (205.2) um, open | same | 164.6 (85.2) / 183.4 (105.8) um, open | same | S |
+| Largest distance from a logic cell to a spare of each function, along x plus y (per axis), engine / top | 150 um | 166.9 (102.1) / 248.0 (190.6) um, open | same | 164.6 (85.2) / 183.4 (105.8) um, open | same | S |
 | Spare flops over 150 um along x plus y from an ungated leaf of fewer than 8 sinks, engine / top | none | 5 of 23 (farthest 234.0 um), 6 of 61 (249.1 um), open | same | 7 of 23 (213.1 um), 3 of 62 (180.5 um), open | same | S |
 
 ## Releases
@@ -74,7 +78,8 @@ run) stand beside them (record: Table reset and release 1.8, in `runs/`).
 | 1.5 | 5010be8 | `v1.5` | SIGNOFF PASS at both levels and both grades | Speed grade of 160 MHz and release 1.5 |
 | 1.6 | bbf4c19 | `v1.6` | SIGNOFF PASS at both levels and both grades | Spare cells and release 1.6 |
 | 1.7 | e7618b7 | `v1.7` | SIGNOFF PASS at both levels, both grades and the ECO's top at both grades | Metal-only ECO 2 and release 1.7 |
-| 1.8 | b2743c2 | `v1.8` | SIGNOFF PASS at both levels at 160 MHz and the engine at 137 MHz; SIGNOFF FAIL at the top at 137 MHz, on its power goal | Table reset and release 1.8 |
+| 1.8 | b2743c2 | `v1.8` | No release run: its whole runs gave SIGNOFF PASS at both levels at 160 MHz and the engine at 137 MHz, and SIGNOFF FAIL at the top at 137 MHz, on its power goal | Table reset and release 1.8 |
+| 1.9 | 44efa8d | `v1.9` | SIGNOFF PASS at both levels and both grades | Top clock balance and release 1.9 |
 
 Each release is rebuilt from its own commit with `make all`, and signed off
 with `make release`. Release 1.4's top is the ECO on release 1.3's routed
@@ -82,6 +87,8 @@ top, built at 21ab5ef; from 1.5 on, the counter is in the sources. Release
 1.7's top is ECO 2 on release 1.6's routed top, built at e7618b7 from `eco/`,
 `eco/make/` (then in `flow/`) and `flow/roif_top_eco2`, which stay in the tree
 outside the build and CI; from 1.8 on, the stall bit is in the sources.
+Release 1.9 is release 1.8's sources and engine with the top laid out again
+from its clock trees on.
 
 A fresh checkout may come without tags; the commits above are the releases.
 The layouts of 1.0, 1.1 and 1.2 build again from their commits and equal
@@ -118,11 +125,97 @@ changes since the lock, ECO 2's and `REVISION` at `0x02`, as
 `tests/bench/roif_tb.patch`, since `tb/` is locked. For the table reset
 defect it takes the engine's table-side input registers off the asynchronous
 reset, with the failing tests that called for it (record: Table reset and
-release 1.8); the locked engine bench passes unchanged. Open
+release 1.8); the locked engine bench passes unchanged. Release 1.9 leaves
+the RTL and the benches as in 1.8. Open
 items of sign-off would stand in `tb/pending`, the one list that sign-off
 takes since the bench was locked again, and it is empty. Sign-off refuses a
 `signoff/pending` beside it, and the locked list takes only `tool:` rows, so
 the open items of the project's own checks stand in `signoff/project_pending`.
+
+## Release 1.9
+
+Release 1.9 is commit 44efa8d, tagged `v1.9`. It is release 1.8 with the
+top's clock trees built again (record: Top clock balance and release 1.9):
+
+* The top's clock tree stage takes the RoI skid's placement box off before
+  it builds the trees, since the legalizer kept every other cell, tree
+  buffers too, out of it. The skid's trees then stand among their registers,
+  the groups balance to 2.110 ns at slow where release 1.8's balanced to
+  2.424 ns, and the balance takes 772 chain buffers where it took 1,335.
+* The top at 137 MHz draws 21.460 mW on the sustained workload, under its
+  limit of 21.7 mW (release 1.8: 21.720 mW, over it), and 24.621 mW at
+  160 MHz.
+* The top's setup at 160 MHz is +0.152 ns, over the +0.073 ns that the plan
+  keeps and the +0.15 ns that it aims at (release 1.8: +0.061 ns).
+
+RTL, netlists, the benches, the engine's layout and the top's floorplan and
+placement up to the trees are release 1.8's, and so are its two mends: the
+pattern tables kept through a core reset between clock edges, and `clk_io` at
+each grade's period in the integration SDC files.
+
+The release run, `make release THREADS=8` on a clean clone of 44efa8d with
+an empty build folder, 04:53 to 06:27 UTC, exit 0. Its final DEFs of both
+levels equal those of the main build on which the `--record` runs were made.
+Its verdicts and the project's checks (flat timing at slow, then fast: setup
++0.089 / +0.805 ns, hold +0.211 / +0.064 ns; scan shift of the engine's 4
+chains, then the top's 21 with the engines' inside):
+
+```
+SIGNOFF PASS road_engine_160: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS road_engine: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS roif_top_160: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS roif_top: 31 passed; not applicable: frozen, rebuilt, faults
+12 integration SDC files checked
+PASS engine_tap_spread          0.021 ns  (limit 0.150) at slow
+PASS insertion_delay            2.447 ns  (limit 5.1) at slow, latest u_banks.g_bank[4].u_arbiter.turn[2]$_DFFE_PP0P_/CLK
+PASS skew                       0.495 ns  (limit 0.60) at slow over 15797 registers and 14 SRAM clock pins
+PASS hold_buffer_share          1.162 %   (limit 10.0) 2302 cells, 28911 of 2487453 um2
+FLAT TIMING PASS
+FLAT TIMING PASS
+PASS reset into the pattern tables at slow
+PASS reset into the pattern tables at fast
+SCAN SHIFT PASS
+SCAN SHIFT PASS
+FOUR STATE PASS
+ELECTROMIGRATION PASS road_engine_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.324, margin 67.6% of the limit
+ELECTROMIGRATION PASS roif_top_160 at fast_1p32V_m40C, limits at 105 C: worst ratio 0.304, margin 69.6% of the limit
+ANTENNA PASS: 0 markers over the limits, 0 between the kit's ratio and 220, 31 rules read
+SURVIVOR PROOFS PASS
+spare_report road_engine: OPEN (15 faults held open under spare_report:road_engine:leaf, spare_report:road_engine:reach, 4 s)
+spare_report roif_top: OPEN (17 faults held open under spare_report:roif_top:leaf, spare_report:roif_top:reach, 13 s)
+test-table-reset: the sources pass, every wrong source fails for its reason
+```
+
+CI, `.ci/run` with an empty `HOME` on a clean clone of 44efa8d, passed in
+20 minutes; the commits after it change documents only.
+
+Closed: the top's power at 137 MHz, which release 1.8 missed, and the top's
+RoI port setup at 160 MHz under the plan's +0.073 ns. With release 1.8's
+mends, release 1.9 closes the pattern tables through a core reset between
+clock edges and every integration SDC with `clk_io` at its grade's period.
+
+Open, and stated where they apply:
+
+* The top's spare reach is 248.0 um along x plus y and 190.6 um per axis, as
+  no group stands in the RoI skid's box; a trial with groups in the box
+  still reached 179.2 um. 5 of the engine's and 6 of the top's spare flops lie
+  over 150 um from a leaf with room. The engine's reach is 166.9 um
+  (`signoff/project_pending`).
+* The engine's setup at 160 MHz is +0.153 ns, 3 ps over its +0.15 ns.
+* The top's hold is +0.068 ns (release 1.8: +0.080 ns), on a hit input port
+  whose reference and capture registers hang on different leaves of one
+  gated tree.
+* The reset timing check leaves out the engine's idle-term registers on a rule
+  that a bench assertion holds, and the survivor proof of the lookup takes the
+  table's copies as equal to the valids on every edge; a reset with the clock
+  stopped is covered by neither.
+* The top's survivor 2 (a bit of engine 3's histogram stuck at 0) is still
+  not equivalent and not caught by the top's bench.
+* `REVISION` reads `0x02` in releases 1.8 and 1.9, which have one RTL, so a
+  die's `STATUS` does not tell them apart.
+* Not run: the table reset bench at gate level or in scan mode, the kit's
+  density and extra DRC rules, electromigration at 137 MHz, the synchronizer
+  MTBF (unchanged synchronizers).
 
 ## Release 1.8
 
@@ -189,10 +282,10 @@ Open, and stated where they apply:
   clock tree is balanced to 2.42 ns where release 1.6's was balanced to
   2.11 ns, and its clock draws 3.623 mW at 137 MHz. The late groups that set
   that balance (the RoI skid and the queue's gates) were not mended in this
-  release.
+  release; release 1.9 mends it.
 * The top's RoI port has +0.061 ns of setup at 160 MHz, under the +0.073 ns
   that the plan keeps from release 1.5 (release 1.7: +0.161 ns). Sign-off
-  passes.
+  passes. Release 1.9 reads +0.152 ns.
 * The top's spare reach is 254.6 um along x plus y and 205.2 um per axis, as
   no group stands in the RoI skid's box, and 5 of the engine's and 6 of the
   top's spare flops lie over 150 um from a leaf with room
