@@ -18,6 +18,9 @@ module engine_fetch (
   output logic            roi_credit,
   output logic            roi_idle,
   output logic            engine_idle,
+  input  logic            table_roi_q,
+  input  logic            pending_next,
+  output logic            table_idle,
 
   output logic            req_valid,
   output logic [2:0]      req_bank,
@@ -69,6 +72,9 @@ module engine_fetch (
   logic [1:0]  claim;
   logic [1:0][8:0] pending;
   logic        return_buffer;
+
+  logic        busy_next;
+  logic        table_busy_q;
 
   // Input slot
   clock_gate u_slot_gate (
@@ -291,6 +297,26 @@ module engine_fetch (
       roi_idle <= engine_idle;
     end
   end
+
+  // Pattern table's copy of the idle term
+  // The table's cfg access is decided on this copy, which takes the reset on a clk edge and so
+  // changes only after edges. busy_next is what the slot, fetch, buffer and record registers
+  // load on this edge, so table_idle equals engine_idle on every edge out of reset but the
+  // first after a reset with the clock stopped, where the copy still holds its old value.
+  assign busy_next = roi_valid_q || (slot_full && !fetch_start) || fetch_start || (fetch_active && !issue_last) ||
+                     (|((assigned | claim) & ~bin_done)) || (|((full | bin_done) & ~score_start)) || pending_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      table_busy_q <= 1'b0;
+    end else begin
+      table_busy_q <= busy_next;
+    end
+  end
+
+  assign table_idle = !(table_roi_q || table_busy_q);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !gates_open |-> table_idle == engine_idle);
 
   // Protocol checks
   assert property (@(posedge clk) disable iff (!rst_n) !(roi_valid_q && slot_full));

@@ -25,6 +25,7 @@ module engine_packer (
 
   output logic             result_space,
   output logic             results_pending,
+  output logic             pending_next,
 
   output logic             res_valid,
   output logic [6:0]       res_seq,
@@ -48,6 +49,7 @@ module engine_packer (
   logic             credit;
   logic             send;
   logic [1:0]       open_records;
+  logic [1:0]       open_next;
 
   // Pass contexts
   for (genvar b = 0; b < 2; b++) begin : g_pass
@@ -150,16 +152,19 @@ module engine_packer (
   end
 
   // Open records
+  assign open_next = open_records + {1'b0, |score_start} - {1'b0, res_credit_q};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       open_records <= '0;
     end else begin
-      open_records <= open_records + {1'b0, |score_start} - {1'b0, res_credit_q};
+      open_records <= open_next;
     end
   end
 
   assign result_space    = open_records != 2'd2;
   assign results_pending = open_records != 2'd0;
+  assign pending_next    = open_next != 2'd0;
 
   assert property (@(posedge clk) disable iff (!rst_n) !(result_valid && finished_full && !port_load));
   assert property (@(posedge clk) disable iff (!rst_n) !(res_credit_q && credit));

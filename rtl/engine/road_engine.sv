@@ -66,6 +66,7 @@ module road_engine #(
   logic                cfg_valid_q;
   logic                table_hit_q;
   logic                table_cfg_q;
+  logic                table_roi_q;
   logic                table_cfg_go;
   logic                cfg_write_q;
   logic [7:0]          cfg_addr_q;
@@ -75,6 +76,8 @@ module road_engine #(
   logic                cfg_clk;
 
   logic                engine_idle;
+  logic                table_idle;
+  logic                pending_next;
   logic                hit_buffer;
   logic                hit_last;
   logic [9:0]          hit_offset;
@@ -167,15 +170,18 @@ module road_engine #(
     if (!rst_n) begin
       table_hit_q <= 1'b0;
       table_cfg_q <= 1'b0;
+      table_roi_q <= 1'b0;
     end else begin
       table_hit_q <= hit_valid;
       table_cfg_q <= cfg_valid;
+      table_roi_q <= roi_valid;
     end
   end
 
-  // A reset can only raise the idle term, and cfg_valid comes only to a drained engine, whose
-  // term is already high, so the term never moves table_cfg_go in a reset.
-  assign table_cfg_go = table_cfg_q && engine_idle;
+  // The idle term that lets a cfg access reach the table is the fetch unit's copy, which takes
+  // the reset on a clk edge. A reset between edges then never turns a refused access into one
+  // that is carried out.
+  assign table_cfg_go = table_cfg_q && table_idle;
 
   // Port payload registers
   // A payload is used only while its captured valid is high, so each one
@@ -241,6 +247,9 @@ module road_engine #(
     .roi_credit         (roi_credit),
     .roi_idle           (roi_idle),
     .engine_idle        (engine_idle),
+    .table_roi_q        (table_roi_q),
+    .pending_next       (pending_next),
+    .table_idle         (table_idle),
     .req_valid          (req_valid),
     .req_bank           (req_bank),
     .req_addr           (req_addr),
@@ -387,6 +396,7 @@ module road_engine #(
     .result_score       (result_score),
     .result_space       (result_space),
     .results_pending    (results_pending),
+    .pending_next       (pending_next),
     .res_valid          (res_valid),
     .res_seq            (res_seq),
     .res_record         (res_record),
