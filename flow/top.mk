@@ -101,19 +101,26 @@ reset-timing-top: $(TOP_FLAT_VIEWS) scripts/reset_timing.tcl scripts/flat_design
 	  grep -E "^(PASS|FAIL|CANNOT|corner|  )" $(TOP_FLAT)/reset_timing_$$corner.log; \
 	done; exit $$worst
 
-# The pattern tables through resets between clk edges, in the top's RTL with its bench
-# (tests/table_reset/README.rst): the bench must pass on the sources and fail on each wrong
-# source of tests/cases/table_reset
+# The pattern tables through resets between clk edges, in the top's RTL with its bench and in
+# one engine with the engine table reset bench (tests/table_reset/README.rst): each bench must
+# pass on the sources and fail on each of its wrong sources in tests/cases/table_reset
 TABLE_RESET := $(BUILD)/table_reset
 # Each wrong source must fail for its reason: a table pin that moves between edges, or the
 # bench's assertion of table_cfg_q only on an idle engine
 TABLE_RESET_WRONG := wrong_table_registers_async wrong_table_to_busy_engine
+# The engine table reset bench runs at both grades' periods, and on its wrong source every run
+# must fail with an entry that took a refused write
+TABLE_RESET_PERIODS := 7.30 6.25
+TABLE_RESET_ENGINE_WRONG := wrong_table_idle_async
 
 test-table-reset: $(BENCH_STAMP)
 	@rm -rf $(TABLE_RESET)/sources
 	@mkdir -p $(TABLE_RESET)/sources
 	cp -r rtl $(BENCH_DIR)/tb $(TABLE_RESET)/sources/
 	bash tests/table_reset/run.sh $(TABLE_RESET)/sources
+	@for period in $(TABLE_RESET_PERIODS); do \
+	  bash tests/table_reset/run_engine.sh $(TABLE_RESET)/sources +period_ns=$$period || exit 1; \
+	done
 	@status=0; for wrong in $(TABLE_RESET_WRONG); do \
 	  case $$wrong in \
 	    wrong_table_registers_async) reason="between clk edges" ;; \
@@ -127,6 +134,20 @@ test-table-reset: $(BENCH_STAMP)
 	  elif ! grep -q -E "$$reason" $(TABLE_RESET)/$$wrong.log; then \
 	    echo "$$wrong: failed, but not with '$$reason'"; status=1; \
 	  else echo "$$wrong: caught, $$(grep -c -E "$$reason" $(TABLE_RESET)/$$wrong.log) lines with '$$reason'"; fi; \
+	done; \
+	reason="took the refused write"; \
+	for wrong in $(TABLE_RESET_ENGINE_WRONG); do \
+	  rm -rf $(TABLE_RESET)/$$wrong; cp -r $(TABLE_RESET)/sources $(TABLE_RESET)/$$wrong; \
+	  patch -p1 -s --fuzz=0 -d $(TABLE_RESET)/$$wrong < tests/cases/table_reset/$$wrong.patch || { status=2; continue; }; \
+	  for period in $(TABLE_RESET_PERIODS); do \
+	    log=$(TABLE_RESET)/$$wrong-$$period.log; \
+	    bash tests/table_reset/run_engine.sh $(TABLE_RESET)/$$wrong +period_ns=$$period > $$log 2>&1; code=$$?; \
+	    tail -n 1 $$log; \
+	    bench_log=$$(sed -n 's/^engine_table_reset: .*, log in //p' $$log); \
+	    if [ $$code -ne 1 ]; then echo "$$wrong at $$period ns: exit $$code, where the engine table reset bench must fail with 1"; status=1; \
+	    elif ! grep -q "$$reason" "$$bench_log"; then echo "$$wrong at $$period ns: failed, but not with '$$reason'"; status=1; \
+	    else echo "$$wrong at $$period ns: caught, $$(grep -c "$$reason" "$$bench_log") lines with '$$reason'"; fi; \
+	  done; \
 	done; \
 	[ $$status -eq 0 ] && echo "test-table-reset: the sources pass, every wrong source fails for its reason"; exit $$status
 
