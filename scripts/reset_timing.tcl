@@ -23,30 +23,23 @@ puts "corner $scene, $check, [llength $inputs] pattern table inputs"
 
 set failed 0
 
-# Engine registers with a clear, and those behind the engine's idle term
-# The idle-term registers reach the tables only through table_cfg_go, the AND of table_cfg_q
-# and the idle term, and a reset can only raise the idle term. table_cfg_q is high only on a
-# drained engine, whose idle term is already high, so the term cannot move table_cfg_go then,
-# and while table_cfg_q is low it cannot move it at all. The table reset bench asserts that
-# table_cfg_q implies the idle term on every edge. Their paths are printed, not judged.
-set idle_cone {roi_valid_q u_fetch.slot_full u_fetch.fetch_active u_fetch.assigned u_fetch.full u_packer.open_records}
+# Engine registers with a clear
 set clears {}
-set idle_clears {}
 foreach pin [get_pins -hierarchical */RESET_B] {
-  set name [get_full_name $pin]
-  if {![regexp {^u_engine[0-9]+/(.*)/RESET_B$} $name -> register]} continue
-  regsub {(\[[0-9]+\])?\$.*$} $register {} register
-  if {$register in $idle_cone} {
-    lappend idle_clears $pin
-  } else {
+  if {[regexp {^u_engine[0-9]+/} [get_full_name $pin]]} {
     lappend clears $pin
   }
 }
-if {![llength $clears] || [llength $idle_clears] != 4 * 9} {
-  fail_to_run "[llength $clears] RESET_B pins in the engines, [llength $idle_clears] behind the idle term (not 36)"
+if {![llength $clears]} {
+  fail_to_run "no RESET_B pins in the engines"
 }
 
-# No table input may hang on another engine register's clear
+# The clears' own paths, which must be found, or the clear arcs were not timed
+if {![llength [find_timing_paths -through $clears -unconstrained -path_delay $side -group_path_count 1]]} {
+  fail_to_run "no path through the engines' clears: the clear arcs were not timed"
+}
+
+# No table input may hang on an engine register's clear
 set through [find_timing_paths -through $clears -to $inputs -unconstrained -path_delay $side \
   -group_path_count 10 -endpoint_path_count 1]
 foreach path $through {
@@ -54,27 +47,21 @@ foreach path $through {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   set failed 1
 }
-
-# The idle term's paths, which must be found, or the clear arcs were not timed
-set idle_paths [find_timing_paths -through $idle_clears -to $inputs -unconstrained -path_delay $side \
-  -group_path_count 1 -sort_by_slack]
-if {![llength $idle_paths]} {
-  fail_to_run "no path through the idle term's clears into the tables: the clear arcs were not timed"
+if {$failed} {
+  exit 1
 }
-set path [lindex $idle_paths 0]
-puts [format "  behind the idle term, not judged: %s %.3f ns, %s -> %s" $check [get_property $path slack] \
-  [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+
 # The table-side input registers, which take the reset on an edge or none: their setup slack
 # into the tables is what a register made metastable by a falling reset has to resolve
 set table_side {}
 foreach pin [get_pins -hierarchical */CLK] {
-  if {[regexp {^u_engine[0-9]+/(table_hit_q|table_cfg_q|hit_fields_q|cfg_write_q|cfg_addr_q|cfg_wdata_q)(\[[0-9]+\])?\$} \
+  if {[regexp {^u_engine[0-9]+/(table_hit_q|table_cfg_q|table_roi_q|u_fetch\.table_busy_q|hit_fields_q|cfg_write_q|cfg_addr_q|cfg_wdata_q)(\[[0-9]+\])?\$} \
       [get_full_name $pin]]} {
     lappend table_side $pin
   }
 }
-if {[llength $table_side] != 4 * (1 + 1 + 20 + 1 + 8 + 64)} {
-  fail_to_run "[llength $table_side] table-side input registers, not [expr {4 * 95}]"
+if {[llength $table_side] != 4 * (1 + 1 + 1 + 1 + 20 + 1 + 8 + 64)} {
+  fail_to_run "[llength $table_side] table-side input registers, not [expr {4 * 97}]"
 }
 set side_paths [find_timing_paths -from $table_side -to $inputs -path_delay $side -group_path_count 1 -sort_by_slack]
 if {![llength $side_paths]} {
@@ -84,7 +71,5 @@ set path [lindex $side_paths 0]
 puts [format "  table-side registers into the tables: %s %.3f ns, %s -> %s" $check [get_property $path slack] \
   [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 
-if {!$failed} {
-  puts "PASS reset into the pattern tables at $scene"
-}
-exit $failed
+puts "PASS reset into the pattern tables at $scene"
+exit 0
