@@ -17,7 +17,8 @@ set clock_tree_options {}
 if {[info exists ::env(CLOCK_TREE_HOOK)]} {
   source $::env(CLOCK_TREE_HOOK)
 }
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$clock_tree_options
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -root_buf $cts_root_buffer -buf_list $cts_tree_cells \
+  {*}$clock_tree_options
 
 # Clock nets left without a buffer
 # The builder can leave a gate or the clock port driving a few registers straight, which is

@@ -54,6 +54,13 @@ set cts_cluster_size 8
 set cts_max_skew 0.10
 set cts_max_slew 0.15
 set cts_buffer sg13g2_buf_4
+# Every register below a clock gate toggles only with its gate, but the ungated part of the tree
+# toggles every cycle and is built out to the latest gated branch. Each branch's root therefore
+# takes a buf_16, so that the branches arrive early and the ungated tree needs fewer levels,
+# and the cells below the roots stop at buf_8, which drives any cluster of the engine.
+set cts_root_buffer sg13g2_buf_16
+set cts_tree_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4
+                    sg13g2_inv_8 sg13g2_inv_16}
 set clock_layers Metal4-Metal5
 set repair_corners {slow fast}
 set shift_corners {fast}
