@@ -92,8 +92,8 @@ flat-timing-top: $(TOP_FLAT_VIEWS) scripts/flat_timing.tcl scripts/flat_design.t
 	done; exit $$worst
 
 # How the core reset reaches the pattern tables' inputs, through the registers' clear arcs;
-# scripts/reset_timing.tcl fails where a reset pin reaches a table input through a register
-# that is not behind the engine's idle term
+# scripts/reset_timing.tcl fails where a reset pin reaches a table input through an engine
+# register's clear
 reset-timing-top: $(TOP_FLAT_VIEWS) scripts/reset_timing.tcl scripts/flat_design.tcl flow/common/corner_spef.tcl
 	@worst=0; for corner in slow fast; do \
 	  $(flat_env) FLAT_CORNER=$$corner $(PNR) scripts/reset_timing.tcl > $(TOP_FLAT)/reset_timing_$$corner.log 2>&1; \

@@ -55,11 +55,11 @@ UNITS = {
         "top": "road_engine",
         "instances": ["u_scorer", "u_best_four"],
     },
-    # The table's copies of the valids load what hit_valid_q and cfg_valid_q load on every
-    # edge, or take the reset with them, so on every edge of the proof's running clock they
-    # are equal, and so are the ANDs of each cfg copy with the one idle term. A reset with
-    # the clock stopped, after which the copies may differ until the first edge, is outside
-    # these proofs, as it is for every case.
+    # The table's copies of the valids and of the idle term load what hit_valid_q, cfg_valid_q
+    # and the idle registers load on every edge, or take the reset with them, so on every edge
+    # of the proof's running clock table_hit_q equals hit_valid_q and table_cfg_go equals
+    # table_go. A reset with the clock stopped, after which the copies may differ until the
+    # first edge, is outside these proofs, as it is for every case.
     "lookup": {
         "top": "road_engine",
         "instances": ["u_lookup"],

@@ -38,9 +38,7 @@ module table_reset_tb;
   assign table_din[3]  = dut.u_engine3.u_lookup.u_table.u_macro.A_DIN;
 
   // A table access only on an idle engine
-  // The reset timing check leaves the idle term's paths into the tables out on this rule: a
-  // reset can move the idle term only from 0 to 1, which changes the table's access only
-  // while table_cfg_q is high on a busy engine.
+  // The register file sends a table command only to a drained engine
   assert property (@(posedge clk) disable iff (!dut.u_engine0.rst_n) dut.u_engine0.table_cfg_q |-> dut.u_engine0.engine_idle);
   assert property (@(posedge clk) disable iff (!dut.u_engine1.rst_n) dut.u_engine1.table_cfg_q |-> dut.u_engine1.engine_idle);
   assert property (@(posedge clk) disable iff (!dut.u_engine2.rst_n) dut.u_engine2.table_cfg_q |-> dut.u_engine2.engine_idle);
