@@ -191,7 +191,12 @@ the macro takes its enable, write and address select from ``table_hit_q`` and
 ``table_cfg_q``, copies of ``hit_valid_q`` and ``cfg_valid_q`` that take the
 reset on a ``clk`` edge, and its address and data from the hit fields and the
 ``cfg`` payload registers, which take no reset because each is read only with
-its valid. The engine's own logic keeps the cleared valids, so a reset with
+its valid. A ``cfg`` access reaches the macro only while ``table_idle`` is
+high. This is the table's copy of the idle condition, made of ``table_roi_q``
+(a copy of ``roi_valid_q``) and ``table_busy_q``, which loads on every edge
+what the slot, fetch, buffer and record registers load. Both take the reset
+on a ``clk`` edge, so a refused access stays refused when a reset falls before
+the next edge. The engine's own logic keeps the cleared valids, so a reset with
 the clock stopped still clears the engine. The histograms are therefore clear
 as soon as the reset is asserted, and the table's inputs change only after
 edges. Register groups that load together sit behind
@@ -572,9 +577,12 @@ The engine's sign-off bench, unchanged, passed at 6.25 ns after each change.
 Verification
 ------------
 
-``make -C tests/engine`` lints the engine with Verilator (``-Wall``, clean at
-48, 64 and 96 roads) and runs the engine test at those road counts. The lint
-is clean with two waivers in ``road_engine``. One covers the unused scan
+``make -C tests/engine`` lints the engine with Verilator (``-Wall``) and runs
+the engine test at 48, 64 and 96 roads. On the sources of releases 1.9 and
+1.10 both fail: the lint stops on ``read_group``, which ``road_engine`` leaves
+unused, and the test fails its first table read-back. Neither is in CI, and
+neither was looked into; the engine's sign-off bench passes. The lint has two
+waivers in ``road_engine``. One covers the unused scan
 inputs and hit word bits (end of event, bank and fine coordinate). The other
 covers ``rst_n``, which the assertions sample on the clock to stay quiet in
 reset.

@@ -20,6 +20,47 @@ section Release 1.5 come from the layout of release 1.5, and those of section Re
 from that of release 1.6. Positions are in the block's own
 frame, with the origin at the lower-left corner of the outline in R0.
 
+Release 1.10
+------------
+
+Release 1.10 is a new layout of both levels. Its function is release 1.9's
+with one change in the engine: a table access that a busy engine refuses
+stays refused when the core reset falls before the next edge, because the
+table's ``cfg`` access is decided on a copy of the engine's idle term that
+takes the reset on a ``clk`` edge (Leafhopper-ROIF specification, Pattern
+tables through a reset). Grades, outline, pins and their places, pin order,
+supply grid, memories, partitions, modes and chains are release 1.9's. The
+cells, their places and the wires are new at both levels, so every mask layer
+changes, and the views in ``build/handoff/road_engine/`` and
+``build/handoff/roif_top/`` replace release 1.9's. The mean arrivals come
+from the ``.arrival`` files of the hand-off of release 1.10's layout (record:
+Refused table write and release 1.10, in the run records):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Mean arrival at the registers, release 1.10 (ns)
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at ``roif_top``
+     - 2.228
+     - 1.381
+     - 0.908
+   * - ``ring_clk`` at ``roif_top``
+     - 0.655
+     - 0.423
+     - 0.288
+   * - ``clk`` at ``road_engine``
+     - 1.168
+     - 0.740
+     - 0.490
+
+The engine's clock comes about 0.08 ns later at slow than in release 1.9.
+``REVISION`` reads ``0x02``, as in releases 1.8 and 1.9, and every register
+reads as in release 1.9.
+
 Release 1.9
 -----------
 

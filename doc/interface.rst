@@ -583,7 +583,7 @@ reset leaves them and their counts unchanged.
        ``RECORD_STALLED``, present from release 1.7. Bits 15:8: the sealed
        event's number, 0 when none is sealed. Bits 31:24: ``REVISION``, the
        metal revision, ``0x00`` in release 1.6, ``0x01`` in release 1.7 and
-       ``0x02`` in releases 1.8 and 1.9.
+       ``0x02`` in releases 1.8, 1.9 and 1.10.
    * - ``0x03``
      - ``TABLE_ADDRESS``
      - RW
@@ -659,9 +659,10 @@ wants the bit to tell a stall from a flowing output must therefore hold
 
 ``REVISION`` tells the layers that a die was made with. It is ``0x00`` in
 the base layers of release 1.6, ``0x01`` after the metal-only change of
-release 1.7 and ``0x02`` in the base layers of releases 1.8 and 1.9, and
-counts up with each metal-only change to them. Releases 1.8 and 1.9 have one
-RTL and differ only in the top's clock trees, so their dies read alike. Each
+release 1.7 and ``0x02`` in the base layers of releases 1.8, 1.9 and 1.10,
+and counts up with each metal-only change to them. The three differ in their
+layouts (and release 1.10 in the engine's table access through a reset), not
+in their metal revision, so their dies read alike. Each
 bit comes from a tie-low cell with a tie-high cell beside it, and a change of
 metal alone sets the bit by moving its connection between the two. The reset
 does not touch the field.

@@ -524,9 +524,15 @@ the slew within sign-off's limit at every corner. At the top that took 0.4 mW
 off the clock power at 137 MHz. A tree buffer that drives a clock gate in the
 engine takes at least a ``buf_4``, because a ``buf_1`` that the builder chose
 ahead of the bin gate put its registers 0.56 ns after the mean, over the port
-skew limit. At the top a clock net with more than 8 loads is split, the ring
-clock's port net included, which the builder can leave driving its leaves
-straight.
+skew limit. In the engine every register behind a clock gate toggles only
+with its gate, but the ungated part of the tree toggles every cycle and is
+built out to the latest gated branch. So each branch's root is a ``buf_16``,
+which brings the gated branches in early and lets the ungated tree do with
+fewer levels, and the cells below the roots stop at ``buf_8``. This took
+0.11 mW off each engine at 137 MHz (run record: Refused table write and
+release 1.10). At the top a clock net with more than 8 loads is split, the
+ring clock's port net included, which the builder can leave driving its
+leaves straight.
 
 Spare cells and the metal revision
 ----------------------------------
@@ -599,8 +605,8 @@ cells are already in place, and the placement that sets the RoI port's margin
 is that of the trees.
 
 ``STATUS`` bits 31:24 give ``REVISION``, the metal revision, ``0x02`` in the
-base layers of releases 1.8 and 1.9, which have one RTL (``0x00`` in release
-1.6's and ``0x01`` after release 1.7's metal-only change). Each bit is a ``revision_bit``, a tie-high
+base layers of releases 1.8, 1.9 and 1.10 (``0x00`` in release 1.6's and
+``0x01`` after release 1.7's metal-only change). Each bit is a ``revision_bit``, a tie-high
 and a tie-low side by side with the bit on the one that its ``VALUE`` names,
 read through the register file's read mux. A change of that one connection
 sets the bit. The 16 cells
@@ -623,9 +629,9 @@ taken. Release 1.7 made the bit as a metal-only change on release 1.6's routed
 top, with 15 spare cells (``eco/README.rst``, at commit e7618b7). From release
 1.8 it is in the RTL and in the base layers.
 
-Counted along x plus y, the base layers miss the 150 um reach: 166.9 um in
-the engine and 248.0 um at the top at worst, against 102.1 and 190.6 um per
-axis. At the top the worst cells lie in the RoI skid's box, which the spare
+Counted along x plus y, release 1.10's base layers miss the 150 um reach:
+164.6 um in the engine and 243.6 um at the top at worst, against 90.7 and
+191.3 um per axis. At the top the worst cells lie in the RoI skid's box, which the spare
 stage keeps clear by its settings. Groups placed inside it took sites from the
 descriptor queue's read path, which then missed setup by 0.055 ns on release
 1.8's trees. On release 1.9's trees the flow's own timing of such a layout
@@ -635,9 +641,9 @@ a new group wherever a logic cell lies over 110 um per
 axis from the groups already taken, which covers a square, while 150 um along
 x plus y is a diamond, so cells that lie diagonally between groups miss. The
 same holds for the spare flops that lie over 150 um along x plus y from a
-leaf with room. Releases 1.8 and 1.9 lay the levels out again with the same
-stage, since they change nothing but the reset, the hand-off and the top's
-clock trees, so these stand as
+leaf with room. Releases 1.8 to 1.10 lay the levels out again with the same
+stage, since they change nothing but the tables through a reset, the
+hand-off and the clock trees, so these stand as
 open items of the spare report until a change of the stage places groups and
 leaves by the distance along x plus y.
 
@@ -653,35 +659,36 @@ the engine's ``hit_valid_q`` and ``cfg_valid_q`` that take ``rst_n`` on a
 ``clk`` edge, and the hit fields and the ``cfg`` address, data and write
 registers take no reset, since each is read only with its valid. The engine's
 own logic keeps the cleared valids, so that a reset with the clock stopped
-still clears it. In release 1.7 the table took the cleared valids and payload
-registers, so a core reset that fell between edges while an engine read its
-table moved the macro's inputs inside those windows.
+still clears it.
 
-``table_cfg_go``, the AND of ``table_cfg_q`` and the engine's idle term, gives
-the table's access from the ``cfg`` port. The idle term comes from registers
-that the reset clears at once, but a reset can only raise it, and
-``table_cfg_q`` is high only on a drained engine, whose idle term is already
-high. The term therefore never moves ``table_cfg_go`` in a reset, and the
-table reset bench asserts on every edge that ``table_cfg_q`` implies the idle
-term (tests notes, Table reset bench). ``scripts/reset_timing.tcl`` times the
-flat design with the registers' clear arcs, which timing leaves out by
-default, and fails where a table input hangs on any other engine register's
-clear.
+``table_cfg_go`` gives the table's access from the ``cfg`` port. It is the AND
+of ``table_cfg_q`` and ``table_idle``, the table's copy of the engine's idle
+term, because the term itself comes from registers that the reset clears at
+once and would rise between edges on a busy engine. The copy is made of
+``table_roi_q``, a copy of ``roi_valid_q``, and ``table_busy_q``, which loads
+on every edge what the slot, fetch, buffer and open-record registers load.
+Both take ``rst_n`` on a ``clk`` edge, so the copy equals the idle term on
+every edge out of reset, and a refused access never reaches the table, with or
+without a reset. ``scripts/reset_timing.tcl`` times the flat design with the
+registers' clear arcs, which timing leaves out by default, and fails where a
+table input hangs on any engine register's clear.
 
 After a reset with the clock stopped, the copies hold what they held, so the
 first edge may repeat an access that was in flight, or at power-on make one
 with whatever the registers start in, while the table holds nothing yet. A
 repeated write is the one that was meant, and a command in flight at a reset
-may take effect (Leafhopper-ROIF interface, Clocks and resets).
+may take effect (Leafhopper-ROIF interface, Clocks and resets). An access
+that a busy engine refused stays refused on that edge, because the idle copy
+still holds the busy engine.
 
-When ``rst_n`` falls close to an edge, ``table_hit_q`` or ``table_cfg_q`` can
-go metastable, as a payload register can when the top's registers behind it
-clear. Each then has its path's setup slack into the table to resolve before
-the macro's next window, at least 3.113 ns at slow at 160 MHz in the flat
-timing of release 1.9's layout, and 1.05 ns more at 137 MHz. With the
+When ``rst_n`` falls close to an edge, ``table_hit_q``, ``table_cfg_q``,
+``table_roi_q`` or ``table_busy_q`` can go metastable, as a payload register
+can when the top's registers behind it clear. Each then has its path's setup slack into the table to resolve before
+the macro's next window, at least 3.143 ns at slow at 160 MHz in the flat
+timing of release 1.10's layout, and 1.05 ns more at 137 MHz. With the
 flop's ``tau`` and ``T_w`` (section Clocks, resets and modes), a reset then
 disturbs a table access with a probability of ``T_w f_clock exp(-t_r / tau)``,
-2e-15 at 160 MHz and 7e-20 at 137 MHz.
+1e-15 at 160 MHz and 5e-20 at 137 MHz.
 
 Power
 -----

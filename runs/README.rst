@@ -545,3 +545,50 @@ commands, the report lines and what was not run.
      - 0
      - SIGNOFF PASS at both levels and both grades; 77,082 placed cells;
        24.621 mW at 160 MHz, 21.460 mW at 137 MHz
+   * - Both levels on the mended engine RTL, the flow of 1.9 (Refused table
+       write and release 1.10)
+     - 95dded7, main build
+     - both levels to GDS, flow reports, sign-off's slack and power checks
+       alone
+     - +0.260 engine, +0.086 top (160 MHz, sign-off's slack check)
+     - 0
+     - +0.051 (top, fast)
+     - 0 (flow)
+     - 0 (flow)
+     - engine 3.300 mW at 137 MHz, top 21.888 mW counted with its own
+       8.688 mW, over 21.7: not kept
+   * - Engine clock tree trials (Refused table write and release 1.10)
+     - 95dded7 with the tree cells up to ``buf_8``, with the roots on
+       ``buf_16``, and with both, each in a folder of its own
+     - engine to GDS (both levels for the last two), sign-off's power check
+     - +0.264 (engine, flow's final report, the first); +0.187 top at
+       160 MHz (sign-off's slack check, the third)
+     - 0
+     - +0.034 (top, fast, the third)
+     - 0 (flow)
+     - 0 (flow)
+     - engine 3.297, 3.258 and 3.192 mW at 137 MHz; the third taken as
+       2d62dcb
+   * - Sign-off record of release 1.10, whole runs with ``--record``
+       (Refused table write and release 1.10)
+     - recorded at 1db395a, layouts of 2d62dcb
+     - SIGNOFF PASS for ``road_engine_160``, ``road_engine``,
+       ``roif_top_160`` and ``roif_top``
+     - +0.255, +1.306, +0.187, +1.237
+     - 0
+     - +0.096, +0.034
+     - 0
+     - 0
+     - 77,513 placed cells; 24.558 mW at 160 MHz, 21.403 mW at 137 MHz
+       (limit 21.7)
+   * - Release run of release 1.10 (Refused table write and release 1.10)
+     - 1db395a, clean clone
+     - both levels to GDS, four whole sign-offs with the release bars, the
+       project's checks
+     - +0.255, +1.305, +0.187, +1.237
+     - 0
+     - +0.096, +0.034
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels and both grades; 77,513 placed cells;
+       24.558 mW at 160 MHz, 21.403 mW at 137 MHz
